@@ -1,0 +1,413 @@
+allier-ecm interface
+====================
+
+allier-ecm is the buffered connection switch of a 16-phy SAS expander. It takes checked OPEN
+address frames from the expander function block, answers each with an accept or a reject, and
+carries the dwords of every open connection between the link layers of its two phys. This
+document gives what you see at the ports and registers, fully enough to verify the block from
+them. Sizes and the reasons for them are in the specification.
+
+Conventions
+-----------
+
+Phy ``i`` owns bits ``[32i+31:32i]`` of a data bus, bits ``[2i+1:2i]`` of a tag bus and bit
+``i`` of the other per-phy buses. Every port except the APB ports and ``presetn`` is
+synchronous to ``clk`` (clock ``core``). A transfer follows valid/ready: a beat moves on a
+rising edge where valid and ready are both high. A sender must hold valid and its data
+unchanged until the beat moves. The block keeps that rule on ``tx_*`` and ``resp_*``, and it
+never makes a valid depend on a ready of the same cycle. It does not rely on the rule on
+``rx_*`` and ``open_*``, where it takes whatever is present when it asserts ready.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - clock ``core``, 900 MHz (1111 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``core`` domain, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - clock ``apb``, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - reset of the ``apb`` domain, active low
+   * - ``rx_valid``, ``rx_ready``
+     - in, out
+     - 16, 16
+     - core
+     - receive handshake of each phy (from its link layer)
+   * - ``rx_data``, ``rx_tag``
+     - in
+     - 512, 32
+     - core
+     - received dword and its tag
+   * - ``tx_valid``, ``tx_ready``
+     - out, in
+     - 16, 16
+     - core
+     - transmit handshake of each phy (to its link layer)
+   * - ``tx_data``, ``tx_tag``
+     - out
+     - 512, 32
+     - core
+     - transmitted dword and its tag
+   * - ``open_valid``, ``open_ready``
+     - in, out
+     - 1, 1
+     - core
+     - OPEN bus handshake
+   * - ``open_data``
+     - in
+     - 64
+     - core
+     - one beat of an OPEN address frame
+   * - ``open_last``
+     - in
+     - 1
+     - core
+     - marks the last beat of a frame
+   * - ``open_src_phy``, ``open_dst_port``
+     - in
+     - 4, 4
+     - core
+     - sideband of the frame: the source phy and the destination port
+   * - ``resp_valid``, ``resp_ready``
+     - out, in
+     - 1, 1
+     - core
+     - response bus handshake
+   * - ``resp_data``
+     - out
+     - 16
+     - core
+     - one response word
+   * - ``apb_paddr``
+     - in
+     - 12
+     - apb
+     - byte address
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - apb
+     - APB controls
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32, 32
+     - apb
+     - write and read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - apb
+     - APB completion and error
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - static
+     - scan shift enable and test mode; both 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - clk, pclk
+     - scan chains 0 to 7; chain 7 is on ``pclk``
+
+Dwords and tags
+---------------
+
+Every dword on ``rx`` and ``tx`` carries a 2-bit tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tag
+     - name
+     - meaning
+   * - 0
+     - data
+     - a dword of a frame
+   * - 1
+     - primitive
+     - a primitive, carried like data
+   * - 2
+     - deletable idle
+     - a dword that either side may drop
+   * - 3
+     - close
+     - the last dword of one direction of a connection
+
+Deletable idles received on ``rx`` are taken and dropped. Every other dword received in a
+connection leaves on ``tx`` of the partner phy, in order, with its data and tag unchanged.
+
+OPEN bus
+--------
+
+A frame is exactly four beats of 64 bits, beat 0 first, and ``open_last`` is high on the fourth.
+The beats hold the 32 bytes of the OPEN address frame as received (28 bytes and the CRC).
+Byte ``n`` of the frame sits in beat ``n / 8`` at bits ``[63 - 8(n mod 8) : 56 - 8(n mod 8)]``, so
+byte 0 is the most significant byte of beat 0. The block reads three fields and forwards the
+frame unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bytes
+     - use
+   * - connection rate
+     - byte 1, bits 3:0
+     - requested rate: 8h 1.5, 9h 3, Ah 6, Bh 12, Ch 22.5 Gbit/s, compared as unsigned numbers
+   * - source SAS address
+     - bytes 12 to 19, byte 12 most significant
+     - second rank key
+   * - arbitration wait time
+     - bytes 22 and 23, byte 22 most significant
+     - first rank key; with bit 15 clear, bits 14:0 are microseconds, with it set, the wait
+       is 32768 us plus 1000 us times bits 14:0
+
+``open_src_phy`` and ``open_dst_port`` are taken on the fourth beat. The beats up to and including
+the one with ``open_last`` form a frame. A frame of any other length than four beats is dropped
+without a response, and ``FRAMING_ERRORS`` counts it.
+
+``open_ready`` is low during a ``core`` reset and stays low after it until the configuration has
+been received from the APB side again. It can also drop for a few cycles while a frame is
+processed. The block takes one frame every four cycles at full rate.
+
+A source phy has at most one pending OPEN. An OPEN whose source phy already has a pending OPEN
+is answered at once with a retry reject and is not stored. Its response has no effect on the
+pending OPEN.
+
+Arrival checks
+--------------
+
+An output port is the set of phys whose ``PORT`` field holds its number: a narrow port has one
+phy and a wide port several. The source phy never counts as a destination of its own OPEN. When
+the last beat of a frame has moved, the block checks it against the configuration in force:
+
+#. If no phy of the port, other than the source, has its link up, the OPEN is answered with a
+   reject for no destination.
+#. Otherwise, if the requested rate is above the link rate of every such phy, it is answered
+   with a reject for an unsupported rate.
+#. Otherwise it is accepted into the queue, and its source phy becomes a pending source until
+   its response is queued.
+
+A configuration update runs the same checks again on every pending OPEN, and answers each that
+now fails with the matching reject. No OPEN waits for a phy that has gone.
+
+Ranking
+-------
+
+Every pending OPEN has a rank, fixed when it is accepted. The rank key is the arrival time
+less the arbitration wait time, in microseconds of a free-running 27-bit time base that
+advances once every ``TIME_PRESCALE`` core cycles. Keys are compared modulo 2^27: key ``a`` is
+earlier than key ``b`` when ``(a - b) mod 2^27`` is at least 2^26. The OPEN with the earlier
+key ranks higher. On equal keys the larger source SAS address ranks higher, and on equal
+addresses the lower source phy number. Source phys are unique among pending OPENs, so the order
+is strict.
+
+Allocation
+----------
+
+An allocation pass runs every 2 cycles. A phy is usable for an OPEN when it belongs to the
+OPEN's port, is not the source, has its link up at a link rate at least the requested rate, is
+idle (not in a connection and not reserved for another OPEN), and is not a pending source. An
+OPEN takes part in a pass only when its own source phy is idle.
+
+The binding rule is that no OPEN is left waiting while a lower-ranked OPEN takes a phy that it
+could have used. When every usable phy of a port can serve every OPEN of that port taking part
+(the normal case, since the phys of a wide port run at one rate), exactly the ``k``
+highest-ranked of those OPENs are granted, where ``k`` is the number of usable phys of the port.
+When the link rates of a port's usable phys differ so that some taking-part OPEN cannot use some
+of them, the pass grants in that port only the highest-ranked taking-part OPEN that has a usable
+phy. Which of its usable phys a granted OPEN gets is free.
+
+When a port has no usable phy for an OPEN only because phys that it could otherwise use are
+pending sources, the highest-ranked such OPEN of the port claims one of those phys whose own
+OPEN ranks lower. An OPEN still in the queue ranks below every OPEN in the window. The lower
+OPEN is answered with a retry reject, and the claimed phy is reserved for the claimant until the
+claimant is granted or answered. Which phy is claimed, when there are several, is free. This
+resolves crossing OPENs and cycles of any length, because the highest-ranked OPEN of a cycle
+always wins.
+
+A grant connects the source and the granted phy, each the other's partner, and queues an accept.
+Each connection holds two phys, so a pass grants at most 8 OPENs.
+
+Connections
+-----------
+
+After a grant of source phy ``s`` to phy ``d``, the block sends the eight dwords of the OPEN frame
+on ``tx`` of ``d`` as data dwords (tag 0), beat 0's upper dword first. From the grant on,
+``rx_ready`` of ``d`` may rise, and ``d``'s dwords leave on ``tx`` of ``s``. ``rx_ready`` of ``s``
+stays low until the frame's eight dwords have been written into ``d``'s buffer, so data never
+overtakes its frame.
+
+Each transmitting phy has a rate matcher that buffers up to 120 dwords. While the connection is
+open and no dword is buffered, the transmit register is loaded with a deletable idle (tag 2,
+data 0) whenever it is empty or its dword is being taken. ``tx_valid`` is therefore high for
+the whole connection, until the close dword has left. After that, ``tx_valid`` of that phy stays
+low until it has a new connection.
+
+``rx_ready`` of a phy is a registered flag. It is high only when the phy is in a connection whose
+receive direction is open, the partner's rate matcher has room for every dword that can still be
+in flight, and the phy has not moved a dword on both of the two previous cycles. A phy therefore
+moves at most two dwords in any three cycles, its full line rate. No combinational path runs
+from any ``tx_ready`` to any ``rx_ready``.
+
+A direction ends when its close dword has left ``tx`` of the receiving phy. ``rx_ready`` of the
+sending phy stays low from the cycle after its close dword moved. When both directions have
+ended, both phys become idle.
+
+A phy whose link goes down or whose port number changes breaks its connection at once. Its own
+``tx_valid`` drops, both buffers are emptied, and the partner, if its link is still up, receives
+one close dword (tag 3, data 0) and then ends. Both phys are idle afterwards.
+
+Response bus
+------------
+
+Every OPEN that has been taken from the OPEN bus as a four-beat frame gets exactly one response.
+The response FIFO holds 16 words, and ``resp_valid`` is low during a ``core`` reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - result: 0 accept, 1 reject for no destination, 2 reject for an unsupported rate,
+       3 reject for retry
+   * - 7:4
+     - source phy
+   * - 11:8
+     - granted phy (0 unless the result is accept)
+   * - 15:12
+     - destination port
+
+Responses leave in the order in which they were queued. The order among the responses of one
+pass is free.
+
+APB registers
+-------------
+
+The APB slave has no wait states: ``apb_pready`` is high in every access phase, except during an
+``apb`` reset, when it is low and ``apb_prdata`` is 0. Registers are 32 bits wide, and
+``apb_paddr[1:0]`` is ignored. A read of an unmapped address returns 0, and a write to it or to a
+read-only register is ignored. Both complete with ``apb_pslverr`` high. Bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+   * - 000h + 4i (i = 0 to 15)
+     - ``PHY_CONFIG[i]``
+     - read/write
+     - 0 ``LINK_UP``, 7:4 ``LINK_RATE``, 11:8 ``PORT``
+     - link down, rate 0, port ``i``
+   * - 040h
+     - ``TIME_PRESCALE``
+     - read/write
+     - 15:0 core cycles per microsecond tick (0 acts as 1)
+     - 900
+   * - 044h
+     - ``CONFIG_STATUS``
+     - read-only
+     - 0 ``CONFIG_BUSY``: a written value has not yet been applied in ``core``
+     - 1 until the first update is applied
+   * - 080h + 4i (i = 0 to 15)
+     - ``PHY_STATUS[i]``
+     - read-only
+     - 0 ``CONNECTED``, 7:4 ``PARTNER``, 8 ``PENDING`` (the phy is a pending source)
+     - 0
+   * - 0C0h
+     - ``FRAMING_ERRORS``
+     - read-only
+     - 15:0 frames dropped for their length, saturating
+     - 0
+
+The configuration registers are sent to ``core`` as one bank. After a write, ``CONFIG_BUSY`` reads
+1 until ``core`` has applied the bank between two allocation passes, which takes up to about 10
+``pclk`` cycles. Poll it before relying on a new value. ``PHY_STATUS`` and ``FRAMING_ERRORS`` are
+snapshots taken in ``core`` and may be a few ``pclk`` cycles old.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and pass through a two-flop reset synchronizer, so each
+domain enters its reset within 3 of its own clock cycles after the pin falls and leaves it 2 to
+3 cycles after the pin rises. Hold each reset low for at least 4 cycles of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - what the block does
+   * - ``core`` reset alone
+     - Empties the queue, the window and the response FIFO without responses, breaks every
+       connection without close dwords, and holds ``rx_ready``, ``tx_valid``, ``open_ready`` and
+       ``resp_valid`` low. The APB registers keep their values and are sent to ``core`` again
+       when its reset ends. ``open_ready`` rises once they have been applied.
+   * - ``apb`` reset alone
+     - Returns every register to its reset value, so every link is down, and holds
+       ``apb_pready`` low. ``core`` then applies the reset values as a configuration update:
+       every connection breaks, and every pending OPEN is answered with a reject for no
+       destination.
+   * - access in the first cycle after a reset ends
+     - An APB access completes normally. An OPEN offered on the first cycle after a ``core``
+       reset waits for ``open_ready`` and is then handled with the restored configuration.
+
+Order where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - several OPENs for the same phy in one pass
+     - ranking decides; the losers wait, or are answered with a retry if a claim takes their
+       source phy
+   * - an OPEN for a phy that is a pending source
+     - a claim by rank; the lower-ranked of the two OPENs is answered with a retry
+   * - a configuration update and a pass
+     - the update is applied between passes; the next pass sees the new configuration
+   * - a configuration update and a connection
+     - a phy whose link goes down or whose port changes breaks its connection; a lowered link
+       rate keeps a running connection
+   * - a close dword and a link down on the same phy
+     - the link down wins; the partner gets one close dword
+   * - an APB write and a pending update
+     - the bank holds the newest values; every write is applied in ``core`` in at most two
+       updates
+   * - two OPENs from one source phy
+     - the second is answered with a retry at once and is not stored
+   * - an OPEN and a full response FIFO
+     - the OPEN waits (``open_ready`` low) until its reject can be queued; the FIFO never drops a
+       response
+
+Scan and test
+-------------
+
+``scan_en`` and ``test_mode`` are 0 in functional operation. With ``test_mode`` at 1 the reset
+synchronizers are bypassed, so the reset pins act directly. ``scan_out`` is 0 until the scan
+chains are stitched in the layout.
