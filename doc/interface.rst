@@ -221,12 +221,15 @@ advances once every ``TIME_PRESCALE`` core cycles. Keys are compared modulo 2^27
 earlier than key ``b`` when ``(a - b) mod 2^27`` is at least 2^26. The OPEN with the earlier
 key ranks higher. On equal keys the larger source SAS address ranks higher, and on equal
 addresses the lower source phy number. Source phys are unique among pending OPENs, so the order
-is strict.
+is strict. The modulo compare is exact while the keys of all pending OPENs lie within 2^26 us
+(67 s) of each other, which holds for every OPEN that has waited less than 34 s, since the
+longest arbitration wait time is 32.8 s.
 
 Allocation
 ----------
 
-An allocation pass runs every 2 cycles. A phy is usable for an OPEN when it belongs to the
+An allocation pass runs every 2 cycles with 16 window slots (``RANK_SLOTS``), or every 4 cycles
+with 8 to 15. A phy is usable for an OPEN when it belongs to the
 OPEN's port, is not the source, has its link up at a link rate at least the requested rate, is
 idle (not in a connection and not reserved for another OPEN), and is not a pending source. An
 OPEN takes part in a pass only when its own source phy is idle.
@@ -282,7 +285,8 @@ one close dword (tag 3, data 0) and then ends. Both phys are idle afterwards.
 Response bus
 ------------
 
-Every OPEN that has been taken from the OPEN bus as a four-beat frame gets exactly one response.
+Every OPEN that has been taken from the OPEN bus as a four-beat frame gets exactly one response,
+unless a ``core`` reset empties the queue first.
 The response FIFO holds 16 words, and ``resp_valid`` is low during a ``core`` reset.
 
 .. list-table::
@@ -322,7 +326,7 @@ read-only register is ignored. Both complete with ``apb_pslverr`` high. Bits not
    * - 000h + 4i (i = 0 to 15)
      - ``PHY_CONFIG[i]``
      - read/write
-     - 0 ``LINK_UP``, 7:4 ``LINK_RATE``, 11:8 ``PORT``
+     - 0 ``LINK_UP``, 7:4 ``LINK_RATE`` (the frame's rate codes), 11:8 ``PORT``
      - link down, rate 0, port ``i``
    * - 040h
      - ``TIME_PRESCALE``
@@ -346,8 +350,8 @@ read-only register is ignored. Both complete with ``apb_pslverr`` high. Bits not
      - 0
 
 The configuration registers are sent to ``core`` as one bank. After a write, ``CONFIG_BUSY`` reads
-1 until ``core`` has applied the bank between two allocation passes, which takes up to about 10
-``pclk`` cycles. Poll it before relying on a new value. ``PHY_STATUS`` and ``FRAMING_ERRORS`` are
+1 until ``core`` has applied the bank between two allocation passes, which takes at most 12
+``pclk`` cycles while ``core`` is out of reset. Poll it before relying on a new value. ``PHY_STATUS`` and ``FRAMING_ERRORS`` are
 snapshots taken in ``core`` and may be a few ``pclk`` cycles old.
 
 Resets

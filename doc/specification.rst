@@ -1,0 +1,694 @@
+allier-ecm specification
+========================
+
+allier-ecm is the buffered connection switch of a 16-phy 24G SAS expander. It queues the checked
+OPEN address frames that the expander function block sends, ranks them and matches them to free
+phys, forwards each granted frame to its destination phy, and then carries the dwords of the
+connection in both directions through a registered 16x16 crossbar and a rate matcher at every
+transmitting phy. The expander has one such switch, and this block is all of it.
+
+The block is one flat level in ASAP7 on a seven-metal stack (M1 to M7), clocked at 900 MHz, with
+about 50,000 standard cells (estimate) and nine SRAM macros. The requirements are in the
+allier-ecm partition hand-off sheet. Where this specification and the sheet differ, the sheet
+holds. What you see at the ports and registers is specified in *allier-ecm interface*, and is
+not repeated here.
+
+Names
+-----
+
+The locked sign-off limits use these names, so they are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - name
+   * - level, top module and sign-off configuration
+     - ``allier_ecm``, ``signoff/allier_ecm.toml`` including ``signoff/allier_ecm.limits.toml``
+   * - OPENs ranked per pass
+     - parameter ``RANK_SLOTS``, 8 to 16, planned 16
+   * - clocks (SDC name on port)
+     - ``core`` on ``clk``, ``apb`` on ``pclk``
+   * - modes
+     - ``func`` and ``shift`` (scan shift)
+   * - resets
+     - ``rst_n`` (``core`` domain) and ``presetn`` (``apb`` domain), active low
+   * - test controls
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 44 16
+
+   * - unit
+     - module
+     - content
+     - planned cells
+   * - OPEN queue
+     - ``ecm_open_queue``
+     - frame assembly, frame SRAM, free list, per-port linked lists (next pointers, head, tail and count
+       in flip-flops), window loader, frame forwarder
+     - 3,500
+   * - allocator
+     - ``ecm_allocator``
+     - ``RANK_SLOTS`` window slots, load-time ranker and precedence matrix, 16x16 wavefront
+       array, phy state table, pending-source vector, response FIFO of 16 entries
+     - 18,000 at 16 slots
+   * - crossbar
+     - ``ecm_crossbar``
+     - 16 input registers at the receive ports, 16 select registers, 16:1 multiplexers for 34
+       bits plus valid, 16 output registers, reverse ready path
+     - 9,000
+   * - rate matcher
+     - ``ecm_rate_matcher`` (16), in ``ecm_rate_matcher_pair`` (8)
+     - write packer, read unpacker, fill level, idle insertion, transmit register
+     - 16 x 1,050
+   * - APB slave
+     - ``ecm_apb``
+     - registers, configuration handshake into ``core``, status snapshot into ``apb``
+     - 1,500
+   * - wrappers
+     - ``ecm_sync``, ``ecm_reset_sync``, ``ecm_clock_gate``, ``ecm_frame_sram``,
+       ``ecm_matcher_sram``
+     - two-flop synchronizer, reset synchronizer with test bypass, clock gate, the two macro
+       types
+     -
+
+The planned cells add up to 48,800, and to about 50,000 with the wrappers.
+``RANK_SLOTS`` is set after the first synthesis. At 8 slots the allocator shrinks, and a pass takes
+4 cycles in place of 2.
+
+An OPEN frame arrives on the OPEN bus as four beats with its source phy and destination port as
+sideband. The OPEN queue assembles it, runs the arrival checks against the configuration in force,
+writes the accepted frame to a free word of the frame SRAM and links it to the tail of its output
+port's queue. The window loader moves pending OPENs from the queue heads into the allocator's
+window slots in round-robin order over output ports. When the queue of the frame's port is empty,
+the slot is loaded straight from the assembly register, which avoids an SRAM read.
+
+The allocator runs one pass every 2 cycles. Each grant writes the phy state table and the two
+crossbar select registers, and queues an accept on the response bus. The frame forwarder then reads
+the frame word once and sends its eight dwords through the output register of the destination phy.
+Only after that does the crossbar open the path from the source, which keeps the data behind its
+frame.
+
+In a connection, a dword goes from ``rx`` of phy ``s`` into its input register, across the
+crossbar to the output register of phy ``d``, into the rate matcher of ``d`` and out on ``tx`` of
+``d``. Deletable idles are dropped before the rate matcher, which inserts its own whenever the
+link layer can take a dword and none is buffered.
+
+OPEN queue and frame SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame SRAM holds 64 frames of 256 bits, one a word. A frame is stored as received, because it is
+forwarded unchanged. It has a single port, shared in this priority: frame write, window load,
+forwarder read. A frame is written at most once every 4 cycles (four beats), and read at most
+twice (one window load and one forward). The sustained demand is therefore at most 3 accesses in
+4 cycles. A pass with 8 grants needs 8 forwarder reads, which take at least 8 cycles. Those reads
+delay only the start of each connection's data, not its accept.
+
+A configuration update is applied between passes. It runs the arrival checks again on every
+window slot and every queued frame, and the OPENs that now fail are answered with the matching
+reject.
+
+Allocation pipeline
+~~~~~~~~~~~~~~~~~~~
+
+Each window slot keeps its rank key, the source SAS address, the source phy, the port, the rate
+and the frame index. The key is fixed when the OPEN arrives (arrival time less arbitration wait
+time), because every waiting OPEN ages at the same rate. A newly loaded slot is compared once with
+every other valid slot, and the results are kept in a precedence matrix. The ranker therefore
+needs ``RANK_SLOTS - 1`` comparators of the key, the SAS address and the phy number, where a
+comparator for every pair of slots would need 120 and about 36,000 cells.
+
+A pass proceeds as follows:
+
+#. It reads the phy state table, the pending-source vector, the slot valid bits and the
+   precedence matrix.
+#. It forms the request matrix. The rows are the slots in rank order and the columns are phys.
+   A row takes part only when its own source phy is idle. In each port, only the ``k``
+   highest-ranked rows request, where ``k`` is the number of usable phys of the port. Where the
+   link rates of the usable phys differ, the rule in *allier-ecm interface*, section Allocation,
+   applies instead.
+#. The 16x16 wavefront array matches rows to phys. Because only those ``k`` rows request, any
+   maximal matching grants exactly them, whichever diagonal has priority.
+#. Claims are resolved. The highest-ranked OPEN of a port whose only candidate phys are pending
+   sources takes one whose own OPEN ranks lower. That OPEN is answered with a retry reject, and
+   the phy is reserved for the claimant in the next pass.
+#. It writes the phy state table, the crossbar select registers and the slot valid bits. The
+   responses are queued in the cycle after.
+
+A pass reads and writes the phy state table and the slot valid bits within its 2 cycles. The
+next pass therefore starts from the state that the last one left. Closes also write the table,
+at any time. A close only frees phys, and a pass that has read a phy as connected at worst leaves
+it for the next pass. Configuration updates, link-down among them, are applied between passes.
+Because every connection holds two phys, a pass grants at most 8 OPENs.
+
+With ``RANK_SLOTS`` below 16 the pass is split into two half-passes over 4 cycles. The
+connection latency budget below then has no margin left.
+
+The connection latency is counted in ``core`` cycles from the rising edge at which the last OPEN
+beat moves to the rising edge at which its accept moves on the response bus, with ``resp_ready``
+held high and no contention. It must be at most 12 cycles. The budget is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - step
+     - cycles at 16 slots
+     - cycles at 8 to 15 slots
+   * - arrival checks from the assembly register
+     - 1
+     - 1
+   * - window load
+     - 1
+     - 1
+   * - rank against the other slots
+     - 1
+     - 1
+   * - wait for the next pass
+     - 0 or 1
+     - 0 to 3
+   * - pass
+     - 2
+     - 4
+   * - grant, response queued
+     - 1
+     - 1
+   * - response register
+     - 1
+     - 1
+   * - total
+     - at most 8
+     - at most 12
+
+Crossbar and rate matchers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar is registered in and out, so its multiplexer paths have a whole cycle. The select
+register of each output, set by a grant, also steers the reverse ready path. ``rx_ready`` of ``s``
+is a registered flag computed from the fill level of the rate matcher of ``d``. It allows a
+transfer only while that buffer has room for every dword that can still be in flight between the
+flag and the buffer, and it paces the port to at most two transfers in any three cycles. The
+pacing keeps the offered rate (22.7 bits a cycle) below what the write slots drain (32 bits a
+cycle). No combinational path runs from any ``tx_ready`` to any ``rx_ready``.
+
+The data latency is counted from the rising edge at which a dword moves on ``rx`` to the rising
+edge that writes its last bits into the matcher SRAM of the destination phy. It must be at most
+8 cycles. The budget is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - step
+     - edge, counted from the ``rx`` transfer
+   * - input register
+     - 0
+   * - crossbar output register
+     - 1
+   * - packer staging register
+     - 2
+   * - first write slot of the phy
+     - 3 or 4
+   * - last bits written, for a dword that spans a word boundary or waits behind the bits of
+       the dword before it
+     - at most 7
+
+This leaves one cycle of margin. Without the pacing, a link layer could send 34 bits a cycle
+against a drain of 32, and the latency would reach 9 cycles after 64 dwords and 11 after 96.
+
+On the transmit side, the read unpacker takes dwords at any bit offset from a three-word read
+buffer and loads the transmit register. When no dword is buffered and the connection is open, it
+loads a deletable idle instead. A word lands two edges after its read is issued, so a buffer of two
+words runs dry at full line rate after a pause of ``tx_ready``. Three words keep ``tx_valid`` high.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 14 26 20
+
+   * - macro
+     - kit cell
+     - size (um)
+     - use
+     - instances
+   * - frame SRAM
+     - ``fakeram7_64x256``, single port, 64 words of 256 bits
+     - 33.25 x 46.8
+     - one OPEN frame a word
+     - 1, ``u_open_queue/u_frame_sram``
+   * - matcher SRAM
+     - ``fakeregfile_128x64``, one read and one write port, 128 words of 64 bits, bit write
+       mask
+     - 8.36 x 33.6
+     - rate-matcher buffers of phys ``2k`` and ``2k+1``
+     - 8, ``u_matcher_pair[k]/u_sram``
+
+Phy ``2k`` owns words 0 to 63 of its matcher SRAM and uses both ports on even cycles. Phy ``2k+1``
+owns words 64 to 127 and uses them on odd cycles. A slot of one port therefore comes every
+2 cycles and moves one 64-bit word.
+
+A phy at full line rate moves 2 dwords of 34 bits every 3 cycles, which is 45.3 bits every
+2 cycles against the 64 bits of a slot. Each port of the macro therefore gives a phy about 40%
+more bandwidth than it needs, in either slot phase. The 4,096 bits of a phy (64 words of 64 bits)
+hold a ring of 120 dwords, which is 4,080 bits. The ring wraps at bit 4,080, and the last 16 bits of
+word 63 stay unused. A write slot writes the staged bits up to the next word boundary under
+the write mask, so a dword can span two words.
+
+The kit ships no model of either macro with the pins of its LEF, so the project has its own cycle
+models of both, used by the simulator and by sign-off. The macros' Liberty is typical only, so
+both are timed with a 10% derate where the cells take 5%. Every figure that depends on macro
+timing is an estimate for that reason.
+
+Clocks
+------
+
+``core`` runs at 900 MHz (1111 ps), the 22.5 Gbaud line rate divided by 25. A 24G phy moves
+600 million dwords a second, so ``core`` is 1.5 times the dword rate of a phy, and a phy at full
+rate moves two dwords every three cycles. ``apb`` runs at 100 MHz (10 ns) and is asynchronous to
+``core``. In the ``shift`` mode both clocks run at 10 ns.
+
+The clock tree drives the matcher and frame SRAM clock pins from the register tree, not from a
+separate macro tree, to keep the SRAMs aligned with the flip-flops around them.
+
+Resets
+------
+
+Every flip-flop has a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
+``rst_n`` and ``presetn`` are asynchronous at the pins, and each domain has its own two-flop reset
+synchronizer (``ecm_reset_sync``), bypassed by ``test_mode``. The clocks must therefore run while a
+reset is held.
+
+A ``core`` reset alone clears the queue, the window and every connection, and leaves the APB
+registers as they are. When it ends, the APB side sends the whole configuration bank again, and
+``open_ready`` rises once ``core`` has applied it. An ``apb`` reset alone returns the registers to
+their defaults, with every link down, and ``core`` applies that as an ordinary configuration update.
+The effects at the ports are listed in *allier-ecm interface*, section Resets.
+
+Clock gating
+------------
+
+Clock gates (``ICGx1_ASAP7_75t_R`` in ``ecm_clock_gate``, with the test enable on ``scan_en``)
+stand on every rate matcher, on the clocks of every matcher SRAM, on the frame and link registers
+of the OPEN queue and on the response FIFO.
+
+The synchronized reset of the domain is ORed into the enable of every gate. A synchronous reset
+reaches a gated flip-flop only on an edge that the gate passes, so a gate whose enable is low at
+reset would keep random state through it (for example a response FIFO count of 5 and
+``resp_valid`` high after reset).
+
+Scan
+----
+
+The block has full scan in eight chains. Chains 0 to 6 hold ``core`` flip-flops and chain 7 holds
+``apb`` flip-flops, so no chain crosses clocks. The flip-flops are swapped for ``SDFHx*`` cells
+after the floorplan and stitched by location after global placement. No chain ends on the first
+stage of a synchronizer. The chain lengths are recorded in runs/ once the chains are stitched.
+
+``test_mode`` bypasses the reset synchronizers, so the reset pins act directly on the flip-flops.
+``scan_en`` is free in the ``shift`` mode, so its buffer tree is built and timed for both shift and
+capture.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - crossing
+     - from
+     - to
+     - scheme
+   * - configuration bank
+     - ``apb``
+     - ``core``
+     - held register bank qualified by a toggle handshake through ``ecm_sync``, applied between
+       allocation passes
+   * - status snapshot
+     - ``core``
+     - ``apb``
+     - held register bank qualified by a toggle handshake through ``ecm_sync``
+   * - ``rst_n``
+     - pin
+     - ``core``
+     - ``ecm_reset_sync``
+   * - ``presetn``
+     - pin
+     - ``apb``
+     - ``ecm_reset_sync``
+
+Every path between the two clocks is bounded with ``set_max_delay -ignore_clock_latency`` at one
+``core`` period, with hold not checked. There are no clock groups, which keeps a path that misses the
+synchronizers visible to timing.
+
+Constraints
+-----------
+
+The SDC is in ps and fF, one file for each mode, arranged by clock and interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - uncertainty
+     - 33 ps setup and 8 ps hold on every clock
+   * - derates
+     - 5% early and late on cells and nets, 10% on the two macro types
+   * - link-layer ports (``rx_*``, ``tx_*``)
+     - 500 ps input and output delay (45% of the period)
+   * - OPEN and response buses
+     - 555 ps (50%)
+   * - APB
+     - 4 ns
+   * - drivers and loads
+     - ``BUFx2_ASAP7_75t_R`` on every input but the clocks, 3 fF on every output
+   * - ``func``
+     - ``scan_en`` and ``test_mode`` held at 0
+   * - ``shift``
+     - both clocks at 10 ns, ``test_mode`` held at 1, ``scan_en`` with an input delay
+   * - crossings and resets
+     - ``set_max_delay -ignore_clock_latency`` at one period, ``set_false_path -hold``
+
+Port delays count from the mean clock arrival at the registers. There is no multicycle path.
+
+After 33 ps of uncertainty and a 5% late derate, a register-to-register path in ``core`` has about
+1,025 ps. A path from a link-layer input to its first register has 578 ps before derating, and one
+from the OPEN bus 523 ps. Timing is closed at SS, 0.63 V, 100 C, and hold also at FF. SLVT cells
+may make up at most 25% of the cells. Synthesis maps to LVT and RVT and uses SLVT only where timing
+needs it.
+
+Three paths are known timing risks:
+
+- The crossbar paths run west to east across the full width, around the keep-out and under the
+  grid straps on M6 and M7.
+- The wrapped diagonal of the wavefront array and the rank order fan out to every output select
+  and cannot be pipelined, because the connection latency is fixed.
+- The read and idle-insertion decision of each rate matcher sits directly behind a read of its
+  shared macro.
+
+Floorplan
+---------
+
+The cost-down of the expander removes M8, M9 and their vias (V7 and V8) from the product (the
+allier-ecm partition hand-off sheet, section The technology change). A build step derives a seven-metal
+platform from the installed ASAP7 platform, outside the repository, and removes those layers from
+the technology LEF, the layer map, the RC tables and the router set-up. The kit's DRC and LVS
+decks apply unchanged. Signals and the power grid share M1 to M7, and nothing is drawn above M7.
+
+Outline
+~~~~~~~
+
+The outline is a rectangle 1.4 times as wide as it is high, sized for 48% utilization. The
+utilization is the standard-cell and macro area over the core area less the keep-out. The estimate
+that follows fixes the plan. The outline itself is derived from the synthesized netlist by the
+floorplan script at RTL freeze, and recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area (um2)
+   * - standard cells after scan (estimate, about 0.14 um2 a cell)
+     - 7,000
+   * - 8 matcher SRAMs, 8.36 x 33.6 um each
+     - 2,247
+   * - frame SRAM, 33.25 x 46.8 um
+     - 1,556
+   * - total placed area
+     - 10,803
+   * - core less keep-out at 48%
+     - 22,507
+
+The keep-out is 10% of the die area. With the die close to the core, the die is then about
+22,507 / 0.9 = 25,000 um2, or 187 by 134 um at 1.4:1. A margin of about 1 um between core and die
+on every side brings the die near 190 by 136 um, with a core about 188 by 134 um.
+
+The hold buffers at the SRAM inputs come on top of this. The kit's macros need about 50 ps of hold
+at every corner, which is about five buffers an input. That is 144 inputs for each matcher SRAM and
+264 for the frame SRAM, about 7,100 buffers and 500 um2 in all (estimate), and it raises the
+utilization to about 50% after repair.
+
+Keep-out
+~~~~~~~~
+
+The keep-out for the process monitor of the chip is a rectangle of 10% of the die area, about
+2,570 um2 at the estimated die, centered on the north edge. Placement is blocked in it, and routing
+is blocked on M1 to M5 and V1 to V5. Only M6 and M7 cross it. The floorplan script sets its width
+and depth from the die and records them in runs/.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Four matcher SRAMs stacked are 4 x 33.6 = 134.4 um, more than the core height of about 134 um, with
+no room left for routing between them. Each side therefore takes a block of two columns of two
+SRAMs, 67.2 um high, in link-layer order (phys 0 to 7 on the west side, 8 to 15 on the east).
+
+The kit's macros have every signal pin on their west edge, on M4. A macro whose pins face east is
+placed mirrored about the vertical axis (``MY``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - macro
+     - pins face
+     - orientation
+   * - outer column, west side
+     - the die edge (west)
+     - ``R0``
+   * - inner column, west side
+     - the core (east)
+     - ``MY``
+   * - inner column, east side
+     - the core (west)
+     - ``R0``
+   * - outer column, east side
+     - the die edge (east)
+     - ``MY``
+   * - frame SRAM
+     - the allocator (east)
+     - ``MY``
+
+The two rate matchers of each outer SRAM sit in the strip between the die edge and the column,
+beside the link pins. Those of each inner SRAM sit inboard of it. The gap between the columns is
+for routing on M5 to M7 only. Each SRAM needs room beside its pin edge for its hold buffers, about
+720 cells (about 50 um2) for a matcher SRAM.
+
+The macros obstruct M1 to M4, and M5 and M7 run north to south, so every signal that crosses a
+block from east to west does so on M6. Over the 67.2 um of a block there are 1,050 M6 tracks, and
+840 after the grid takes its 20%. At most about 580 signals cross it on each side (estimate): the
+receive ports of the eight phys (288), the transmit ports of the four phys of the inner column
+(144) and the crossbar outputs to the four rate matchers of the outer column (about 144).
+
+The crossbar spans the middle of the core, south of the keep-out. The frame SRAM stands on the south
+edge left of center, with its pins facing east toward the allocator.
+
+Pin edges
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - pins
+     - count
+     - edge
+   * - phys 0 to 7, receive and transmit interleaved by phy
+     - 576
+     - west, in link-layer order from north to south
+   * - phys 8 to 15, receive and transmit interleaved by phy
+     - 576
+     - east, in link-layer order from north to south
+   * - OPEN bus
+     - 75
+     - south, below the frame SRAM
+   * - response bus
+     - 18
+     - south, below the allocator
+   * - APB
+     - 81
+     - south, east of the response bus
+   * - clocks, resets and test
+     - 22
+     - south
+
+The 576 pins of a side edge are about one every 0.23 um, or one in five M4 tracks.
+
+Power grid
+----------
+
+The grid has followpin rails on M1 and M2 and straps on M5, M6 and M7, with nothing above M7. The
+M5 straps cross the macros and connect to the macro supply rails on M4. Straps on M6 and M7 may take
+at most 20% of their tracks over the core. At a pitch of 0.064 um on both layers, that is about
+590 of the 2,930 M7 tracks across the core width and about 420 of the 2,090 M6 tracks across its
+height. The signals that cross the matcher SRAM blocks on M6 are counted against what remains.
+
+M1 to M5 stop at the keep-out, and M6 and M7 cross it.
+
+The supplies are fed at bump points on M7, every 50 um for each net, which gives about four by three
+points a net over the die. The static IR analysis uses those points, with 3 mW for each matcher
+SRAM and 5 mW for the frame SRAM (29 mW of macro power in all) and the cell power of the workload.
+The static drop must be within 3% on each rail.
+
+Verification
+------------
+
+The specification and the reference model come before the RTL. The top-level testbench is written
+from this specification and *allier-ecm interface* by someone other than the RTL author, and checks
+the RTL against the reference model.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model covers the connection protocol: arrival checks, ranking, allocation and
+claims, connections, closes, link-down and configuration updates. For each OPEN it predicts the
+response and the forwarded frame, and for each connection the dwords on ``tx``. Where
+*allier-ecm interface* leaves an outcome or an order free, the model accepts any of the allowed
+ones. A cycle model of the rate matcher and its shared macro checks the read buffer, the
+slot sharing and the data latency budget.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the connection protocol at three phys with one two-phy wide port, the
+smallest size at which OPENs collide. They check ownership, data, order and deadlock. ``make model``
+runs them, outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - model
+     - content
+   * - message model
+     - the OPENs, responses, closes and configuration updates as messages between the phys and
+       the allocator. A message that a state does not expect is an error.
+   * - pipeline model
+     - the allocation pass cycle by cycle, with the phy state table, the slot valid bits and the
+       pending-source vector, and only the stalls and bypasses given here. Closes and
+       configuration updates write the table while passes run.
+
+The models have not been run yet. Each counterexample they give becomes a testbench run.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - content
+   * - ``workload``
+     - all 16 phys at full rate in 8 connections, both slot phases, with a ``tx_ready`` pause
+       before the measured window. It gives the activity for power.
+   * - ``uncontended_open``
+     - one OPEN with no contention, and the forwarded frame against the frame sent
+   * - ``contention``
+     - ranking under contention, with equal keys and equal SAS addresses
+   * - ``wide_port``
+     - wide ports, with back-to-back passes on one port
+   * - ``crossing_opens``
+     - crossing OPENs, a cycle of four, and an OPEN that arrives during a window load
+   * - ``config_change``
+     - rejects, link down, a lowered rate, a map change and an ``apb`` reset under pending OPENs
+   * - ``rate_mismatch``
+     - idle insertion between phys at different rates
+   * - ``backpressure``
+     - ``tx_ready`` and ``resp_ready`` held low at random
+   * - ``close_link_down``
+     - closes in both orders and link-down in mid-connection
+   * - ``apb``
+     - every register, unmapped addresses and ``CONFIG_BUSY``
+   * - ``core_reset`` and ``apb_reset``
+     - each reset alone in mid-traffic, and an access in the first cycle after it ends
+
+Every run that grants an OPEN compares the eight forwarded dwords with the frame that it sent.
+The runs check that no phy has two partners and that no phy moves more than two dwords in any three
+cycles.
+
+The ``workload`` run prints ``FIGURE phy_dwords_per_kcycle N``, the lowest of the 32 streams' data
+dwords per 1000 cycles, which must be at least 666. The ``uncontended_open`` run alone prints
+``FIGURE open_accept_cycles N``, the connection latency defined above.
+
+Own tests
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - test
+     - content
+   * - data latency test
+     - the data latency budget with back-to-back offered traffic on ``rx``
+   * - allocator array unit test
+     - the 16x16 array with every priority diagonal, and wide ports of 2 and 4 phys
+   * - scan shift simulation
+     - a pattern shifted through every chain
+   * - four-state reset simulation
+     - no control output is unknown after reset
+   * - SLVT share
+     - the share of SLVT cells in the routed netlist
+   * - floorplan check
+     - utilization, keep-out, pin sides, macro places and orientation, scan chains, routing
+       layers and strap tracks of the placed design, in CI
+   * - GDS layer check
+     - no shape or via above M7 in the final GDS
+
+The block is one flat level, so no flat timing run across levels is needed.
+
+Sign-off
+~~~~~~~~
+
+CI runs the sign-off command on the ``lock``, ``design`` and ``bench`` checks, with mutants
+from the first landing whose testbench passes and coverage from RTL freeze. It also runs the flow
+through global placement and the early sign-off check on its result, and proves the netlist of
+that flow equal to the RTL. ``make signoff`` rebuilds the block from a clean checkout to GDS and
+runs the whole sign-off command and the own tests. It runs outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - target
+     - limit
+     - checked by
+   * - ``core`` timing at 900 MHz, ``apb`` at 100 MHz, both modes
+     - no negative slack
+     - sign-off timing
+   * - throughput
+     - ``phy_dwords_per_kcycle`` at least 666
+     - ``workload``, sign-off goals
+   * - connection latency
+     - ``open_accept_cycles`` at most 12
+     - ``uncontended_open``, sign-off goals
+   * - data latency
+     - at most 8 cycles
+     - data latency test
+   * - cells
+     - about 50,000
+     - cells by module at the first synthesis (runs/), sign-off size
+   * - SLVT share
+     - at most 25% of cells
+     - SLVT share
+   * - static IR drop
+     - 3% on each rail
+     - sign-off IR
+   * - strap tracks on M6 and M7
+     - at most 20% over the core
+     - floorplan check
+   * - metal stack
+     - no shape or via above M7 in the GDS
+     - GDS layer check, sign-off routing
