@@ -1,0 +1,30 @@
+// Arrival checks
+
+module ecm_queue_checker
+  import ecm_pkg::*;
+(
+  input  logic [PHY_W-1:0]          src,
+  input  logic [PORT_W-1:0]         port,
+  input  logic [RATE_W-1:0]         rate,
+  input  logic [NUM_PHYS-1:0]       link_up,
+  input  logic [NUM_PHYS*4-1:0]     link_rate,
+  input  logic [NUM_PHYS*4-1:0]     port_map,
+  output logic [3:0]                result
+);
+
+  logic [NUM_PHYS-1:0] member;
+  logic [NUM_PHYS-1:0] fast_enough;
+
+  // Find the phys of the port that could serve, leaving out the source
+  always_comb begin
+    for (int phy = 0; phy < NUM_PHYS; phy++) begin
+      member[phy] = link_up[phy] & (port_map[4*phy +: 4] == port) & (PHY_W'(phy) != src);
+      fast_enough[phy] = link_rate[4*phy +: 4] >= rate;
+    end
+  end
+
+  assign result = (member == '0) ? RESULT_NO_DESTINATION
+                : ((member & fast_enough) == '0) ? RESULT_BAD_RATE
+                : RESULT_ACCEPT;
+
+endmodule
