@@ -228,8 +228,7 @@ longest arbitration wait time is 32.8 s.
 Allocation
 ----------
 
-An allocation pass runs every 2 cycles with 16 window slots (``RANK_SLOTS``), or every 4 cycles
-with 8 to 15. A phy is usable for an OPEN when it belongs to the
+An allocation pass runs every 2 cycles, at any window size (``RANK_SLOTS``, 8 to 16). A phy is usable for an OPEN when it belongs to the
 OPEN's port, is not the source, has its link up at a link rate at least the requested rate, is
 idle (not in a connection and not reserved for another OPEN), and is not a pending source. An
 OPEN takes part in a pass only when its own source phy is idle.

@@ -1,0 +1,792 @@
+// Connection allocator
+
+module ecm_allocator
+  import ecm_pkg::*;
+#(
+  parameter int RANK_SLOTS = 16
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+
+  input  logic                  cfg_valid,
+  input  logic [15:0]           cfg_link_up,
+  input  logic [63:0]           cfg_link_rate,
+  input  logic [63:0]           cfg_port,
+  input  logic [15:0]           cfg_prescale,
+  output logic                  cfg_applied,
+
+  output logic [15:0]           live_link_up,
+  output logic [63:0]           live_link_rate,
+  output logic [63:0]           live_port,
+  output logic [15:0]           live_prescale,
+  output logic                  cfg_ready,
+  output logic                  cfg_update,
+
+  output logic [15:0]           pending_src,
+
+  input  logic                  arrive_valid,
+  input  logic [3:0]            arrive_src,
+  input  logic [3:0]            arrive_port,
+
+  input  logic                  qrej_valid,
+  output logic                  qrej_ready,
+  input  logic [3:0]            qrej_result,
+  input  logic [3:0]            qrej_src,
+  input  logic [3:0]            qrej_port,
+  input  logic                  qrej_clear_pending,
+
+  input  logic                  load_valid,
+  output logic                  load_ready,
+  input  logic [KEY_W-1:0]      load_key,
+  input  logic [SAS_W-1:0]      load_sas,
+  input  logic [3:0]            load_src,
+  input  logic [3:0]            load_port,
+  input  logic [3:0]            load_rate,
+
+  output logic [15:0]           drop_src,
+  output logic [15:0]           grant_src,
+  output logic [63:0]           grant_dst,
+
+  input  logic                  fwd_done,
+  input  logic [3:0]            fwd_done_src,
+
+  output logic [15:0]           connect_mask,
+  output logic [63:0]           connect_partner,
+  output logic [15:0]           rx_open,
+  output logic [15:0]           tx_open,
+  input  logic [15:0]           rx_close,
+  input  logic [15:0]           close_sent,
+  output logic [15:0]           break_mask,
+  output logic [15:0]           break_close,
+
+  output logic                  resp_valid,
+  input  logic                  resp_ready,
+  output logic [15:0]           resp_data,
+
+  output logic [15:0]           status_connected,
+  output logic [63:0]           status_partner
+);
+
+  localparam int SLOTS = RANK_SLOTS;
+  localparam int SLOT_W = $clog2(SLOTS);
+
+  // configuration in force
+  logic [15:0] live_link_up_q;
+  logic [15:0][3:0] live_rate_q;
+  logic [15:0][3:0] live_port_q;
+  logic [15:0] live_prescale_q;
+  logic cfg_ready_q;
+  logic cfg_applied_q;
+
+  // pass sequencing
+  logic phase_q;
+  logic pass_p1_q;
+  logic [3:0] diagonal_q;
+  logic walking_q;
+  logic [SLOT_W-1:0] walk_index_q;
+
+  // window slots
+  logic [SLOTS-1:0] slot_valid_q;
+  logic [SLOTS-1:0] slot_ranked_q;
+  wire [SLOTS-1:0][KEY_W-1:0] slot_key;
+  wire [SLOTS-1:0][SAS_W-1:0] slot_sas;
+  wire [SLOTS-1:0][3:0] slot_src;
+  wire [SLOTS-1:0][15:0] slot_src_onehot;
+  wire [SLOTS-1:0][3:0] slot_port;
+  wire [SLOTS-1:0][3:0] slot_rate;
+  wire [SLOTS-1:0][15:0] port_mask;
+  wire [SLOTS-1:0][15:0] serve_mask;
+  logic [SLOTS-1:0] reserve_valid_q;
+  logic [SLOTS-1:0][3:0] reserve_phy_q;
+  logic [SLOTS-1:0][15:0] phy_precedence_q;
+  logic [SLOTS-1:0] answer_q;
+  logic [SLOTS-1:0][1:0] answer_code_q;
+  logic [SLOTS-1:0][3:0] answer_dst_q;
+  wire [SLOTS-1:0][SLOTS-1:0] precedence;
+  wire [SLOTS-1:0][SLOTS-1:0] same_port;
+
+  // slot being ranked
+  logic rank_pending_q;
+  logic [SLOTS-1:0] rank_slot_q;
+  logic [KEY_W-1:0] rank_key_q;
+  logic [SAS_W-1:0] rank_sas_q;
+  logic [3:0] rank_src_q;
+  logic [3:0] rank_port_q;
+
+  // phy state table
+  logic [15:0] connected_q;
+  logic [15:0] closing_q;
+  logic [15:0][3:0] partner_q;
+  logic [15:0] tx_ended_q;
+  logic [15:0] rx_open_q;
+  logic [15:0] tx_open_q;
+  logic [15:0] reserved_q;
+  logic [15:0] pending_q;
+  logic [15:0][3:0] source_port_q;
+
+  // claim victim still in the queue
+  logic queue_victim_q;
+  logic [3:0] queue_victim_src_q;
+
+  // registered pulses
+  logic [SLOTS-1:0] fresh_grant_q;
+  logic [15:0] drop_src_q;
+  logic [15:0] grant_src_q;
+  logic [15:0] connect_mask_q;
+  logic [15:0] break_mask_q;
+  logic [15:0] break_close_q;
+
+  logic [15:0] busy;
+  logic [15:0] answering;
+
+  assign busy = connected_q | closing_q;
+
+  always_comb begin
+    answering = queue_victim_q ? (16'(1) << queue_victim_src_q) : '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      answering = answering | (answer_q[slot] ? slot_src_onehot[slot] : '0);
+    end
+  end
+
+  // Drain up to two answers a cycle into the response FIFO
+
+  logic [SLOTS:0] drain_candidates;
+  logic [SLOTS:0] drain_first;
+  logic [SLOTS:0] drain_second;
+  logic [SLOTS:0] drain_rest;
+  logic [4:0] fifo_free;
+  logic lane_first_push;
+  logic lane_second_push;
+  logic drain_complete;
+  logic [15:0] lane_first_data;
+  logic [15:0] lane_second_data;
+  logic [SLOTS:0] drained;
+  logic [15:0] drained_src;
+  logic qrej_push;
+
+  assign drain_candidates = {answer_q, queue_victim_q};
+  assign drain_first = drain_candidates & (~drain_candidates + 1'b1);
+  assign drain_rest = drain_candidates & ~drain_first;
+  assign drain_second = drain_rest & (~drain_rest + 1'b1);
+
+  assign lane_first_push = (drain_first != '0) & (fifo_free != '0);
+  assign lane_second_push = (drain_second != '0) & (fifo_free > 5'd1);
+  assign drain_complete = ((drain_rest & ~drain_second) == '0)
+                        & ((drain_first == '0) | lane_first_push)
+                        & ((drain_second == '0) | lane_second_push);
+
+  always_comb begin
+    lane_first_data = drain_first[0]
+                    ? {source_port_q[queue_victim_src_q], 4'd0, queue_victim_src_q, RESULT_RETRY}
+                    : '0;
+    lane_second_data = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [15:0] word;
+      word = {slot_port[slot], answer_dst_q[slot], slot_src[slot], 2'b00, answer_code_q[slot]};
+      lane_first_data = lane_first_data | (drain_first[slot+1] ? word : '0);
+      lane_second_data = lane_second_data | (drain_second[slot+1] ? word : '0);
+    end
+  end
+
+  assign drained = (lane_first_push ? drain_first : '0) | (lane_second_push ? drain_second : '0);
+
+  always_comb begin
+    drained_src = drained[0] ? (16'(1) << queue_victim_src_q) : '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      drained_src = drained_src | (drained[slot+1] ? slot_src_onehot[slot] : '0);
+    end
+  end
+
+  // Queue rejects take the room that the lanes leave
+  assign qrej_ready = (fifo_free > (5'(lane_first_push) + 5'(lane_second_push)));
+  assign qrej_push = qrej_valid & qrej_ready;
+
+  ecm_alloc_response_fifo #(
+    .PUSHES(3)
+  ) u_response_fifo (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .push_valid  ({qrej_push, lane_second_push, lane_first_push}),
+    .push_data   ({{qrej_port, 4'd0, qrej_src, qrej_result}, lane_second_data, lane_first_data}),
+    .free_entries(fifo_free),
+    .resp_valid  (resp_valid),
+    .resp_ready  (resp_ready),
+    .resp_data   (resp_data)
+  );
+
+  // Sequence passes, configuration updates and the recheck walk
+
+  logic pass_start;
+  logic apply_now;
+  logic walk_last;
+  logic [SLOTS-1:0] walk_slot;
+
+  // A pass starts only once the previous pass's answers are all in the FIFO,
+  // so that responses keep the order of their passes
+  assign pass_start = ~phase_q & ~walking_q & ~cfg_valid & drain_complete;
+  assign apply_now = cfg_valid & ~walking_q & ~pass_p1_q & (fresh_grant_q == '0);
+  assign walk_last = (walk_index_q == SLOT_W'(SLOTS - 1));
+
+  always_comb begin
+    walk_slot = '0;
+    walk_slot[walk_index_q] = walking_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase_q <= 1'b0;
+      pass_p1_q <= 1'b0;
+      diagonal_q <= '0;
+      walking_q <= 1'b0;
+      walk_index_q <= '0;
+    end else begin
+      phase_q <= ~phase_q;
+      pass_p1_q <= pass_start;
+      diagonal_q <= diagonal_q + 4'(pass_p1_q);
+      if (apply_now) begin
+        walking_q <= 1'b1;
+      end else if (walk_last) begin
+        walking_q <= 1'b0;
+      end
+      walk_index_q <= walking_q ? walk_index_q + 1'b1 : '0;
+    end
+  end
+
+  // Take the bank between passes and break the connections that it ends
+
+  logic [15:0] port_changed;
+  logic [15:0] broken_self;
+  logic [15:0] partner_broken;
+  logic [15:0] break_now;
+  logic [15:0] close_now;
+
+  always_comb begin
+    for (int phy = 0; phy < 16; phy++) begin
+      port_changed[phy] = (cfg_port[4*phy +: 4] != live_port_q[phy]);
+    end
+    broken_self = apply_now ? (busy & (~cfg_link_up | port_changed)) : '0;
+    for (int phy = 0; phy < 16; phy++) begin
+      partner_broken[phy] = connected_q[phy] & broken_self[partner_q[phy]];
+    end
+    break_now = broken_self | partner_broken;
+    close_now = partner_broken & ~broken_self & cfg_link_up;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      live_link_up_q <= '0;
+      live_rate_q <= '0;
+      live_prescale_q <= '0;
+      cfg_ready_q <= 1'b0;
+      cfg_applied_q <= 1'b0;
+      for (int phy = 0; phy < 16; phy++) begin
+        live_port_q[phy] <= 4'(phy);
+      end
+    end else begin
+      cfg_applied_q <= apply_now;
+      if (apply_now) begin
+        live_link_up_q <= cfg_link_up;
+        live_rate_q <= cfg_link_rate;
+        live_port_q <= cfg_port;
+        live_prescale_q <= cfg_prescale;
+        cfg_ready_q <= 1'b1;
+      end
+    end
+  end
+
+  // Compute the phy masks of a loaded or rechecked slot
+
+  logic load_fire;
+  logic [3:0] mask_port;
+  logic [3:0] mask_rate;
+  logic [15:0] new_port_mask;
+  logic [15:0] new_serve_mask;
+  logic [15:0] walk_others;
+  logic walk_no_destination;
+  logic walk_bad_rate;
+  logic walk_reject;
+
+  assign mask_port = walking_q ? slot_port[walk_index_q] : load_port;
+  assign mask_rate = walking_q ? slot_rate[walk_index_q] : load_rate;
+
+  always_comb begin
+    for (int phy = 0; phy < 16; phy++) begin
+      new_port_mask[phy] = (live_port_q[phy] == mask_port);
+      new_serve_mask[phy] = new_port_mask[phy] & (live_rate_q[phy] >= mask_rate);
+    end
+  end
+
+  assign walk_others = live_link_up_q & ~slot_src_onehot[walk_index_q];
+  assign walk_no_destination = ~|(new_port_mask & walk_others);
+  assign walk_bad_rate = ~|(new_serve_mask & walk_others);
+  assign walk_reject = walking_q & slot_valid_q[walk_index_q] & (walk_no_destination | walk_bad_rate);
+
+  // Load one OPEN into the lowest free slot in the first cycle of a pass
+
+  logic [SLOTS-1:0] slot_free;
+  logic [SLOTS-1:0] load_slot;
+
+  assign slot_free = ~slot_valid_q & ~answer_q;
+  assign load_slot = slot_free & (~slot_free + 1'b1);
+  assign load_ready = ~phase_q & ~walking_q & ~cfg_valid & (slot_free != '0) & (drop_src_q == '0);
+  assign load_fire = load_valid & load_ready;
+
+  // Store the slot fields behind clock gates, because they change only when the slot is loaded
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic field_clk;
+    logic mask_clk;
+
+    ecm_clock_gate u_field_gate (
+      .clk        (clk),
+      .enable     (load_fire & load_slot[slot]),
+      .reset      (rst),
+      .test_enable(scan_en),
+      .gated_clk  (field_clk)
+    );
+
+    ecm_clock_gate u_mask_gate (
+      .clk        (clk),
+      .enable     ((load_fire & load_slot[slot]) | walk_slot[slot]),
+      .reset      (rst),
+      .test_enable(scan_en),
+      .gated_clk  (mask_clk)
+    );
+
+    logic [KEY_W-1:0] key_q;
+    logic [SAS_W-1:0] sas_q;
+    logic [3:0] src_q;
+    logic [15:0] src_onehot_q;
+    logic [3:0] port_q;
+    logic [3:0] rate_q;
+    logic [15:0] port_mask_q;
+    logic [15:0] serve_mask_q;
+
+    always_ff @(posedge field_clk) begin
+      key_q <= load_key;
+      sas_q <= load_sas;
+      src_q <= load_src;
+      src_onehot_q <= 16'(1) << load_src;
+      port_q <= load_port;
+      rate_q <= load_rate;
+    end
+
+    always_ff @(posedge mask_clk) begin
+      port_mask_q <= new_port_mask;
+      serve_mask_q <= new_serve_mask;
+    end
+
+    assign slot_key[slot] = key_q;
+    assign slot_sas[slot] = sas_q;
+    assign slot_src[slot] = src_q;
+    assign slot_src_onehot[slot] = src_onehot_q;
+    assign slot_port[slot] = port_q;
+    assign slot_rate[slot] = rate_q;
+    assign port_mask[slot] = port_mask_q;
+    assign serve_mask[slot] = serve_mask_q;
+  end
+
+  // Rank the new slot against the others in the next cycle
+
+  logic rank_clk;
+  logic [SLOTS-1:0] rank_wins;
+
+  ecm_clock_gate u_rank_gate (
+    .clk        (clk),
+    .enable     (load_fire),
+    .reset      (rst),
+    .test_enable(scan_en),
+    .gated_clk  (rank_clk)
+  );
+
+  always_ff @(posedge rank_clk) begin
+    rank_slot_q <= load_slot;
+    rank_key_q <= load_key;
+    rank_sas_q <= load_sas;
+    rank_src_q <= load_src;
+    rank_port_q <= load_port;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rank_pending_q <= 1'b0;
+    end else begin
+      rank_pending_q <= load_fire;
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_rank
+    ecm_alloc_rank_compare u_compare (
+      .first_key  (rank_key_q),
+      .first_sas  (rank_sas_q),
+      .first_src  (rank_src_q),
+      .second_key (slot_key[slot]),
+      .second_sas (slot_sas[slot]),
+      .second_src (slot_src[slot]),
+      .first_wins (rank_wins[slot])
+    );
+  end
+
+  logic [SLOTS-1:0] rank_same_port;
+  logic [15:0] rank_wins_by_phy;
+
+  always_comb begin
+    rank_wins_by_phy = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      rank_same_port[slot] = (rank_port_q == slot_port[slot]);
+      rank_wins_by_phy = rank_wins_by_phy
+                       | ((slot_valid_q[slot] & slot_ranked_q[slot] & rank_wins[slot]) ? slot_src_onehot[slot] : '0);
+    end
+  end
+
+  // Keep one bit for each pair of slots, because the precedence order is
+  // antisymmetric and the port relation symmetric
+  for (genvar first = 0; first < SLOTS; first++) begin : g_first
+    assign precedence[first][first] = 1'b0;
+    assign same_port[first][first] = 1'b1;
+    for (genvar second = first + 1; second < SLOTS; second++) begin : g_second
+      logic first_above_q;
+      logic same_port_q;
+
+      always_ff @(posedge clk) begin
+        if (rank_pending_q & rank_slot_q[first]) begin
+          first_above_q <= rank_wins[second];
+          same_port_q <= rank_same_port[second];
+        end else if (rank_pending_q & rank_slot_q[second]) begin
+          first_above_q <= ~rank_wins[first];
+          same_port_q <= rank_same_port[first];
+        end
+      end
+
+      assign precedence[first][second] = first_above_q;
+      assign precedence[second][first] = ~first_above_q;
+      assign same_port[first][second] = same_port_q;
+      assign same_port[second][first] = same_port_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (rank_pending_q & rank_slot_q[slot]) begin
+        phy_precedence_q[slot] <= rank_wins_by_phy;
+      end else if (rank_pending_q) begin
+        phy_precedence_q[slot][rank_src_q] <= ~rank_wins[slot];
+      end
+    end
+  end
+
+  // Run the pass
+
+  logic [SLOTS-1:0] row_grant;
+  logic [SLOTS-1:0][3:0] row_phy;
+  logic [15:0] column_grant;
+  logic claim_valid;
+  logic [SLOTS-1:0] claim_row;
+  logic [15:0] victim_phy;
+  logic [SLOTS-1:0] victim_row;
+  logic [SLOTS-1:0] pass_grant;
+  logic [SLOTS-1:0] pass_victim;
+  logic [SLOTS-1:0] pass_claim;
+
+  ecm_alloc_pass #(
+    .ROWS(SLOTS)
+  ) u_pass (
+    .clk            (clk),
+    .diagonal       (diagonal_q),
+    .row_ranked     (slot_valid_q & slot_ranked_q),
+    .row_present    (slot_valid_q),
+    .row_src        (slot_src_onehot),
+    .port_mask      (port_mask),
+    .serve_mask     (serve_mask),
+    .row_reserved   (reserve_valid_q),
+    .row_reserve_phy(reserve_phy_q),
+    .precedence     (precedence),
+    .same_port      (same_port),
+    .phy_precedence (phy_precedence_q),
+    .phy_idle       (~busy),
+    .phy_reserved   (reserved_q),
+    .link_up        (live_link_up_q),
+    .pending        (pending_q),
+    .answering      (answering),
+    .row_grant      (row_grant),
+    .row_phy        (row_phy),
+    .column_grant   (column_grant),
+    .claim_valid    (claim_valid),
+    .claim_row      (claim_row),
+    .victim_phy     (victim_phy),
+    .victim_row     (victim_row)
+  );
+
+  assign pass_grant = pass_p1_q ? row_grant : '0;
+  assign pass_victim = (pass_p1_q & claim_valid) ? victim_row : '0;
+  assign pass_claim = (pass_p1_q & claim_valid) ? claim_row : '0;
+
+  logic [3:0] victim_index;
+
+  always_comb begin
+    victim_index = '0;
+    for (int phy = 0; phy < 16; phy++) begin
+      victim_index = victim_index | (victim_phy[phy] ? 4'(phy) : 4'd0);
+    end
+  end
+
+  // Update the slot states
+
+  logic [SLOTS-1:0] slot_answered;
+  logic [SLOTS-1:0] slot_release;
+  logic [15:0] reserve_release;
+
+  assign slot_answered = pass_grant | pass_victim | (walk_reject ? walk_slot : '0);
+  assign slot_release = slot_answered | pass_claim;
+
+  always_comb begin
+    reserve_release = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      reserve_release = reserve_release
+                      | ((slot_release[slot] & reserve_valid_q[slot]) ? (16'(1) << reserve_phy_q[slot]) : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid_q <= '0;
+      slot_ranked_q <= '0;
+      answer_q <= '0;
+      reserve_valid_q <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (load_fire & load_slot[slot]) begin
+          slot_valid_q[slot] <= 1'b1;
+        end else if (slot_answered[slot]) begin
+          slot_valid_q[slot] <= 1'b0;
+        end
+        if (load_fire & load_slot[slot]) begin
+          slot_ranked_q[slot] <= 1'b0;
+        end else if (rank_pending_q & rank_slot_q[slot]) begin
+          slot_ranked_q[slot] <= 1'b1;
+        end
+        if (slot_answered[slot]) begin
+          answer_q[slot] <= 1'b1;
+        end else if (drained[slot+1]) begin
+          answer_q[slot] <= 1'b0;
+        end
+        if (pass_claim[slot]) begin
+          reserve_valid_q[slot] <= 1'b1;
+        end else if (slot_release[slot] | (load_fire & load_slot[slot])) begin
+          reserve_valid_q[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (pass_claim[slot]) begin
+        reserve_phy_q[slot] <= victim_index;
+      end
+      if (pass_grant[slot]) begin
+        answer_code_q[slot] <= RESULT_ACCEPT[1:0];
+        answer_dst_q[slot] <= row_phy[slot];
+      end else if (pass_victim[slot]) begin
+        answer_code_q[slot] <= RESULT_RETRY[1:0];
+        answer_dst_q[slot] <= '0;
+      end else if (walk_reject & walk_slot[slot]) begin
+        answer_code_q[slot] <= walk_no_destination ? RESULT_NO_DESTINATION[1:0] : RESULT_BAD_RATE[1:0];
+        answer_dst_q[slot] <= '0;
+      end
+    end
+  end
+
+  // Connect the phys of a pass's grants in the cycle after it
+
+  logic [15:0] grant_sources;
+  logic [15:0] fresh_sources;
+  logic [15:0] fresh_destinations;
+  logic [15:0][3:0] fresh_partner;
+
+  always_comb begin
+    grant_sources = '0;
+    fresh_sources = '0;
+    fresh_destinations = '0;
+    fresh_partner = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [15:0] destination_onehot;
+      destination_onehot = fresh_grant_q[slot] ? (16'(1) << answer_dst_q[slot]) : '0;
+      grant_sources = grant_sources | (pass_grant[slot] ? slot_src_onehot[slot] : '0);
+      fresh_sources = fresh_sources | (fresh_grant_q[slot] ? slot_src_onehot[slot] : '0);
+      fresh_destinations = fresh_destinations | destination_onehot;
+      for (int phy = 0; phy < 16; phy++) begin
+        if (fresh_grant_q[slot] & slot_src_onehot[slot][phy]) begin
+          fresh_partner[phy] = fresh_partner[phy] | answer_dst_q[slot];
+        end
+        if (destination_onehot[phy]) begin
+          fresh_partner[phy] = fresh_partner[phy] | slot_src[slot];
+        end
+      end
+    end
+  end
+
+  // Track closes until both directions have ended
+
+  logic [15:0] new_connections;
+  logic [15:0] ended;
+  logic [15:0] both_ended;
+  logic [15:0] forward_done;
+
+  assign new_connections = pass_p1_q ? (column_grant | grant_sources) : '0;
+  assign ended = tx_ended_q | (close_sent & connected_q);
+  assign forward_done = fwd_done ? (connected_q & (16'(1) << fwd_done_src)) : '0;
+
+  always_comb begin
+    for (int phy = 0; phy < 16; phy++) begin
+      both_ended[phy] = connected_q[phy] & ended[phy] & ended[partner_q[phy]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      connected_q <= '0;
+      closing_q <= '0;
+      tx_ended_q <= '0;
+      rx_open_q <= '0;
+      tx_open_q <= '0;
+      reserved_q <= '0;
+      pending_q <= '0;
+    end else begin
+      connected_q <= (connected_q & ~both_ended & ~break_now) | new_connections;
+      closing_q <= (closing_q & ~close_sent & ~broken_self) | close_now;
+      tx_ended_q <= ended & ~both_ended & ~break_now & ~new_connections;
+      rx_open_q <= (rx_open_q & ~rx_close & ~break_now) | fresh_destinations | forward_done;
+      tx_open_q <= (tx_open_q & ~close_sent & ~break_now) | fresh_sources | fresh_destinations;
+      reserved_q <= (reserved_q & ~reserve_release) | ((pass_p1_q & claim_valid) ? victim_phy : '0);
+      pending_q <= (pending_q & ~drained_src & ~((qrej_push & qrej_clear_pending) ? (16'(1) << qrej_src) : '0))
+                 | (arrive_valid ? (16'(1) << arrive_src) : '0);
+    end
+  end
+
+  // Reset the partners too, because they index the close and break logic
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      partner_q <= '0;
+    end else begin
+      for (int phy = 0; phy < 16; phy++) begin
+        if (fresh_sources[phy] | fresh_destinations[phy]) begin
+          partner_q[phy] <= fresh_partner[phy];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive_valid) begin
+      source_port_q[arrive_src] <= arrive_port;
+    end
+  end
+
+  // Keep a claim victim that is still in the queue until its retry is queued
+
+  logic queue_victim_now;
+
+  assign queue_victim_now = pass_p1_q & claim_valid & (victim_row == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_victim_q <= 1'b0;
+    end else if (queue_victim_now) begin
+      queue_victim_q <= 1'b1;
+    end else if (drained[0]) begin
+      queue_victim_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_victim_now) begin
+      queue_victim_src_q <= victim_index;
+    end
+  end
+
+  // Register the pulses to the other units
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh_grant_q <= '0;
+      drop_src_q <= '0;
+      grant_src_q <= '0;
+      connect_mask_q <= '0;
+      break_mask_q <= '0;
+      break_close_q <= '0;
+    end else begin
+      fresh_grant_q <= pass_grant;
+      drop_src_q <= queue_victim_now ? victim_phy : '0;
+      grant_src_q <= fresh_sources;
+      connect_mask_q <= fresh_sources | fresh_destinations;
+      break_mask_q <= break_now;
+      break_close_q <= close_now;
+    end
+  end
+
+  assign cfg_applied = cfg_applied_q;
+  assign live_link_up = live_link_up_q;
+  assign live_link_rate = live_rate_q;
+  assign live_port = live_port_q;
+  assign live_prescale = live_prescale_q;
+  assign cfg_ready = cfg_ready_q;
+  assign cfg_update = cfg_applied_q;
+  assign pending_src = pending_q;
+  assign drop_src = drop_src_q;
+  assign grant_src = grant_src_q;
+  // The partner table holds the new partners in the cycle of the pulses
+  assign grant_dst = partner_q;
+  assign connect_mask = connect_mask_q;
+  assign connect_partner = partner_q;
+  assign rx_open = rx_open_q;
+  assign tx_open = tx_open_q;
+  assign break_mask = break_mask_q;
+  assign break_close = break_close_q;
+  assign status_connected = connected_q;
+  assign status_partner = partner_q;
+
+  // Invariants of the phy state table
+
+  logic [15:0] partner_count_ok;
+  logic [15:0] partner_symmetric;
+  logic [SLOTS-1:0] grant_served;
+
+  always_comb begin
+    for (int phy = 0; phy < 16; phy++) begin
+      int count;
+      count = 0;
+      for (int other = 0; other < 16; other++) begin
+        count = count + int'(connected_q[other] && (partner_q[other] == 4'(phy)));
+      end
+      partner_count_ok[phy] = (count <= 1);
+      partner_symmetric[phy] = ~connected_q[phy]
+                             | (connected_q[partner_q[phy]] & (partner_q[partner_q[phy]] == 4'(phy)));
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      grant_served[slot] = ~pass_grant[slot]
+                         | (slot_valid_q[slot] & slot_ranked_q[slot] & serve_mask[slot][row_phy[slot]]);
+    end
+  end
+
+  // Partners are written in the cycle after the grant, so skip that cycle
+  a_one_partner: assert property (@(posedge clk) disable iff (rst)
+    (fresh_grant_q == '0) |-> (partner_count_ok == '1));
+
+  a_partner_symmetric: assert property (@(posedge clk) disable iff (rst)
+    (fresh_grant_q == '0) |-> (partner_symmetric == '1));
+
+  a_granted_usable: assert property (@(posedge clk) disable iff (rst)
+    pass_p1_q |-> ((column_grant & ~(~busy & live_link_up_q & ~pending_q)) == '0));
+
+  a_granted_serves: assert property (@(posedge clk) disable iff (rst)
+    grant_served == '1);
+
+  a_source_idle: assert property (@(posedge clk) disable iff (rst)
+    pass_p1_q |-> ((grant_sources & (busy | reserved_q)) == '0));
+
+  a_no_double_connect: assert property (@(posedge clk) disable iff (rst)
+    (new_connections & busy) == '0);
+
+endmodule

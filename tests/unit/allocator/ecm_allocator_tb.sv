@@ -1,0 +1,684 @@
+// Allocator unit test
+
+`timescale 1ns / 1ps
+
+module ecm_allocator_tb;
+
+  import ecm_pkg::*;
+
+  parameter int SLOTS = 16;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  logic cfg_valid = 1'b0;
+  logic [15:0] cfg_link_up = '0;
+  logic [15:0][3:0] cfg_link_rate = '0;
+  logic [15:0][3:0] cfg_port = '0;
+  logic [15:0] cfg_prescale = 16'd900;
+  logic cfg_applied;
+  logic [15:0] live_link_up;
+  logic [63:0] live_link_rate;
+  logic [63:0] live_port;
+  logic [15:0] live_prescale;
+  logic cfg_ready;
+  logic cfg_update;
+  logic [15:0] pending_src;
+  logic arrive_valid = 1'b0;
+  logic [3:0] arrive_src = '0;
+  logic [3:0] arrive_port = '0;
+  logic qrej_valid = 1'b0;
+  logic qrej_ready;
+  logic [3:0] qrej_result = '0;
+  logic [3:0] qrej_src = '0;
+  logic [3:0] qrej_port = '0;
+  logic qrej_clear_pending = 1'b0;
+  logic load_valid = 1'b0;
+  logic load_ready;
+  logic [KEY_W-1:0] load_key = '0;
+  logic [SAS_W-1:0] load_sas = '0;
+  logic [3:0] load_src = '0;
+  logic [3:0] load_port = '0;
+  logic [3:0] load_rate = '0;
+  logic [15:0] drop_src;
+  logic [15:0] grant_src;
+  logic [15:0][3:0] grant_dst;
+  logic fwd_done = 1'b0;
+  logic [3:0] fwd_done_src = '0;
+  logic [15:0] connect_mask;
+  logic [15:0][3:0] connect_partner;
+  logic [15:0] rx_open;
+  logic [15:0] tx_open;
+  logic [15:0] rx_close = '0;
+  logic [15:0] close_sent = '0;
+  logic [15:0] break_mask;
+  logic [15:0] break_close;
+  logic resp_valid;
+  logic resp_ready = 1'b1;
+  logic [15:0] resp_data;
+  logic [15:0] status_connected;
+  logic [15:0][3:0] status_partner;
+
+  ecm_allocator #(
+    .RANK_SLOTS(SLOTS)
+  ) u_dut (
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (1'b0),
+    .cfg_valid         (cfg_valid),
+    .cfg_link_up       (cfg_link_up),
+    .cfg_link_rate     (cfg_link_rate),
+    .cfg_port          (cfg_port),
+    .cfg_prescale      (cfg_prescale),
+    .cfg_applied       (cfg_applied),
+    .live_link_up      (live_link_up),
+    .live_link_rate    (live_link_rate),
+    .live_port         (live_port),
+    .live_prescale     (live_prescale),
+    .cfg_ready         (cfg_ready),
+    .cfg_update        (cfg_update),
+    .pending_src       (pending_src),
+    .arrive_valid      (arrive_valid),
+    .arrive_src        (arrive_src),
+    .arrive_port       (arrive_port),
+    .qrej_valid        (qrej_valid),
+    .qrej_ready        (qrej_ready),
+    .qrej_result       (qrej_result),
+    .qrej_src          (qrej_src),
+    .qrej_port         (qrej_port),
+    .qrej_clear_pending(qrej_clear_pending),
+    .load_valid        (load_valid),
+    .load_ready        (load_ready),
+    .load_key          (load_key),
+    .load_sas          (load_sas),
+    .load_src          (load_src),
+    .load_port         (load_port),
+    .load_rate         (load_rate),
+    .drop_src          (drop_src),
+    .grant_src         (grant_src),
+    .grant_dst         (grant_dst),
+    .fwd_done          (fwd_done),
+    .fwd_done_src      (fwd_done_src),
+    .connect_mask      (connect_mask),
+    .connect_partner   (connect_partner),
+    .rx_open           (rx_open),
+    .tx_open           (tx_open),
+    .rx_close          (rx_close),
+    .close_sent        (close_sent),
+    .break_mask        (break_mask),
+    .break_close       (break_close),
+    .resp_valid        (resp_valid),
+    .resp_ready        (resp_ready),
+    .resp_data         (resp_data),
+    .status_connected  (status_connected),
+    .status_partner    (status_partner)
+  );
+
+  always #0.5 clk = ~clk;
+
+  int passed = 0;
+  int failed = 0;
+  int cycle = 0;
+  logic [15:0] responses[$];
+  logic [15:0] dropped = '0;
+  logic [15:0] seen_break_mask = '0;
+  logic [15:0] seen_break_close = '0;
+  int grant_pulses = 0;
+  logic [15:0] last_grant_src = '0;
+  logic [15:0] diagonals_seen = '0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst && resp_valid && resp_ready) begin
+      responses.push_back(resp_data);
+    end
+    if (!rst) begin
+      dropped <= dropped | drop_src;
+      seen_break_mask <= seen_break_mask | break_mask;
+      seen_break_close <= seen_break_close | break_close;
+      if (grant_src != '0) begin
+        grant_pulses <= grant_pulses + 1;
+        last_grant_src <= grant_src;
+      end
+      if (u_dut.pass_p1_q && u_dut.row_grant != '0) begin
+        diagonals_seen[u_dut.diagonal_q] <= 1'b1;
+      end
+    end
+  end
+
+  // Check every connect and grant pulse: partners point at each other, and each
+  // granted source's phy is connected to it
+  always @(negedge clk) begin
+    if (!rst && connect_mask != '0) begin
+      for (int phy = 0; phy < 16; phy++) begin
+        if (connect_mask[phy]) begin
+          check(connect_mask[connect_partner[phy]] && connect_partner[connect_partner[phy]] == 4'(phy),
+                $sformatf("connect pulse of phy %0d", phy));
+        end
+        if (grant_src[phy]) begin
+          check(connect_mask[phy] && grant_dst[phy] == connect_partner[phy],
+                $sformatf("grant pulse of source %0d", phy));
+        end
+      end
+    end
+  end
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL at cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  task automatic step(input int cycles = 1);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  function automatic logic [15:0] word(input logic [3:0] result, input logic [3:0] src,
+                                       input logic [3:0] phy, input logic [3:0] port);
+    return {port, phy, src, result};
+  endfunction
+
+  // Put the block in reset and clear the records
+  task automatic restart();
+    rst = 1'b1;
+    cfg_valid = 1'b0;
+    arrive_valid = 1'b0;
+    load_valid = 1'b0;
+    qrej_valid = 1'b0;
+    resp_ready = 1'b1;
+    rx_close = '0;
+    close_sent = '0;
+    fwd_done = 1'b0;
+    step(4);
+    rst = 1'b0;
+    responses.delete();
+    dropped = '0;
+    seen_break_mask = '0;
+    seen_break_close = '0;
+    grant_pulses = 0;
+    step(1);
+  endtask
+
+  // Hand a configuration bank to the allocator and wait for its recheck walk
+  task automatic configure(input logic [15:0] link_up, input logic [15:0][3:0] rate,
+                           input logic [15:0][3:0] port);
+    int waited;
+    cfg_link_up = link_up;
+    cfg_link_rate = rate;
+    cfg_port = port;
+    cfg_valid = 1'b1;
+    waited = 0;
+    while (!cfg_applied && waited < 100) begin
+      step();
+      waited++;
+    end
+    check(cfg_applied, "configuration applied");
+    cfg_valid = 1'b0;
+    step(SLOTS + 2);
+  endtask
+
+  task automatic configure_narrow(input logic [3:0] rate);
+    logic [15:0][3:0] rates;
+    logic [15:0][3:0] ports;
+    for (int phy = 0; phy < 16; phy++) begin
+      rates[phy] = rate;
+      ports[phy] = 4'(phy);
+    end
+    configure('1, rates, ports);
+  endtask
+
+  // Announce an OPEN as the queue does when it passes the arrival checks
+  task automatic arrive(input logic [3:0] src, input logic [3:0] port);
+    arrive_valid = 1'b1;
+    arrive_src = src;
+    arrive_port = port;
+    step();
+    arrive_valid = 1'b0;
+  endtask
+
+  // Load an OPEN into the window unless the allocator dropped it
+  task automatic load(input logic [3:0] src, input logic [3:0] port, input logic [3:0] rate,
+                      input logic [KEY_W-1:0] key, input logic [SAS_W-1:0] sas);
+    int waited;
+    if (dropped[src]) begin
+      return;
+    end
+    load_valid = 1'b1;
+    load_src = src;
+    load_port = port;
+    load_rate = rate;
+    load_key = key;
+    load_sas = sas;
+    waited = 0;
+    while (waited < 100) begin
+      @(posedge clk);
+      if (load_ready) begin
+        break;
+      end
+      waited++;
+    end
+    check(waited < 100, "window load taken");
+    step();
+    load_valid = 1'b0;
+  endtask
+
+  task automatic request(input logic [3:0] src, input logic [3:0] port, input logic [3:0] rate,
+                         input logic [KEY_W-1:0] key, input logic [SAS_W-1:0] sas);
+    arrive(src, port);
+    load(src, port, rate, key, sas);
+  endtask
+
+  // Wait for a number of responses, then compare them as a set
+  task automatic expect_responses(input logic [15:0] expected[$], input string what, input int limit = 200);
+    int waited;
+    bit found;
+    waited = 0;
+    while (responses.size() < expected.size() && waited < limit) begin
+      step();
+      waited++;
+    end
+    check(responses.size() == expected.size(),
+          $sformatf("%s: %0d responses, %0d expected", what, responses.size(), expected.size()));
+    foreach (expected[index]) begin
+      found = 1'b0;
+      foreach (responses[other]) begin
+        if (!found && responses[other] == expected[index]) begin
+          responses.delete(other);
+          found = 1'b1;
+        end
+      end
+      check(found, $sformatf("%s: response %h", what, expected[index]));
+    end
+    foreach (responses[index]) begin
+      check(1'b0, $sformatf("%s: unexpected response %h", what, responses[index]));
+    end
+    responses.delete();
+  endtask
+
+  task automatic close_connection(input logic [3:0] first, input logic [3:0] second);
+    close_sent = (16'(1) << first) | (16'(1) << second);
+    step();
+    close_sent = '0;
+    step();
+    check(status_connected[first] == 1'b0 && status_connected[second] == 1'b0,
+          $sformatf("phys %0d and %0d idle after both closes", first, second));
+  endtask
+
+  // Uncontended OPEN, connection bookkeeping and close
+  task automatic test_uncontended();
+    int start;
+    int latency;
+    logic [15:0] expected[$];
+    $display("test: uncontended OPEN");
+    restart();
+    configure_narrow(4'hC);
+    arrive(4'd0, 4'd5);
+    start = cycle;
+    fork
+      load(4'd0, 4'd5, 4'hA, 27'd100, 64'h5000_0000_0000_0001);
+      begin
+        while (!resp_valid) @(negedge clk);
+        latency = cycle - start;
+      end
+    join
+    $display("  load offered to resp_valid: %0d cycles", latency);
+    check(latency <= 9, "load to response within 9 cycles");
+    check(status_connected == 16'h0021, "phys 0 and 5 connected");
+    check(status_partner[0] == 4'd5 && status_partner[5] == 4'd0, "partners 0 and 5");
+    check(tx_open == 16'h0021, "tx open on both phys");
+    check(rx_open == 16'h0020, "rx open on the granted phy only");
+    check(pending_src == '0, "pending bit cleared");
+    expected = {word(RESULT_ACCEPT, 4'd0, 4'd5, 4'd5)};
+    expect_responses(expected, "uncontended");
+    check(grant_pulses == 1 && last_grant_src == 16'h0001, "one grant pulse for source 0");
+    fwd_done = 1'b1;
+    fwd_done_src = 4'd0;
+    step();
+    fwd_done = 1'b0;
+    step();
+    check(rx_open == 16'h0021, "rx of the source opens after the frame");
+    rx_close = 16'h0001;
+    step();
+    rx_close = '0;
+    step();
+    check(rx_open == 16'h0020, "rx close takes effect");
+    close_sent = 16'h0020;
+    step();
+    close_sent = '0;
+    step();
+    check(status_connected == 16'h0021 && tx_open == 16'h0001, "one direction ended");
+    close_sent = 16'h0001;
+    step();
+    close_sent = '0;
+    step();
+    check(status_connected == '0 && tx_open == '0, "both directions ended");
+  endtask
+
+  // Equal keys and addresses rank by source phy; the key compares modulo 2^27
+  task automatic test_ranking();
+    logic [15:0] expected[$];
+    $display("test: ranking with equal keys and addresses");
+    restart();
+    configure_narrow(4'hC);
+    request(4'd8, 4'd7, 4'hC, 27'd50, 64'd1);
+    expected = {word(RESULT_ACCEPT, 4'd8, 4'd7, 4'd7)};
+    expect_responses(expected, "blocker");
+    request(4'd2, 4'd7, 4'hC, 27'd3, 64'hAB);
+    request(4'd1, 4'd7, 4'hC, 27'd3, 64'hAB);
+    request(4'd3, 4'd7, 4'hC, 27'd3, 64'hAC);
+    request(4'd4, 4'd7, 4'hC, 27'h7FF_FFFB, 64'd0);
+    step(10);
+    check(responses.size() == 0, "nothing granted while phy 7 is busy");
+    close_connection(4'd8, 4'd7);
+    expected = {word(RESULT_ACCEPT, 4'd4, 4'd7, 4'd7)};
+    expect_responses(expected, "wrapped key first");
+    close_connection(4'd4, 4'd7);
+    expected = {word(RESULT_ACCEPT, 4'd3, 4'd7, 4'd7)};
+    expect_responses(expected, "larger address next");
+    close_connection(4'd3, 4'd7);
+    expected = {word(RESULT_ACCEPT, 4'd1, 4'd7, 4'd7)};
+    expect_responses(expected, "lower source on a tie");
+    close_connection(4'd1, 4'd7);
+    expected = {word(RESULT_ACCEPT, 4'd2, 4'd7, 4'd7)};
+    expect_responses(expected, "last");
+  endtask
+
+  // Wide ports of four and two phys grant exactly their top rows, at every diagonal
+  task automatic test_wide_ports(input int delay);
+    logic [15:0][3:0] rates;
+    logic [15:0][3:0] ports;
+    logic [15:0] expected[$];
+    for (int phy = 0; phy < 16; phy++) begin
+      rates[phy] = 4'hC;
+      ports[phy] = 4'(phy);
+    end
+    for (int phy = 12; phy < 16; phy++) begin
+      ports[phy] = 4'd12;
+    end
+    ports[10] = 4'd10;
+    ports[11] = 4'd10;
+    restart();
+    configure(16'h03FF, rates, ports);
+    request(4'd0, 4'd12, 4'hB, 27'd60, 64'd0);
+    request(4'd1, 4'd12, 4'hB, 27'd10, 64'd0);
+    request(4'd2, 4'd12, 4'hB, 27'd50, 64'd0);
+    request(4'd3, 4'd12, 4'hB, 27'd20, 64'd0);
+    request(4'd4, 4'd12, 4'hB, 27'd40, 64'd0);
+    request(4'd5, 4'd12, 4'hB, 27'd30, 64'd0);
+    request(4'd6, 4'd10, 4'hB, 27'd30, 64'd0);
+    request(4'd7, 4'd10, 4'hB, 27'd10, 64'd0);
+    // A window of fewer than nine slots leaves out the third OPEN of port 10
+    if (SLOTS > 8) begin
+      request(4'd8, 4'd10, 4'hB, 27'd20, 64'd0);
+    end
+    step(delay);
+    configure('1, rates, ports);
+    step(20);
+    check(responses.size() == 6, $sformatf("six grants (delay %0d)", delay));
+    for (int index = 0; index < responses.size(); index++) begin
+      logic [3:0] src;
+      logic [3:0] phy;
+      src = responses[index][7:4];
+      phy = responses[index][11:8];
+      check(responses[index][3:0] == RESULT_ACCEPT, "accept");
+      if (responses[index][15:12] == 4'd12) begin
+        check(src inside {4'd1, 4'd3, 4'd5, 4'd4} && phy >= 4'd12, $sformatf("port 12 grant %h", responses[index]));
+      end else begin
+        check(src inside {4'd7, (SLOTS > 8) ? 4'd8 : 4'd6} && phy inside {4'd10, 4'd11},
+              $sformatf("port 10 grant %h", responses[index]));
+      end
+    end
+    check(status_connected == ((SLOTS > 8) ? 16'hFDBA : 16'hFCFA), "twelve phys connected");
+    for (int phy = 0; phy < 16; phy++) begin
+      if (status_connected[phy]) begin
+        check(status_partner[status_partner[phy]] == 4'(phy), $sformatf("partner of %0d points back", phy));
+      end
+    end
+    responses.delete();
+  endtask
+
+  // Crossing OPENs: the higher-ranked one claims the other's source
+  task automatic test_crossing(input bit both_in_window);
+    logic [15:0] expected[$];
+    string place;
+    place = both_in_window ? "window" : "queue";
+    $display("test: crossing OPENs, victim in the %s", place);
+    restart();
+    configure_narrow(4'hC);
+    arrive(4'd4, 4'd6);
+    arrive(4'd6, 4'd4);
+    load(4'd4, 4'd6, 4'hC, 27'd10, 64'd0);
+    if (both_in_window) begin
+      load(4'd6, 4'd4, 4'hC, 27'd20, 64'd0);
+    end else begin
+      step(6);
+      check(dropped == 16'h0040, "queued victim dropped");
+      load(4'd6, 4'd4, 4'hC, 27'd20, 64'd0);
+    end
+    expected = {word(RESULT_RETRY, 4'd6, 4'd0, 4'd4), word(RESULT_ACCEPT, 4'd4, 4'd6, 4'd6)};
+    expect_responses(expected, "crossing");
+    check(status_connected == 16'h0050, "phys 4 and 6 connected");
+    check(u_dut.reserved_q == '0, "reservation released");
+  endtask
+
+  // A cycle of four is resolved by the highest-ranked OPENs
+  task automatic test_cycle_of_four();
+    logic [15:0] expected[$];
+    $display("test: cycle of four");
+    restart();
+    configure_narrow(4'hC);
+    for (int phy = 0; phy < 4; phy++) begin
+      arrive(4'(phy), 4'((phy + 1) % 4));
+    end
+    for (int phy = 0; phy < 4; phy++) begin
+      load(4'(phy), 4'((phy + 1) % 4), 4'hC, 27'(phy + 1), 64'd0);
+    end
+    expected = {word(RESULT_RETRY, 4'd1, 4'd0, 4'd2), word(RESULT_RETRY, 4'd3, 4'd0, 4'd0),
+                word(RESULT_ACCEPT, 4'd0, 4'd1, 4'd1), word(RESULT_ACCEPT, 4'd2, 4'd3, 4'd3)};
+    expect_responses(expected, "cycle of four");
+    check(pending_src == '0, "no pending source left");
+  endtask
+
+  // Rates that differ within a port grant only the top row per pass
+  task automatic test_mixed_rates();
+    logic [15:0][3:0] rates;
+    logic [15:0][3:0] ports;
+    logic [15:0] expected[$];
+    $display("test: mixed rates in a wide port");
+    for (int phy = 0; phy < 16; phy++) begin
+      rates[phy] = 4'hC;
+      ports[phy] = 4'(phy);
+    end
+    rates[10] = 4'h9;
+    ports[11] = 4'd10;
+    restart();
+    configure(16'hF3FF, rates, ports);
+    request(4'd0, 4'd10, 4'hC, 27'd1, 64'd0);
+    request(4'd1, 4'd10, 4'h9, 27'd2, 64'd0);
+    step(4);
+    configure('1, rates, ports);
+    step(20);
+    check(grant_pulses == 2, $sformatf("two passes grant (%0d)", grant_pulses));
+    expected = {word(RESULT_ACCEPT, 4'd0, 4'd11, 4'd10), word(RESULT_ACCEPT, 4'd1, 4'd10, 4'd10)};
+    expect_responses(expected, "mixed rates");
+  endtask
+
+  // Configuration changes under pending OPENs: link down, lowered rate
+  task automatic test_recheck();
+    logic [15:0][3:0] rates;
+    logic [15:0][3:0] ports;
+    logic [15:0] expected[$];
+    $display("test: configuration recheck and breaks");
+    restart();
+    configure_narrow(4'hC);
+    request(4'd9, 4'd5, 4'hC, 27'd1, 64'd0);
+    request(4'd12, 4'd10, 4'hC, 27'd1, 64'd0);
+    expected = {word(RESULT_ACCEPT, 4'd9, 4'd5, 4'd5), word(RESULT_ACCEPT, 4'd12, 4'd10, 4'd10)};
+    expect_responses(expected, "connections");
+    request(4'd3, 4'd5, 4'hC, 27'd2, 64'd0);
+    request(4'd2, 4'd10, 4'hC, 27'd2, 64'd0);
+    step(10);
+    check(responses.size() == 0, "both wait");
+    for (int phy = 0; phy < 16; phy++) begin
+      rates[phy] = 4'hC;
+      ports[phy] = 4'(phy);
+    end
+    rates[10] = 4'h9;
+    configure(16'hFFDF, rates, ports);
+    check(seen_break_mask == 16'h0220, "phys 5 and 9 broke");
+    check(seen_break_close == 16'h0200, "phy 9 sends a close");
+    check(status_connected == 16'h1400, "connection 12 to 10 kept at the lower rate");
+    expected = {word(RESULT_NO_DESTINATION, 4'd3, 4'd0, 4'd5), word(RESULT_BAD_RATE, 4'd2, 4'd0, 4'd10)};
+    expect_responses(expected, "recheck");
+    check(u_dut.closing_q == 16'h0200, "phy 9 busy until its close leaves");
+    close_sent = 16'h0200;
+    step();
+    close_sent = '0;
+    step();
+    check(u_dut.closing_q == '0, "phy 9 idle");
+  endtask
+
+  // The FIFO holds 16 words plus the output register and keeps their order
+  task automatic test_fifo();
+    int taken;
+    $display("test: response FIFO under backpressure");
+    restart();
+    configure_narrow(4'hC);
+    resp_ready = 1'b0;
+    taken = 0;
+    for (int index = 0; index < 20; index++) begin
+      qrej_valid = 1'b1;
+      qrej_result = RESULT_RETRY;
+      qrej_src = 4'(index);
+      qrej_port = 4'(index + 3);
+      qrej_clear_pending = 1'b0;
+      @(posedge clk);
+      if (qrej_ready) begin
+        taken++;
+      end
+      step();
+    end
+    qrej_valid = 1'b0;
+    check(taken == 17, $sformatf("17 words held (%0d)", taken));
+    resp_ready = 1'b1;
+    step(20);
+    check(responses.size() == 17, "all held words leave");
+    for (int index = 0; index < responses.size(); index++) begin
+      check(responses[index] == word(RESULT_RETRY, 4'(index), 4'd0, 4'(index + 3)), "order kept");
+    end
+    responses.delete();
+  endtask
+
+  // Eight grants in one pass drain in order under response backpressure
+  task automatic test_eight_grants();
+    logic [15:0][3:0] rates;
+    logic [15:0][3:0] ports;
+    logic [15:0] expected[$];
+    $display("test: eight grants in one pass");
+    for (int phy = 0; phy < 16; phy++) begin
+      rates[phy] = 4'hC;
+      ports[phy] = 4'(phy);
+    end
+    restart();
+    configure(16'h00FF, rates, ports);
+    for (int phy = 0; phy < 8; phy++) begin
+      request(4'(phy), 4'(phy + 8), 4'hC, 27'(phy), 64'd0);
+    end
+    expected = {};
+    for (int phy = 0; phy < 8; phy++) begin
+      expected.push_back(word(RESULT_ACCEPT, 4'(phy), 4'(phy + 8), 4'(phy + 8)));
+    end
+    fork
+      configure('1, rates, ports);
+      repeat (60) begin
+        resp_ready = ($urandom_range(0, 2) != 0);
+        step();
+      end
+    join
+    resp_ready = 1'b1;
+    check(grant_pulses == 1, $sformatf("one pass grants all eight (%0d)", grant_pulses));
+    expect_responses(expected, "eight grants");
+    check(status_connected == '1, "sixteen phys connected");
+  endtask
+
+  // Fill the response FIFO with retries for phy 15 while responses are held back
+  task automatic fill_fifo();
+    qrej_valid = 1'b1;
+    qrej_result = RESULT_RETRY;
+    qrej_src = 4'd15;
+    qrej_port = 4'd15;
+    qrej_clear_pending = 1'b0;
+    repeat (17) begin
+      @(posedge clk);
+      check(qrej_ready, "filler taken");
+      step();
+    end
+    qrej_valid = 1'b0;
+  endtask
+
+  // A claimant whose destination goes away is rejected and frees its reservation
+  task automatic test_reservation_recheck();
+    logic [15:0][3:0] rates;
+    logic [15:0][3:0] ports;
+    logic [15:0] expected[$];
+    $display("test: claimant rejected by a recheck");
+    restart();
+    configure_narrow(4'hC);
+    resp_ready = 1'b0;
+    fill_fifo();
+    arrive(4'd4, 4'd6);
+    arrive(4'd6, 4'd4);
+    load(4'd4, 4'd6, 4'hC, 27'd10, 64'd0);
+    load(4'd6, 4'd4, 4'hC, 27'd20, 64'd0);
+    step(10);
+    check(u_dut.reserved_q == 16'h0040, "phy 6 reserved for the claimant");
+    for (int phy = 0; phy < 16; phy++) begin
+      rates[phy] = 4'hC;
+      ports[phy] = 4'(phy);
+    end
+    configure(16'hFFBF, rates, ports);
+    check(u_dut.reserved_q == '0, "reservation released by the reject");
+    resp_ready = 1'b1;
+    expected = {word(RESULT_RETRY, 4'd6, 4'd0, 4'd4), word(RESULT_NO_DESTINATION, 4'd4, 4'd0, 4'd6)};
+    for (int index = 0; index < 17; index++) begin
+      expected.push_back(word(RESULT_RETRY, 4'd15, 4'd0, 4'd15));
+    end
+    expect_responses(expected, "claimant rejected");
+    check(pending_src == '0 && status_connected == '0, "nothing pending or connected");
+  endtask
+
+  initial begin
+    $display("allocator unit test, %0d slots", SLOTS);
+    test_uncontended();
+    test_ranking();
+    $display("test: wide ports of four and two phys");
+    for (int delay = 0; delay < 32; delay++) begin
+      test_wide_ports(delay);
+    end
+    check(diagonals_seen == '1, $sformatf("every priority diagonal granted (%h)", diagonals_seen));
+    test_crossing(1'b1);
+    test_crossing(1'b0);
+    test_cycle_of_four();
+    test_mixed_rates();
+    test_recheck();
+    test_fifo();
+    test_eight_grants();
+    test_reservation_recheck();
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $fatal(1, "allocator unit test failed");
+    end
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("watchdog expired");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "allocator unit test timed out");
+  end
+
+endmodule
