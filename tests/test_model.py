@@ -1,0 +1,309 @@
+#!/usr/bin/env python3
+# Reference model self-test
+
+import os
+import random
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import allocator
+import gen_allocator_cases
+import rate_matcher
+from allocator import (ACCEPT, BAD_RATE, NO_DESTINATION, RETRY, Open, Phy, Switch,
+                       allocation_pass, rank_order, wavefront)
+
+CASES = os.path.join(ROOT, "tests", "cases", "allocator_cases.txt")
+
+
+def full_switch(slots=allocator.RANK_SLOTS):
+    switch = Switch(slots=slots)
+    for phy in range(16):
+        switch.configure(phy, link_up=True, rate=0xC)
+    return switch
+
+
+def results(switch):
+    return [(response.result, response.source, response.granted) for response in switch.responses]
+
+
+# Rate matcher figures
+
+def test_dr1_two_word_read_buffer_runs_dry():
+    low, high = rate_matcher.throughput_range(2)
+    print(f"  two words: {low} to {high} data dwords per 1000 cycles")
+    assert 630 <= low <= high <= 650
+
+
+def test_dr1_three_word_read_buffer_keeps_line_rate():
+    low, high = rate_matcher.throughput_range(3)
+    print(f"  three words: {low} to {high} data dwords per 1000 cycles")
+    assert low >= 666
+
+
+def test_dr12_paced_latency_within_budget():
+    worst = rate_matcher.worst_latency(True)
+    print(f"  paced worst latency: {worst} cycles")
+    assert worst <= rate_matcher.LATENCY_LIMIT
+
+
+def test_dr12_unpaced_latency_grows():
+    after_64 = rate_matcher.latency_after(False, 64)
+    after_96 = rate_matcher.latency_after(False, 96)
+    print(f"  back to back: {after_64} cycles after 64 dwords, {after_96} after 96")
+    assert (after_64, after_96) == (8, 10)
+
+
+def test_skid_covers_dwords_in_flight():
+    assert not rate_matcher.overflows(rate_matcher.SKID_DWORDS, pacing=True)
+    assert not rate_matcher.overflows(rate_matcher.SKID_DWORDS, pacing=False)
+    assert rate_matcher.overflows(2, pacing=True)
+
+
+def test_dwords_leave_in_order_with_idles():
+    generator = random.Random(7)
+    offered = []
+    for sequence in range(400):
+        tag = generator.choice((0, 0, 0, 1, 2))
+        offered.append(rate_matcher.Dword(tag, generator.getrandbits(32), sequence))
+    valid = [generator.random() < 0.8 for _ in range(3000)]
+    ready = [generator.random() < 0.6 for _ in range(3000)]
+    stream = rate_matcher.Stream(destination_phy=1, dwords=offered,
+                                 rx_valid=lambda cycle: valid[cycle],
+                                 tx_ready=lambda cycle: ready[cycle])
+    stream.run(3000)
+    sent = stream.check_order()
+    print(f"  {sent} dwords checked")
+    assert sent == sum(1 for dword in offered if dword.tag != 2)
+
+
+def test_rx_moves_at_most_two_in_three():
+    stream = rate_matcher.Stream()
+    moves = []
+    for _ in range(600):
+        before = len(stream.accepted)
+        stream.step()
+        moves.append(len(stream.accepted) - before)
+    assert all(sum(moves[index:index + 3]) <= 2 for index in range(len(moves) - 2))
+
+
+# Ranking
+
+def test_dr3_equal_keys_and_addresses():
+    first = Open(source=1, port=5, rate=0xC, key=300, sas=0xAA)
+    second = Open(source=0, port=5, rate=0xC, key=300, sas=0xAA)
+    assert [request.source for request in rank_order([first, second])] == [0, 1]
+    assert allocator.ranks_higher(second, first) and not allocator.ranks_higher(first, second)
+
+
+def test_key_order_wraps():
+    late = (allocator.KEY_MODULO - 5) % allocator.KEY_MODULO
+    assert allocator.key_earlier(late, 3)
+    assert not allocator.key_earlier(3, late)
+    assert allocator.rank_key(10, 0x8001) == (10 - 33768) % allocator.KEY_MODULO
+
+
+def test_larger_sas_address_ranks_higher():
+    low = Open(source=0, port=5, rate=0xC, key=10, sas=0x10)
+    high = Open(source=7, port=5, rate=0xC, key=10, sas=0x11)
+    assert rank_order([low, high])[0] is high
+
+
+# Allocation pass
+
+def wide_port_phys(members):
+    phys = [Phy(link_up=True, rate=0xC, port=p) for p in range(16)]
+    for phy in members:
+        phys[phy].port = members[0]
+    return phys
+
+
+def test_dr4_unmasked_array_skips_top_row():
+    requests = {row: {14, 15} for row in range(3)}
+    assert 0 not in wavefront(requests, 0)
+
+
+def test_dr4_masked_rows_keep_rank_order():
+    for diagonal in range(16):
+        rows = [Open(source, 14, 0xC, key) for key, source in enumerate((3, 7, 11))]
+        rows += [None] * 13
+        phys = wide_port_phys([14, 15])
+        for row in range(3):
+            phys[rows[row].source].pending = True
+            phys[rows[row].source].pending_row = row
+        result = allocation_pass(rows, phys, diagonal)
+        assert sorted(result.grants) == [0, 1], diagonal
+        assert sorted(result.grants.values()) == [14, 15], diagonal
+
+
+def test_mixed_rates_grant_only_the_top_row():
+    rows = [Open(1, 8, 0xC, 0), Open(2, 8, 0xA, 1)] + [None] * 14
+    phys = wide_port_phys([8, 9])
+    phys[9].rate = 0xA
+    for row, request in enumerate(rows[:2]):
+        phys[request.source].pending = True
+        phys[request.source].pending_row = row
+    result = allocation_pass(rows, phys, 0)
+    assert result.grants == {0: 8}
+
+
+def test_dr2_crossing_opens():
+    switch = full_switch()
+    switch.arrive(4, 6, 0xC, wait=10)
+    switch.arrive(6, 4, 0xC, wait=5)
+    switch.allocate()
+    assert results(switch) == [(RETRY, 6, 0)]
+    switch.allocate()
+    assert results(switch)[1] == (ACCEPT, 4, 6)
+    assert switch.phys[4].partner == 6 and switch.phys[6].partner == 4
+
+
+def test_dr2_cycle_of_four():
+    switch = full_switch()
+    for source in range(4):
+        switch.time_us = source
+        switch.arrive(source, (source + 1) % 4, 0xC)
+    switch.allocate()
+    assert sorted(results(switch)) == [(RETRY, 1, 0), (RETRY, 3, 0)]
+
+    # Grant the claimants, then send the retried OPENs again
+    switch.allocate()
+    accepts = [(source, granted) for result, source, granted in results(switch) if result == ACCEPT]
+    assert sorted(accepts) == [(0, 1), (2, 3)]
+    switch.arrive(1, 2, 0xC)
+    switch.arrive(3, 0, 0xC)
+    switch.allocate()
+    assert switch.pending_opens.keys() == {1, 3}
+    assert len(switch.responses) == 4
+
+
+def test_dr2_victim_waiting_in_the_queue():
+    switch = full_switch(slots=1)
+    switch.arrive(6, 4, 0xC, wait=20)
+    switch.arrive(4, 9, 0xC, wait=30)
+    switch.allocate()
+    assert results(switch) == [(RETRY, 4, 0)]
+    switch.allocate()
+    assert results(switch)[1] == (ACCEPT, 6, 4)
+
+
+def test_granted_victim_keeps_its_grant():
+    switch = full_switch()
+    switch.arrive(4, 6, 0xC, wait=10)
+    switch.arrive(6, 10, 0xC, wait=5)
+    switch.allocate()
+    assert results(switch) == [(ACCEPT, 6, 10)]
+
+
+# Arrival checks, closes and configuration updates
+
+def test_arrival_checks():
+    switch = full_switch()
+    switch.configure(9, rate=0xA)
+    switch.configure(5, link_up=False)
+    switch.arrive(1, 5, 0xC)
+    switch.arrive(2, 9, 0xC)
+    switch.arrive(3, 9, 0xA)
+    switch.arrive(3, 7, 0xA)
+    assert results(switch) == [(NO_DESTINATION, 1, 0), (BAD_RATE, 2, 0), (RETRY, 3, 0)]
+    assert switch.phys[3].pending
+
+
+def test_source_is_never_its_own_destination():
+    switch = full_switch()
+    switch.arrive(4, 4, 0xC)
+    assert results(switch) == [(NO_DESTINATION, 4, 0)]
+
+
+def test_dr9_link_down_rejects_waiting_open():
+    switch = full_switch()
+    switch.arrive(7, 5, 0xC)
+    switch.allocate()
+    switch.arrive(3, 5, 0xC)
+    switch.allocate()
+    assert switch.phys[3].pending
+    switch.update_config({5: {"link_up": False}})
+    assert results(switch)[-1] == (NO_DESTINATION, 3, 0)
+    assert switch.phys[7].partner is None and not switch.phys[3].pending
+
+
+def test_lowered_rate_keeps_connection_and_rejects():
+    switch = full_switch()
+    switch.arrive(1, 2, 0xC)
+    switch.allocate()
+    switch.arrive(4, 2, 0xC)
+    switch.update_config({2: {"rate": 0xA}})
+    assert switch.phys[1].partner == 2
+    assert results(switch)[-1] == (BAD_RATE, 4, 0)
+
+
+def test_close_frees_both_phys():
+    switch = full_switch()
+    switch.arrive(1, 2, 0xC)
+    switch.allocate()
+    switch.end_direction(2)
+    assert switch.phys[1].partner == 2
+    switch.end_direction(1)
+    assert switch.phys[1].partner is None and switch.phys[2].partner is None
+
+
+def test_reservation_released_when_claimant_is_answered():
+    switch = full_switch()
+    switch.arrive(4, 6, 0xC, wait=10)
+    switch.arrive(6, 4, 0xC, wait=5)
+    switch.allocate()
+    assert switch.reservations
+    switch.update_config({6: {"link_up": False}})
+    assert results(switch)[-1] == (NO_DESTINATION, 4, 0)
+    assert not switch.reservations
+
+
+# Case file
+
+def test_case_file_is_current():
+    with open(CASES) as handle:
+        committed = handle.read()
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "cases.txt")
+        gen_allocator_cases.write(gen_allocator_cases.generate(200, 1), path)
+        with open(path) as handle:
+            fresh = handle.read()
+    assert committed == fresh, "tests/cases/allocator_cases.txt is stale: run model/gen_allocator_cases.py"
+
+
+def test_case_file_is_consistent():
+    counts = {"case": 0, "grant": 0, "claim": 0}
+    with open(CASES) as handle:
+        lines = [line.split() for line in handle if not line.startswith("#")]
+    for fields in lines:
+        counts[fields[0]] = counts.get(fields[0], 0) + 1
+        if fields[0] == "grant":
+            assert int(fields[3], 16) >> int(fields[2]) & 1, fields
+    assert counts["case"] == 200
+    assert counts["phy"] == 16 * 200 and counts["row"] == 16 * 200
+    print(f"  {counts['grant']} grants and {counts['claim']} claims in {counts['case']} cases")
+
+
+def main():
+    tests = [(name, value) for name, value in globals().items()
+             if name.startswith("test_") and callable(value)]
+    passed = 0
+    failed = 0
+    for name, test in tests:
+        print(f"running {name}")
+        try:
+            test()
+        except Exception as error:
+            failed += 1
+            print(f"FAIL {name}: {type(error).__name__}: {error}")
+        else:
+            passed += 1
+            print(f"pass {name}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
