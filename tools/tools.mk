@@ -14,6 +14,10 @@ LAYOUT_EXE ?= /usr/local/bin/laypnr
 SIMULATOR_EXE ?= /usr/local/bin/poppy
 EQUIVALENCE_EXE ?= /usr/local/bin/eqcheck
 
+# Four-state simulation of a file list, compiled and run in one call
+SIM_THREADS ?= 2
+SIM_RUN ?= $(SIMULATOR_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
 # Synthesis summary, printed after each run
 SYNTH_SUMMARY_MESSAGES = FLOW-040
 
