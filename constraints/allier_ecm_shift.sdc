@@ -27,6 +27,8 @@ set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The clock pins get the same driver, so that the tree's root sees a real slew at sign-off.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
 set_load 3 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers.
