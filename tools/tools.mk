@@ -18,6 +18,9 @@ EQUIVALENCE_EXE ?= /usr/local/bin/eqcheck
 SIM_THREADS ?= 2
 SIM_RUN ?= $(SIMULATOR_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
+# The same for a file list: $(call SIMULATE,FILE_LIST,TOP,PLUSARGS)
+SIMULATE = $(SIM_RUN) --timescale 1ns/1ps -f $(1) --top $(2) $(3)
+
 # Synthesis summary, printed after each run
 SYNTH_SUMMARY_MESSAGES = FLOW-040
 
