@@ -21,6 +21,7 @@ module ecm_alloc_pass #(
   input  logic [15:0]               phy_reserved,
   input  logic [15:0]               link_up,
   input  logic [15:0]               pending,
+  input  logic [15:0]               pending_now,
   input  logic [15:0]               answering,
 
   output logic [ROWS-1:0]           row_grant,
@@ -184,7 +185,8 @@ module ecm_alloc_pass #(
     .column_grant   (column_grant)
   );
 
-  // Choose the victim, skipping sources granted now and OPENs loaded since the first cycle
+  // Choose the victim, skipping sources granted now, OPENs loaded since the
+  // first cycle and queued OPENs whose reject has been queued since
   always_comb begin
     logic [15:0] requesting;
     logic [15:0] unranked;
@@ -195,7 +197,7 @@ module ecm_alloc_pass #(
       requesting = requesting | (row_request_q[row] ? row_src[row] : '0);
       unranked = unranked | ((row_present[row] & ~row_ranked[row]) ? row_src[row] : '0);
     end
-    victims = claim_victims_q & ~requesting & ~unranked;
+    victims = claim_victims_q & pending_now & ~requesting & ~unranked;
     victim_phy = victims & (~victims + 16'd1);
     claim_valid = |victims;
     claim_row = claim_valid ? claimant_q : '0;

@@ -31,6 +31,7 @@ module ecm_allocator
 
   input  logic                  qrej_valid,
   output logic                  qrej_ready,
+  output logic                  resp_room,
   input  logic [3:0]            qrej_result,
   input  logic [3:0]            qrej_src,
   input  logic [3:0]            qrej_port,
@@ -120,6 +121,7 @@ module ecm_allocator
   logic [15:0][3:0] partner_q;
   logic [15:0] tx_ended_q;
   logic [15:0] rx_open_q;
+  logic [15:0] rx_opening_q;
   logic [15:0] tx_open_q;
   logic [15:0] reserved_q;
   logic [15:0] pending_q;
@@ -198,9 +200,16 @@ module ecm_allocator
     end
   end
 
-  // Queue rejects take the room that the lanes leave
-  assign qrej_ready = (fifo_free > (5'(lane_first_push) + 5'(lane_second_push)));
+  // Queue rejects take the room that the lanes leave. Hold them in a cycle
+  // of a drop, because the queue then withdraws a recheck reject of a
+  // dropped source, which already has its answer from here.
+  assign qrej_ready = (fifo_free > (5'(lane_first_push) + 5'(lane_second_push))) & (drop_src_q == '0);
   assign qrej_push = qrej_valid & qrej_ready;
+
+  // Let the queue take an OPEN only while three entries are free. One is for
+  // a reject that may still be on its way, one for this OPEN's, and the third
+  // stands for the output register, so that at most 16 answers are held.
+  assign resp_room = fifo_free > 5'd2;
 
   ecm_alloc_response_fifo #(
     .PUSHES(3)
@@ -488,6 +497,12 @@ module ecm_allocator
   logic [SLOTS-1:0] pass_grant;
   logic [SLOTS-1:0] pass_victim;
   logic [SLOTS-1:0] pass_claim;
+  logic [15:0] qrej_clearing;
+  logic [15:0] pending_now;
+
+  // A queued OPEN whose recheck reject moves now is no longer a victim
+  assign qrej_clearing = (qrej_push & qrej_clear_pending) ? (16'(1) << qrej_src) : '0;
+  assign pending_now = pending_q & ~qrej_clearing;
 
   ecm_alloc_pass #(
     .ROWS(SLOTS)
@@ -508,6 +523,7 @@ module ecm_allocator
     .phy_reserved   (reserved_q),
     .link_up        (live_link_up_q),
     .pending        (pending_q),
+    .pending_now    (pending_now),
     .answering      (answering),
     .row_grant      (row_grant),
     .row_phy        (row_phy),
@@ -533,18 +549,23 @@ module ecm_allocator
 
   // Update the slot states
 
+  logic [SLOTS-1:0] slot_rejected;
   logic [SLOTS-1:0] slot_answered;
   logic [SLOTS-1:0] slot_release;
   logic [15:0] reserve_release;
+  logic [15:0] rejected_sources;
 
-  assign slot_answered = pass_grant | pass_victim | (walk_reject ? walk_slot : '0);
+  assign slot_rejected = pass_victim | (walk_reject ? walk_slot : '0);
+  assign slot_answered = pass_grant | slot_rejected;
   assign slot_release = slot_answered | pass_claim;
 
   always_comb begin
     reserve_release = '0;
+    rejected_sources = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       reserve_release = reserve_release
                       | ((slot_release[slot] & reserve_valid_q[slot]) ? (16'(1) << reserve_phy_q[slot]) : '0);
+      rejected_sources = rejected_sources | (slot_rejected[slot] ? slot_src_onehot[slot] : '0);
     end
   end
 
@@ -650,6 +671,7 @@ module ecm_allocator
       closing_q <= '0;
       tx_ended_q <= '0;
       rx_open_q <= '0;
+      rx_opening_q <= '0;
       tx_open_q <= '0;
       reserved_q <= '0;
       pending_q <= '0;
@@ -657,11 +679,14 @@ module ecm_allocator
       connected_q <= (connected_q & ~both_ended & ~break_now) | new_connections;
       closing_q <= (closing_q & ~close_sent & ~broken_self) | close_now;
       tx_ended_q <= ended & ~both_ended & ~break_now & ~new_connections;
-      rx_open_q <= (rx_open_q & ~rx_close & ~break_now) | fresh_destinations | forward_done;
+      // Open the granted phy's receive direction a cycle after the connect
+      // pulse, because the crossbar loads its select register from that pulse
+      // and looks up the partner's credit through the register
+      rx_opening_q <= fresh_destinations;
+      rx_open_q <= ((rx_open_q | rx_opening_q) & ~rx_close & ~break_now) | forward_done;
       tx_open_q <= (tx_open_q & ~close_sent & ~break_now) | fresh_sources | fresh_destinations;
       reserved_q <= (reserved_q & ~reserve_release) | ((pass_p1_q & claim_valid) ? victim_phy : '0);
-      pending_q <= (pending_q & ~drained_src & ~((qrej_push & qrej_clear_pending) ? (16'(1) << qrej_src) : '0))
-                 | (arrive_valid ? (16'(1) << arrive_src) : '0);
+      pending_q <= (pending_q & ~drained_src & ~qrej_clearing) | (arrive_valid ? (16'(1) << arrive_src) : '0);
     end
   end
 
@@ -718,7 +743,8 @@ module ecm_allocator
       break_close_q <= '0;
     end else begin
       fresh_grant_q <= pass_grant;
-      drop_src_q <= queue_victim_now ? victim_phy : '0;
+      // Every reject from here frees the OPEN's frame in the queue
+      drop_src_q <= (queue_victim_now ? victim_phy : '0) | rejected_sources;
       grant_src_q <= fresh_sources;
       connect_mask_q <= fresh_sources | fresh_destinations;
       break_mask_q <= break_now;
@@ -771,22 +797,22 @@ module ecm_allocator
   end
 
   // Partners are written in the cycle after the grant, so skip that cycle
-  a_one_partner: assert property (@(posedge clk) disable iff (rst)
+  a_one_partner: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (fresh_grant_q == '0) |-> (partner_count_ok == '1));
 
-  a_partner_symmetric: assert property (@(posedge clk) disable iff (rst)
+  a_partner_symmetric: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (fresh_grant_q == '0) |-> (partner_symmetric == '1));
 
-  a_granted_usable: assert property (@(posedge clk) disable iff (rst)
+  a_granted_usable: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pass_p1_q |-> ((column_grant & ~(~busy & live_link_up_q & ~pending_q)) == '0));
 
-  a_granted_serves: assert property (@(posedge clk) disable iff (rst)
+  a_granted_serves: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     grant_served == '1);
 
-  a_source_idle: assert property (@(posedge clk) disable iff (rst)
+  a_source_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pass_p1_q |-> ((grant_sources & (busy | reserved_q)) == '0));
 
-  a_no_double_connect: assert property (@(posedge clk) disable iff (rst)
+  a_no_double_connect: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (new_connections & busy) == '0);
 
 endmodule

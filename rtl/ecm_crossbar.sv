@@ -74,7 +74,7 @@ module ecm_crossbar
       assign route[target][source] = in_valid_q[source] & (partner_q[source] == PHY_W'(target));
     end
 
-    pacing: assert property (@(posedge clk) disable iff (rst)
+    pacing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       moved && moved_q[source] |=> !rx_ready_q[source]);
   end
 
@@ -103,9 +103,9 @@ module ecm_crossbar
     assign wr_valid[target] = out_valid_q[target];
     assign wr_flit[FLIT_W*target +: FLIT_W] = out_flit_q[target];
 
-    one_partner: assert property (@(posedge clk) disable iff (rst)
+    one_partner: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       $onehot0(route[target]));
-    forward_alone: assert property (@(posedge clk) disable iff (rst)
+    forward_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       forward |-> route[target] == '0);
   end
 

@@ -24,9 +24,11 @@ module ecm_open_queue
 
   output logic                  arrive_valid,
   output logic [PHY_W-1:0]      arrive_src,
+  output logic [PORT_W-1:0]     arrive_port,
 
   output logic                  qrej_valid,
   input  logic                  qrej_ready,
+  input  logic                  resp_room,
   output logic [3:0]            qrej_result,
   output logic [PHY_W-1:0]      qrej_src,
   output logic [PORT_W-1:0]     qrej_port,
@@ -211,12 +213,12 @@ module ecm_open_queue
     end
   end
 
-  // Hold the bus while a decision waits
+  // Hold the bus while a decision waits or the response FIFO is nearly full
   always_ff @(posedge clk) begin
     if (rst) begin
       open_ready_q <= 1'b0;
     end else begin
-      open_ready_q <= cfg_ready & ~(decision_valid_q & ~decision_done);
+      open_ready_q <= cfg_ready & resp_room & ~(decision_valid_q & ~decision_done);
     end
   end
 
@@ -234,6 +236,7 @@ module ecm_open_queue
 
   always_ff @(posedge clk) begin
     arrive_src <= decision_src_q;
+    arrive_port <= decision_port_q;
   end
 
   // Release stage: free one frame a cycle and unlink it if still queued
@@ -416,8 +419,10 @@ module ecm_open_queue
 
   assign qrej_free = ~qrej_valid | qrej_ready;
 
-  // Withdraw a recheck reject whose OPEN the allocator answered meanwhile
-  assign qrej_cancel = qrej_clear_pending & drop_src[qrej_src] & ~qrej_ready;
+  // Withdraw a recheck reject whose OPEN the allocator answered meanwhile.
+  // The allocator holds qrej_ready low in a cycle of a drop, so the reject
+  // never moves as well.
+  assign qrej_cancel = qrej_clear_pending & drop_src[qrej_src];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -704,34 +709,39 @@ module ecm_open_queue
   // Invariants
 
   property frame_finds_decision_free;
-    @(posedge clk) disable iff (rst) frame_done |-> ~decision_valid_q;
+    @(posedge clk) disable iff (rst !== 1'b0) frame_done |-> ~decision_valid_q;
   endproperty
   assert property (frame_finds_decision_free);
 
   property load_is_queue_head;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
       pop |-> live_q[load_src] & linked_q[load_src] & (head_q[load_port] == load_src);
   endproperty
   assert property (load_is_queue_head);
 
   property unlink_misses_popped_head;
-    @(posedge clk) disable iff (rst) (pop & unlink) |-> (release_node_q != load_src);
+    @(posedge clk) disable iff (rst !== 1'b0) (pop & unlink) |-> (release_node_q != load_src);
   endproperty
   assert property (unlink_misses_popped_head);
 
+  property drop_holds_load_and_reject;
+    @(posedge clk) disable iff (rst !== 1'b0) (drop_src != '0) |-> ~load_ready & ~qrej_ready;
+  endproperty
+  assert property (drop_holds_load_and_reject);
+
   property forward_paced;
-    @(posedge clk) disable iff (rst) (fwd_valid & $past(fwd_valid)) |-> ~$past(fwd_valid, 2);
+    @(posedge clk) disable iff (rst !== 1'b0) (fwd_valid & $past(fwd_valid)) |-> ~$past(fwd_valid, 2);
   endproperty
   assert property (forward_paced);
 
   for (genvar node = 0; node < NUM_PHYS; node++) begin : g_check
     property grant_owns_frame;
-      @(posedge clk) disable iff (rst) grant_src[node] |-> owns_q[node] & ~linked_q[node];
+      @(posedge clk) disable iff (rst !== 1'b0) grant_src[node] |-> owns_q[node] & ~linked_q[node];
     endproperty
     assert property (grant_owns_frame);
 
     property owned_word_not_free;
-      @(posedge clk) disable iff (rst) owns_q[node] |-> ~free_q[frame_index_q[node]];
+      @(posedge clk) disable iff (rst !== 1'b0) owns_q[node] |-> ~free_q[frame_index_q[node]];
     endproperty
     assert property (owned_word_not_free);
   end

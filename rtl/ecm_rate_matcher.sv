@@ -291,11 +291,11 @@ module ecm_rate_matcher
   assign written_ptr = mem_write_enable ? wr_next : wr_ptr;
   assign staged_steps = (in_ptr >= written_ptr) ? in_ptr - written_ptr : in_ptr + 11'(RING_STEPS) - written_ptr;
 
-  staging_room: assert property (@(posedge gated_clk) disable iff (rst)
+  staging_room: assert property (@(posedge gated_clk) disable iff (rst !== 1'b0)
     accept |-> staged_steps + 11'(DWORD_STEPS) <= 11'(2 * WORD_STEPS));
-  fill_bound: assert property (@(posedge gated_clk) disable iff (rst)
+  fill_bound: assert property (@(posedge gated_clk) disable iff (rst !== 1'b0)
     fill <= 7'(BUFFER_DWORDS));
-  read_buffer_bound: assert property (@(posedge gated_clk) disable iff (rst)
+  read_buffer_bound: assert property (@(posedge gated_clk) disable iff (rst !== 1'b0)
     land_valid |-> land_index != 2'd3);
 
 endmodule

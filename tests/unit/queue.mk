@@ -29,7 +29,7 @@ define queue_check
 	  echo "$(1): pass"
 endef
 
-.PHONY: queue-unit queue-unit-verilator queue-unit-sim
+.PHONY: queue-unit queue-unit-verilator queue-unit-sim queue-sim-check
 
 queue-unit: queue-unit-verilator queue-unit-sim
 
@@ -45,8 +45,11 @@ queue-unit-verilator: | $(QUEUE_BUILD)
 	  > $(QUEUE_BUILD)/queue_verilator.log 2>&1; status=$$?; cat $(QUEUE_BUILD)/queue_verilator.log; \
 	  $(call queue_check,queue_verilator)
 
-queue-unit-sim: | $(QUEUE_BUILD)
+queue-sim-check:
+	@if [ -z '$(SIM_RUN)' ]; then echo "SIM_RUN is not set: include tools/tools.mk"; exit 1; fi
+
+queue-unit-sim: queue-sim-check | $(QUEUE_BUILD)
 	@echo "running the queue unit test in the simulator, seed $(QUEUE_SEED)"
-	@cd $(QUEUE_ROOT) && poppy sim --timescale 1ns/1ps $(QUEUE_FILES) --top ecm_open_queue_tb --seed $(QUEUE_SEED) \
+	@cd $(QUEUE_ROOT) && $(SIM_RUN) --timescale 1ns/1ps $(QUEUE_FILES) --top ecm_open_queue_tb --seed $(QUEUE_SEED) \
 	  > $(QUEUE_BUILD)/queue_sim.log 2>&1; status=$$?; cat $(QUEUE_BUILD)/queue_sim.log; \
 	  $(call queue_check,queue_sim)

@@ -6,7 +6,8 @@ module ecm_alloc_pass_tb;
 
   import ecm_pkg::*;
 
-  localparam int ROWS = 16;
+  // Cases hold 16 rows. A smaller window runs the cases whose OPENs fit in it.
+  parameter int ROWS = 16;
 
   logic clk = 1'b0;
 
@@ -72,6 +73,7 @@ module ecm_alloc_pass_tb;
     .phy_reserved   (phy_reserved),
     .link_up        (link_up),
     .pending        (pending),
+    .pending_now    (pending),
     .answering      (16'd0),
     .row_grant      (row_grant),
     .row_phy        (row_phy),
@@ -130,6 +132,8 @@ module ecm_alloc_pass_tb;
   int failed = 0;
   int case_count = 0;
   int failed_cases = 0;
+  int skipped_cases = 0;
+  bit case_fits;
   int rank_checks = 0;
   int tie_checks = 0;
   bit diagonals [16];
@@ -235,7 +239,7 @@ module ecm_alloc_pass_tb;
       $display("0 passed, 1 failed");
       $fatal(1, "no cases");
     end
-    $display("allocation pass test, cases from %s", path);
+    $display("allocation pass test, %0d rows, cases from %s", ROWS, path);
     while ($fgets(line, file) != 0) begin
       if (line.len() == 0 || line.getc(0) == "#" || line.getc(0) == "\n") begin
         continue;
@@ -245,6 +249,7 @@ module ecm_alloc_pass_tb;
         fields = $sscanf(line, "case %d %d", case_index, values[0]);
         check(fields == 2, "case line");
         diagonal = 4'(values[0]);
+        case_fits = 1'b1;
         claim_count = 0;
         for (int row = 0; row < ROWS; row++) begin
           expected_phy[row] = -1;
@@ -264,21 +269,27 @@ module ecm_alloc_pass_tb;
       end else if (word == "row") begin
         fields = $sscanf(line, "row %d %d %d %d %d %h %h", index, values[0], values[1], values[2],
                          values[3], key, sas);
-        check(fields == 7 && index >= 0 && index < ROWS, "row line");
-        row_valid[index] = values[0][0];
-        row_source[index] = 4'(values[1]);
-        row_port[index] = 4'(values[2]);
-        row_rate[index] = 4'(values[3]);
-        row_key[index] = key;
-        row_sas[index] = sas;
+        check(fields == 7 && index >= 0 && index < 16, "row line");
+        if (index >= ROWS) begin
+          case_fits = case_fits & ~values[0][0];
+        end else begin
+          row_valid[index] = values[0][0];
+          row_source[index] = 4'(values[1]);
+          row_port[index] = 4'(values[2]);
+          row_rate[index] = 4'(values[3]);
+          row_key[index] = key;
+          row_sas[index] = sas;
+        end
       end else if (word == "grant") begin
         fields = $sscanf(line, "grant %d %d %h", index, values[0], allowed);
-        check(fields == 3 && index >= 0 && index < ROWS, "grant line");
-        expected_phy[index] = values[0];
-        expected_allowed[index] = allowed;
+        check(fields == 3 && index >= 0 && index < 16, "grant line");
+        if (index < ROWS) begin
+          expected_phy[index] = values[0];
+          expected_allowed[index] = allowed;
+        end
       end else if (word == "claim") begin
         fields = $sscanf(line, "claim %d %d %h", index, values[0], allowed);
-        check(fields == 3 && index >= 0 && index < ROWS, "claim line");
+        check(fields == 3 && index >= 0 && index < 16, "claim line");
         if (claim_count == 0) begin
           claim_first_row = index;
           claim_first_victim = values[0];
@@ -288,8 +299,12 @@ module ecm_alloc_pass_tb;
       end else if (word == "end") begin
         fields = $sscanf(line, "end %d", index);
         check(fields == 1 && index == case_index, "end line");
-        run_case();
-        case_count++;
+        if (case_fits) begin
+          run_case();
+          case_count++;
+        end else begin
+          skipped_cases++;
+        end
         if (case_count % 50 == 0) begin
           $display("  %0d cases run, %0d failed", case_count, failed_cases);
         end
@@ -303,8 +318,8 @@ module ecm_alloc_pass_tb;
       check(diagonals[value], $sformatf("a case with diagonal %0d", value));
     end
     check(tie_checks > 0, "cases with equal keys and addresses");
-    $display("%0d cases, %0d failed; %0d rank pairs, %0d with equal keys and addresses",
-             case_count, failed_cases, rank_checks, tie_checks);
+    $display("%0d cases, %0d failed, %0d with more OPENs than %0d rows; %0d rank pairs, %0d with equal keys and addresses",
+             case_count, failed_cases, skipped_cases, ROWS, rank_checks, tie_checks);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "allocation pass test failed");

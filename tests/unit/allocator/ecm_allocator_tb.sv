@@ -9,7 +9,7 @@ module ecm_allocator_tb;
   parameter int SLOTS = 16;
 
   logic clk = 1'b0;
-  logic rst = 1'b1;
+  logic rst = 1'bx;
 
   logic cfg_valid = 1'b0;
   logic [15:0] cfg_link_up = '0;
@@ -29,6 +29,7 @@ module ecm_allocator_tb;
   logic [3:0] arrive_port = '0;
   logic qrej_valid = 1'b0;
   logic qrej_ready;
+  logic resp_room;
   logic [3:0] qrej_result = '0;
   logic [3:0] qrej_src = '0;
   logic [3:0] qrej_port = '0;
@@ -83,6 +84,7 @@ module ecm_allocator_tb;
     .arrive_port       (arrive_port),
     .qrej_valid        (qrej_valid),
     .qrej_ready        (qrej_ready),
+    .resp_room         (resp_room),
     .qrej_result       (qrej_result),
     .qrej_src          (qrej_src),
     .qrej_port         (qrej_port),
@@ -146,10 +148,19 @@ module ecm_allocator_tb;
     end
   end
 
-  // Check every connect and grant pulse: partners point at each other, and each
-  // granted source's phy is connected to it
+  // Hold the window load and the queue rejects in a cycle of a drop
+  always @(negedge clk) begin
+    if (rst === 1'b0 && drop_src != '0) begin
+      check(!load_ready && !qrej_ready, $sformatf("load_ready and qrej_ready low with drop_src %h", drop_src));
+    end
+  end
+
+  // Check every connect and grant pulse: partners point at each other, each
+  // granted source's phy is connected to it, and no receive direction opens
+  // before the crossbar has loaded the partner
   always @(negedge clk) begin
     if (!rst && connect_mask != '0) begin
+      check((connect_mask & rx_open) == '0, $sformatf("rx closed in the cycle of the connect pulse %h", connect_mask));
       for (int phy = 0; phy < 16; phy++) begin
         if (connect_mask[phy]) begin
           check(connect_mask[connect_partner[phy]] && connect_partner[connect_partner[phy]] == 4'(phy),
@@ -298,7 +309,11 @@ module ecm_allocator_tb;
     responses.delete();
   endtask
 
+  // Close both directions: the close dwords are taken on rx, then leave tx
   task automatic close_connection(input logic [3:0] first, input logic [3:0] second);
+    rx_close = (16'(1) << first) | (16'(1) << second);
+    step();
+    rx_close = '0;
     close_sent = (16'(1) << first) | (16'(1) << second);
     step();
     close_sent = '0;
@@ -460,6 +475,7 @@ module ecm_allocator_tb;
     end
     expected = {word(RESULT_RETRY, 4'd6, 4'd0, 4'd4), word(RESULT_ACCEPT, 4'd4, 4'd6, 4'd6)};
     expect_responses(expected, "crossing");
+    check(dropped == 16'h0040, $sformatf("victim dropped in the %s (%h)", place, dropped));
     check(status_connected == 16'h0050, "phys 4 and 6 connected");
     check(u_dut.reserved_q == '0, "reservation released");
   endtask
@@ -533,6 +549,7 @@ module ecm_allocator_tb;
     check(status_connected == 16'h1400, "connection 12 to 10 kept at the lower rate");
     expected = {word(RESULT_NO_DESTINATION, 4'd3, 4'd0, 4'd5), word(RESULT_BAD_RATE, 4'd2, 4'd0, 4'd10)};
     expect_responses(expected, "recheck");
+    check(dropped == 16'h000C, $sformatf("rechecked OPENs dropped (%h)", dropped));
     check(u_dut.closing_q == 16'h0200, "phy 9 busy until its close leaves");
     close_sent = 16'h0200;
     step();
@@ -563,8 +580,10 @@ module ecm_allocator_tb;
     end
     qrej_valid = 1'b0;
     check(taken == 17, $sformatf("17 words held (%0d)", taken));
+    check(!resp_room, "no room for a queue reject in a full FIFO");
     resp_ready = 1'b1;
     step(20);
+    check(resp_room, "room again after the FIFO drained");
     check(responses.size() == 17, "all held words leave");
     for (int index = 0; index < responses.size(); index++) begin
       check(responses[index] == word(RESULT_RETRY, 4'(index), 4'd0, 4'(index + 3)), "order kept");
@@ -647,10 +666,60 @@ module ecm_allocator_tb;
       expected.push_back(word(RESULT_RETRY, 4'd15, 4'd0, 4'd15));
     end
     expect_responses(expected, "claimant rejected");
+    check(dropped == 16'h0050, $sformatf("victim and claimant dropped (%h)", dropped));
     check(pending_src == '0 && status_connected == '0, "nothing pending or connected");
   endtask
 
+  // Offer a recheck reject of a queued OPEN as the queue does: hold it until
+  // it moves, and withdraw it when the allocator drops the same source
+  task automatic offer_recheck_reject(input logic [3:0] src, input logic [3:0] port, output bit moved);
+    moved = 1'b0;
+    if (dropped[src]) begin
+      return;
+    end
+    qrej_valid = 1'b1;
+    qrej_result = RESULT_NO_DESTINATION;
+    qrej_src = src;
+    qrej_port = port;
+    qrej_clear_pending = 1'b1;
+    forever begin
+      @(posedge clk);
+      if (qrej_ready) begin
+        moved = 1'b1;
+        break;
+      end
+      if (drop_src[src]) begin
+        break;
+      end
+    end
+    step();
+    qrej_valid = 1'b0;
+  endtask
+
+  // A claim of a queued OPEN meets the queue's own recheck reject of that OPEN
+  task automatic test_claim_meets_recheck(input int delay);
+    logic [15:0] expected[$];
+    bit moved;
+    restart();
+    configure_narrow(4'hC);
+    arrive(4'd4, 4'd6);
+    arrive(4'd6, 4'd4);
+    fork
+      load(4'd4, 4'd6, 4'hC, 27'd10, 64'd0);
+      begin
+        step(delay);
+        offer_recheck_reject(4'd6, 4'd4, moved);
+      end
+    join
+    expected = {word(moved ? RESULT_NO_DESTINATION : RESULT_RETRY, 4'd6, 4'd0, 4'd4),
+                word(RESULT_ACCEPT, 4'd4, 4'd6, 4'd6)};
+    expect_responses(expected, $sformatf("claim meets recheck reject (delay %0d)", delay));
+    check(pending_src == '0, "no pending source left");
+  endtask
+
   initial begin
+    // Start with an unknown reset, as the reset synchronizer's flops do
+    step(3);
     $display("allocator unit test, %0d slots", SLOTS);
     test_uncontended();
     test_ranking();
@@ -667,6 +736,10 @@ module ecm_allocator_tb;
     test_fifo();
     test_eight_grants();
     test_reservation_recheck();
+    $display("test: claim of a queued OPEN against its recheck reject");
+    for (int delay = 0; delay < 12; delay++) begin
+      test_claim_meets_recheck(delay);
+    end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "allocator unit test failed");

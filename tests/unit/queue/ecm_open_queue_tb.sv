@@ -11,7 +11,7 @@ module ecm_open_queue_tb;
   typedef enum int {IDLE, QUEUED, WINDOWED} source_state_t;
 
   logic clk = 1'b0;
-  logic rst = 1'b1;
+  logic rst = 1'bx;
 
   always #5 clk = ~clk;
 
@@ -32,8 +32,10 @@ module ecm_open_queue_tb;
 
   logic arrive_valid;
   logic [3:0] arrive_src;
+  logic [3:0] arrive_port;
   logic qrej_valid;
   logic qrej_ready;
+  logic resp_room = 1'b1;
   logic [3:0] qrej_result;
   logic [3:0] qrej_src;
   logic [3:0] qrej_port;
@@ -84,6 +86,7 @@ module ecm_open_queue_tb;
   logic [255:0] capture_frame;
   int cycle = 0;
   int beats_seen = 0;
+  int beats_taken = 0;
   int last_beat_cycle = 0;
   int last_load_cycle = 0;
   int forwards_done = 0;
@@ -176,16 +179,17 @@ module ecm_open_queue_tb;
     return frame;
   endfunction
 
-  // Time base mirror
+  // Time base mirror: a tick every prescale cycles, counted from the last
+  // tick, with a new prescale in force at once
   always @(posedge clk) begin
     if (rst) begin
       model_count <= '0;
       model_time <= '0;
-    end else if (model_count == 16'd0) begin
-      model_count <= (live_prescale == 16'd0) ? 16'd0 : live_prescale - 16'd1;
+    end else if (model_count + 16'd1 >= live_prescale) begin
+      model_count <= '0;
       model_time <= model_time + 27'd1;
     end else begin
-      model_count <= model_count - 16'd1;
+      model_count <= model_count + 16'd1;
     end
   end
 
@@ -217,6 +221,7 @@ module ecm_open_queue_tb;
     end
     if (!rst && open_valid && open_ready) begin
       beats_seen = open_last ? 0 : beats_seen + 1;
+      beats_taken++;
     end
 
     if (!rst && arrive_valid) begin
@@ -225,6 +230,9 @@ module ecm_open_queue_tb;
       if (result != int'(RESULT_ACCEPT)) begin
         fail($sformatf("arrival of %0d, expected result %0d", arrive_src, result));
       end else begin
+        if (arrive_port !== port_of[arrive_src]) begin
+          fail($sformatf("arrival of %0d names port %0d, expected %0d", arrive_src, arrive_port, port_of[arrive_src]));
+        end
         state[arrive_src] = QUEUED;
         config_at_arrival[arrive_src] = history_link_up.size() - 1;
         queue_order[port_of[arrive_src]].push_back(int'(arrive_src));
@@ -492,8 +500,10 @@ module ecm_open_queue_tb;
       last_fwd_cycle_before[src] = -10;
     end
 
-    // Reset and configuration
+    // Start with an unknown reset, as the reset synchronizer's flops do
     begin_phase("reset");
+    repeat (2) @(negedge clk);
+    rst = 1'b1;
     repeat (4) @(negedge clk);
     rst = 1'b0;
     repeat (4) @(negedge clk);
@@ -521,6 +531,27 @@ module ecm_open_queue_tb;
     wait_quiet(200);
     if (forwards_done != 2) fail($sformatf("%0d forwards done, expected 2", forwards_done));
     end_phase("uncontended");
+
+    // No OPEN is taken while the allocator has no room for its reject
+    begin_phase("response room");
+    resp_room = 1'b0;
+    idle(2);
+    if (open_ready !== 1'b0) fail("open_ready high without response room");
+    begin
+      int beats_before;
+      beats_before = beats_taken;
+      fork
+        send_open(4'd5, 4'd6, 4'h9, 16'h0);
+      join_none
+      idle(20);
+      if (beats_taken != beats_before) fail("a beat taken without response room");
+      resp_room = 1'b1;
+      wait fork;
+    end
+    idle(4);
+    grant_window();
+    wait_quiet(200);
+    end_phase("response room");
 
     // Rejects at arrival
     begin_phase("arrival rejects");
@@ -567,7 +598,7 @@ module ecm_open_queue_tb;
     window_open = 1'b1;
     wait_quiet(100);
     wait_loaded(100);
-    if (loads_seen != 9) fail($sformatf("%0d loads, expected 9", loads_seen));
+    if (loads_seen != 10) fail($sformatf("%0d loads, expected 10", loads_seen));
     grant_window();
     idle(20);
     grant_window();
@@ -660,6 +691,21 @@ module ecm_open_queue_tb;
     if (dut.free_q != '1) fail("frame words still in use after the breaks");
     end_phase("break");
 
+    // A shorter prescale takes effect at once: raise it so that the time base
+    // stands still, lower it again and check the keys of OPENs sent right after
+    begin_phase("prescale change");
+    live_prescale = 16'd60000;
+    idle(30);
+    live_prescale = 16'd1;
+    window_open = 1'b1;
+    send_open(4'd2, 4'd3, 4'h9, 16'h0);
+    send_open(4'd4, 4'd5, 4'h9, 16'h0);
+    wait_quiet(100);
+    grant_window();
+    wait_quiet(200);
+    live_prescale = 16'(PRESCALE);
+    end_phase("prescale change");
+
     // Random traffic against a random stand-in allocator
     begin_phase("random");
     random_traffic(RANDOM_CYCLES);
@@ -703,6 +749,7 @@ module ecm_open_queue_tb;
       src = $urandom_range(15);
       window_open = ($urandom_range(3) != 0);
       qrej_enable = ($urandom_range(3) != 0);
+      resp_room = ($urandom_range(7) != 0);
       if (choice < 8 && state[src] == WINDOWED && !forwarding[src]) begin
         int dst;
         dst = $urandom_range(15);
@@ -741,6 +788,7 @@ module ecm_open_queue_tb;
     wait (sender_done);
     window_open = 1'b1;
     qrej_enable = 1'b1;
+    resp_room = 1'b1;
     for (int round = 0; round < 20; round++) begin
       idle(20);
       grant_window();

@@ -7,6 +7,9 @@ module allier_ecm_smoke_tb;
   localparam realtime CORE_PERIOD = 1.111ns;
   localparam realtime APB_PERIOD = 10ns;
 
+  // Seven OPENs that wait for phy 15 leave one slot of the eight-slot window free
+  localparam int FILLERS [7] = '{2, 5, 8, 9, 10, 11, 12};
+
   // Clocks and resets
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -87,6 +90,11 @@ module allier_ecm_smoke_tb;
   // Bookkeeping
   int passed = 0;
   int failed = 0;
+  int cycle = 0;
+  logic [15:0] responses[$];
+  logic [15:0] loaded = '0;
+  logic [15:0] close_seen = '0;
+  int frames_taken = 0;
 
   task automatic check(input bit condition, input string message);
     if (condition) begin
@@ -97,6 +105,38 @@ module allier_ecm_smoke_tb;
       $display("check %s: FAIL at %0t", message, $time);
     end
   endtask
+
+  // Count cycles, and record responses, window loads and close dwords on tx
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (resp_valid === 1'b1 && resp_ready) begin
+      responses.push_back(resp_data);
+    end
+    if (open_valid && open_ready === 1'b1 && open_last) begin
+      frames_taken <= frames_taken + 1;
+    end
+    if (dut.load_valid === 1'b1 && dut.load_ready === 1'b1) begin
+      loaded[dut.load_src] <= 1'b1;
+    end
+    for (int phy = 0; phy < 16; phy++) begin
+      if (tx_valid[phy] === 1'b1 && tx_ready[phy] && tx_tag[2*phy +: 2] === 2'd3) begin
+        close_seen[phy] <= 1'b1;
+      end
+    end
+  end
+
+  // Check the control outputs for unknown values once both resets are over
+  int unknown_outputs = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && presetn && cycle > 20 && $isunknown({rx_ready, tx_valid, open_ready, resp_valid})) begin
+      if (unknown_outputs < 5) begin
+        $display("unknown control output at %0t: rx_ready %b tx_valid %b open_ready %b resp_valid %b",
+                 $time, rx_ready, tx_valid, open_ready, resp_valid);
+      end
+      unknown_outputs++;
+    end
+  end
 
   // APB master
   task automatic apb_access(input bit is_write, input logic [11:0] address, input logic [31:0] wdata, output logic [31:0] rdata);
@@ -111,6 +151,23 @@ module allier_ecm_smoke_tb;
     @(posedge pclk);
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
+  endtask
+
+  task automatic write_phy(input int phy, input bit link_up, input logic [3:0] rate, input logic [3:0] port);
+    logic [31:0] rdata;
+    apb_access(1'b1, 12'(4 * phy), {20'b0, port, rate, 3'b0, link_up}, rdata);
+  endtask
+
+  // Poll CONFIG_BUSY until the bank is applied
+  task automatic wait_applied(input string what);
+    logic [31:0] rdata;
+    int polls;
+    polls = 0;
+    do begin
+      apb_access(1'b0, 12'h044, 32'b0, rdata);
+      polls++;
+    end while (rdata[0] && polls < 50);
+    check(rdata === 32'b0, what);
   endtask
 
   // Build an OPEN frame from its three fields
@@ -129,11 +186,110 @@ module allier_ecm_smoke_tb;
     return frame;
   endfunction
 
+  // Send one OPEN. Drive and sample at the falling edge to stay clear of the
+  // rising edge that moves the beat. last_cycle is the cycle count just after
+  // the last beat moved.
+  task automatic send_open(input logic [3:0] src, input logic [3:0] port, input logic [3:0] rate,
+                           input logic [15:0] wait_time, output int last_cycle, input int limit = 200);
+    logic [255:0] frame;
+    int waited;
+    frame = open_frame(rate, 64'h5000_C500_0000_0000 | 64'(src), wait_time);
+    last_cycle = -1;
+    for (int beat = 0; beat < 4; beat++) begin
+      @(negedge clk);
+      open_valid = 1'b1;
+      open_data = frame[255 - 64*beat -: 64];
+      open_last = beat == 3;
+      open_src_phy = src;
+      open_dst_port = port;
+      waited = 0;
+      while (open_ready !== 1'b1 && waited < limit) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= limit) begin
+        check(1'b0, $sformatf("beat %0d of the OPEN from phy %0d taken", beat, src));
+        open_valid = 1'b0;
+        open_last = 1'b0;
+        return;
+      end
+      @(posedge clk);
+    end
+    @(negedge clk);
+    last_cycle = cycle;
+    open_valid = 1'b0;
+    open_last = 1'b0;
+  endtask
+
+  // Wait for a number of responses, then compare them as a set
+  task automatic expect_responses(input logic [15:0] expected[$], input string what, input int limit = 400);
+    int waited;
+    bit found;
+    waited = 0;
+    while (responses.size() < expected.size() && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (4) @(negedge clk);
+    check(responses.size() == expected.size(),
+          $sformatf("%s: %0d responses, %0d expected", what, responses.size(), expected.size()));
+    foreach (expected[index]) begin
+      found = 1'b0;
+      foreach (responses[other]) begin
+        if (!found && responses[other] == expected[index]) begin
+          responses.delete(other);
+          found = 1'b1;
+        end
+      end
+      check(found, $sformatf("%s: response %h", what, expected[index]));
+    end
+    foreach (responses[index]) begin
+      check(1'b0, $sformatf("%s: unexpected response %h", what, responses[index]));
+    end
+    responses.delete();
+  endtask
+
+  // Send a close dword on rx of a phy once it may send
+  task automatic send_close(input int phy);
+    int waited;
+    @(negedge clk);
+    rx_valid[phy] = 1'b1;
+    rx_tag[2*phy +: 2] = 2'd3;
+    rx_data[32*phy +: 32] = '0;
+    waited = 0;
+    while (rx_ready[phy] !== 1'b1 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(waited < 200, $sformatf("close dword taken on rx of phy %0d", phy));
+    @(posedge clk);
+    @(negedge clk);
+    rx_valid[phy] = 1'b0;
+    rx_tag[2*phy +: 2] = 2'd0;
+  endtask
+
+  task automatic close_connection(input int first, input int second);
+    close_seen = '0;
+    send_close(first);
+    send_close(second);
+    repeat (40) @(negedge clk);
+    check(close_seen[first] && close_seen[second], $sformatf("close dwords of phys %0d and %0d delivered", first, second));
+  endtask
+
+  function automatic logic [15:0] word(input logic [3:0] result, input logic [3:0] src,
+                                       input logic [3:0] phy, input logic [3:0] port);
+    return {port, phy, src, result};
+  endfunction
+
   initial begin : main
     logic [31:0] rdata;
     logic [255:0] frame;
+    logic [15:0] expected[$];
     int cycles;
     int dwords;
+    int last_beat;
+    int latency;
+    int taken_before;
 
     $display("allier_ecm smoke test");
     open_valid = 1'b0;
@@ -154,13 +310,8 @@ module allier_ecm_smoke_tb;
 
     // Bring phys 0 to 3 up as narrow ports at 6 Gbit/s
     for (int phy = 0; phy < 4; phy++)
-      apb_access(1'b1, 12'(4 * phy), {20'b0, 4'(phy), 4'hA, 3'b0, 1'b1}, rdata);
-    cycles = 0;
-    do begin
-      apb_access(1'b0, 12'h044, 32'b0, rdata);
-      cycles++;
-    end while (rdata[0] && cycles < 50);
-    check(rdata === 32'b0, "configuration applied");
+      write_phy(phy, 1'b1, 4'hA, 4'(phy));
+    wait_applied("configuration applied");
     apb_access(1'b0, 12'h004, 32'b0, rdata);
     check(rdata === 32'h0000_01A1, "PHY_CONFIG[1] reads back");
 
@@ -172,31 +323,18 @@ module allier_ecm_smoke_tb;
     end
     check(open_ready === 1'b1, "open_ready rises after the configuration");
 
-    // Send one OPEN from phy 0 to port 1. Drive and sample at the falling
-    // edge to stay clear of the rising edge that moves the beat.
-    frame = open_frame(4'h9, 64'h5000_C500_0000_0001, 16'd0);
-    for (int beat = 0; beat < 4; beat++) begin
+    // Send one OPEN from phy 0 to port 1 and time its accept
+    $display("test: uncontended OPEN");
+    frame = open_frame(4'h9, 64'h5000_C500_0000_0000, 16'd0);
+    send_open(4'd0, 4'd1, 4'h9, 16'd0, last_beat);
+    while (resp_valid !== 1'b1 && cycle - last_beat < 100)
       @(negedge clk);
-      open_valid = 1'b1;
-      open_data = frame[255 - 64*beat -: 64];
-      open_last = beat == 3;
-      open_src_phy = 4'd0;
-      open_dst_port = 4'd1;
-      while (open_ready !== 1'b1)
-        @(negedge clk);
-      @(posedge clk);
-    end
-    @(negedge clk);
-    open_valid = 1'b0;
-    open_last = 1'b0;
+    latency = cycle - last_beat;
+    $display("connection latency, last OPEN beat to resp_valid: %0d cycles", latency);
+    check(resp_valid === 1'b1 && resp_data === 16'h1100, $sformatf("accept of the OPEN (%h)", resp_data));
+    check(latency <= 12, "connection latency within 12 cycles");
 
-    // Expect the accept, then the frame on tx of phy 1
-    cycles = 0;
-    while (resp_valid !== 1'b1 && cycles < 100) begin
-      @(negedge clk);
-      cycles++;
-    end
-    check(resp_valid === 1'b1 && resp_data === 16'h1100, $sformatf("accept of the OPEN (%h after %0d cycles)", resp_data, cycles));
+    // Expect the frame on tx of phy 1
     dwords = 0;
     cycles = 0;
     while (dwords < 8 && cycles < 200) begin
@@ -215,6 +353,95 @@ module allier_ecm_smoke_tb;
     check(rdata === 32'h0000_0011, $sformatf("PHY_STATUS[0] shows the connection (%h)", rdata));
     apb_access(1'b0, 12'h0C0, 32'b0, rdata);
     check(rdata === 32'b0, "no framing error");
+    expected = {16'h1100};
+    expect_responses(expected, "uncontended");
+
+    // Bring every phy up as a narrow port at 6 Gbit/s
+    for (int phy = 0; phy < 16; phy++)
+      write_phy(phy, 1'b1, 4'hA, 4'(phy));
+    wait_applied("sixteen phys applied");
+
+    // Crossing OPENs in the window: phy 6 to port 7 ranks higher than phy 7
+    // to port 6, and both wait until phy 7's connection to phy 13 closes
+    $display("test: crossing OPENs in the window");
+    send_open(4'd13, 4'd7, 4'h9, 16'd0, last_beat);
+    expected = {word(4'd0, 4'd13, 4'd7, 4'd7)};
+    expect_responses(expected, "phy 13 to port 7");
+    send_open(4'd6, 4'd7, 4'h9, 16'd100, last_beat);
+    send_open(4'd7, 4'd6, 4'h9, 16'd0, last_beat);
+    repeat (20) @(negedge clk);
+    check(responses.size() == 0, "both crossing OPENs wait");
+    close_connection(13, 7);
+    expected = {word(4'd3, 4'd7, 4'd0, 4'd6), word(4'd0, 4'd6, 4'd7, 4'd7)};
+    expect_responses(expected, "crossing in the window");
+
+    // The retried phy must be able to send its OPEN again
+    send_open(4'd7, 4'd6, 4'h9, 16'd0, last_beat);
+    check(last_beat >= 0, "OPEN from phy 7 taken after its retry");
+    close_connection(6, 7);
+    expected = {word(4'd0, 4'd7, 4'd6, 4'd6)};
+    expect_responses(expected, "phy 7 to port 6 after the close");
+
+    // Crossing with the victim still in the queue: seven OPENs wait for phy
+    // 15 and the eighth slot takes phy 3's OPEN, so phy 4's OPEN stays queued
+    $display("test: crossing OPEN still in the queue behind a full window");
+    send_open(4'd14, 4'd15, 4'h9, 16'd0, last_beat);
+    send_open(4'd13, 4'd4, 4'h9, 16'd0, last_beat);
+    expected = {word(4'd0, 4'd14, 4'd15, 4'd15), word(4'd0, 4'd13, 4'd4, 4'd4)};
+    expect_responses(expected, "phys 15 and 4 busy");
+    foreach (FILLERS[index])
+      send_open(4'(FILLERS[index]), 4'd15, 4'h9, 16'd0, last_beat);
+    send_open(4'd3, 4'd4, 4'h9, 16'd100, last_beat);
+    loaded = '0;
+    send_open(4'd4, 4'd3, 4'h9, 16'd0, last_beat);
+    check(last_beat >= 0, "OPEN from phy 4 taken");
+    repeat (20) @(negedge clk);
+    check(responses.size() == 0, "every OPEN waits");
+    close_connection(13, 4);
+    expected = {word(4'd3, 4'd4, 4'd0, 4'd3), word(4'd0, 4'd3, 4'd4, 4'd4)};
+    expect_responses(expected, "crossing with a queued victim");
+    check(!loaded[4], "the victim was never loaded into the full window");
+
+    // Taking phy 15 down rejects the seven waiting OPENs from the window
+    $display("test: configuration update rejects OPENs in the window");
+    write_phy(15, 1'b0, 4'hA, 4'd15);
+    wait_applied("phy 15 down applied");
+    expected = {};
+    foreach (FILLERS[index])
+      expected.push_back(word(4'd1, 4'(FILLERS[index]), 4'd0, 4'd15));
+    expect_responses(expected, "rejects for no destination");
+    check(close_seen[14], "phy 14 sends a close dword after the break");
+
+    // The rejected phys must be able to send their OPENs again
+    send_open(4'd2, 4'd5, 4'h9, 16'd0, last_beat);
+    check(last_beat >= 0, "OPEN from phy 2 taken after its reject");
+    send_open(4'd12, 4'd13, 4'h9, 16'd0, last_beat);
+    check(last_beat >= 0, "OPEN from phy 12 taken after its reject");
+    expected = {word(4'd0, 4'd2, 4'd5, 4'd5), word(4'd0, 4'd12, 4'd13, 4'd13)};
+    expect_responses(expected, "OPENs after the rejects");
+
+    // With responses held back, the block takes no more OPENs than the
+    // response FIFO and its output register can answer
+    $display("test: rejects against a full response FIFO");
+    resp_ready = 1'b0;
+    taken_before = frames_taken;
+    fork
+      for (int index = 0; index < 20; index++)
+        send_open(4'(index % 16), 4'd15, 4'h9, 16'd0, last_beat, 5000);
+    join_none
+    repeat (400) @(negedge clk);
+    $display("OPENs taken while resp_ready is low: %0d", frames_taken - taken_before);
+    check(frames_taken - taken_before inside {[15:16]}, "15 or 16 OPENs taken into a full response FIFO");
+    resp_ready = 1'b1;
+    wait fork;
+    expected = {};
+    for (int index = 0; index < 20; index++)
+      expected.push_back(word(4'd1, 4'(index % 16), 4'd0, 4'd15));
+    expect_responses(expected, "every held reject answered");
+
+    apb_access(1'b0, 12'h0C0, 32'b0, rdata);
+    check(rdata === 32'b0, "still no framing error");
+    check(unknown_outputs == 0, $sformatf("no unknown control output in %0d cycles (%0d seen)", cycle, unknown_outputs));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
