@@ -1,0 +1,39 @@
+# allier-ecm
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT
+
+include flow/flow.mk
+include tests/unit/top.mk
+include tests/unit/queue.mk
+include tests/unit/allocator.mk
+include tests/unit/datapath.mk
+include tb/tb.mk
+include model/murphi/murphi.mk
+
+SIGNOFF_CONFIG = signoff/allier_ecm.toml
+SIGNOFF_THREADS ?= 8
+
+.PHONY: all test unit model-test bench-signoff early floorplan-check equivalence signoff clean
+
+all: place
+
+# Continuous integration: every check of the README's test command
+test: unit model-test bench bench-signoff place early equivalence
+	@echo "test: all steps passed"
+
+unit: top-unit top-smoke queue-unit alloc-unit datapath-unit
+
+model-test:
+	python3 tests/test_model.py
+
+# Sign-off's checks of the sources and the testbench
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/bench
+
+# Constraints and taps of the placed design
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def -j $(SIGNOFF_THREADS) --out build/signoff/early
+
+clean:
+	rm -rf build/*
