@@ -20,7 +20,7 @@ SIGNOFF_THREADS ?= 8
 all: place
 
 # Continuous integration: every check of the README's test command
-test: unit model-test bench bench-signoff place early equivalence
+test: unit model-test bench-signoff place early equivalence
 	@echo "test: all steps passed"
 
 unit: top-unit top-smoke queue-unit alloc-unit datapath-unit

@@ -210,7 +210,9 @@ the last beat of a frame has moved, the block checks it against the configuratio
    its response is queued.
 
 A configuration update runs the same checks again on every pending OPEN, and answers each that
-now fails with the matching reject. No OPEN waits for a phy that has gone.
+now fails with the matching reject. It also answers with a retry reject every pending OPEN whose
+source phy's link is down, because that link layer has lost its OPEN. No OPEN waits for a phy that
+has gone.
 
 Ranking
 -------
@@ -278,8 +280,13 @@ sending phy stays low from the cycle after its close dword moved. When both dire
 ended, both phys become idle.
 
 A phy whose link goes down or whose port number changes breaks its connection at once. Its own
-``tx_valid`` drops, both buffers are emptied, and the partner, if its link is still up, receives
-one close dword (tag 3, data 0) and then ends. Both phys are idle afterwards.
+``tx_valid`` drops and both buffers are emptied. The partner, if its link is still up and the
+direction into it has not ended, receives one close dword (tag 3, data 0) and then transmits
+nothing more. A granted phy whose buffer has not yet received the forwarded frame gets no close
+dword, because its link layer never saw the OPEN. The partner's own receive direction stays open
+after the break: the dwords that it still sends are taken and dropped, up to and including its
+close dword, and only then is it idle. This keeps a late close of the old connection out of the
+next one.
 
 Response bus
 ------------
@@ -404,6 +411,12 @@ Order where requests meet
        updates
    * - two OPENs from one source phy
      - the second is answered with a retry at once and is not stored
+   * - a frame's last beat and a configuration update in the same cycle
+     - the frame is checked against the new configuration
+   * - a claim and a window load of the claimed phy's own OPEN
+     - the claim wins; the OPEN is answered with a retry wherever it is
+   * - a break and the forwarding of the connection's frame
+     - the break wins; the frame is dropped and the source's ``rx_ready`` never rises
    * - an OPEN and a full response FIFO
      - the OPEN waits (``open_ready`` low) until its reject can be queued; the FIFO never drops a
        response
