@@ -24,8 +24,8 @@ carries every fix.
        666.
      - blocker
      - a three-word read buffer
-     - planned: testbench run ``workload`` (``phy_dwords_per_kcycle`` at least 666 on both slot
-       phases, with a ``tx_ready`` pause before the window)
+     - testbench run ``workload`` (``phy_dwords_per_kcycle`` 666 after a ``tx_ready`` pause), data
+       path unit test (666 to 667 on both slot phases), reference model self-test
    * - DR-2
      - At 8 slots, the OPEN of phy 4 waits in the queue while a window OPEN of phy 6 takes phy 4.
        When the OPEN of phy 4 later wins phy 9, connection 4-9 overwrites the live 4-6. Separately,
@@ -34,15 +34,15 @@ carries every fix.
      - blocker
      - a pending-source vector over queue and window, rows only for OPENs whose source is idle,
        and a claim by rank that answers the lower-ranked OPEN with a retry reject
-     - planned: testbench run ``crossing_opens`` (crossing OPENs, a cycle of four, an OPEN during
-       a window load), Murphi message model (deadlock)
+     - testbench run ``crossing``, allocator unit test (victim in the window and in the queue, a cycle
+       of four), Murphi message model (deadlock)
    * - DR-3
      - Phys 0 and 1 of a wide initiator port share a SAS address and send OPENs 4 cycles apart
        with wait time 0. Keys and addresses are equal, both slots get the same rank, and one row
        is empty or shared.
      - major
      - the source phy number as the last rank key
-     - planned: testbench run ``contention``
+     - testbench run ``contention``, allocator unit test (equal keys and addresses)
    * - DR-4
      - Rows 0, 1 and 2 (in rank order) request wide port {14, 15}. With diagonals (i + j) mod 16
        and priority on diagonal 0, the array grants (1, 15) and (2, 14), and the top-ranked row gets
@@ -50,15 +50,15 @@ carries every fix.
      - major
      - in each port only the ``k`` highest-ranked rows request, where ``k`` is the number of
        usable phys of the port
-     - planned: allocator array unit test (every priority diagonal, wide ports of 2 and 4),
-       testbench run ``contention``
+     - allocator pass test (200 model cases at every priority diagonal, wide ports of 2 and 4),
+       testbench runs ``contention`` and ``wide``
    * - DR-5
      - The plan gave beat 0 to internal fields, so the destination received 2 dwords of internal
        fields and no valid CRC in place of the 28-byte frame and its CRC.
      - major
      - the frame is stored and forwarded intact, and the source phy and destination port arrive
        as sideband (``open_src_phy``, ``open_dst_port``)
-     - planned: forwarded-frame comparison in every testbench run that grants an OPEN
+     - forwarded-frame comparison in every testbench run that grants an OPEN, OPEN queue unit test
    * - DR-6
      - Pass N grants OPEN A (for wide port {4, 5}) phy 4 and writes the phy table 3 cycles after
        its rank. Pass N+1 reads the table 2 cycles after that rank, still sees A pending and grants
@@ -66,20 +66,22 @@ carries every fix.
      - major
      - a pass reads and writes the phy table and the slot valid bits within its 2 cycles, and
        rows are gated by live valid and source-idle bits
-     - planned: Murphi pipeline model, assertion that no phy has two partners, testbench run
-       ``wide_port`` (back-to-back passes)
+     - Murphi pipeline model, the allocator's assertions that no phy has two partners, testbench run
+       ``wide`` (back-to-back passes)
    * - DR-7
      - From a random start the response FIFO count is 5, its gate enable (push or pop) stays 0
        through reset, and ``resp_valid`` is 1 with a random word afterwards.
      - blocker
      - the synchronized reset is ORed into the enable of every clock gate
-     - planned: sign-off gate-level simulation from random starts, four-state reset simulation
+     - testbench runs in four-state simulation (``make bench-sim``); planned: sign-off gate-level
+       simulation from random starts
    * - DR-8
      - ``func`` held ``scan_en`` at 0 and ``shift`` held it at 1. Sign-off rejects a held scan enable in
        both modes, and the scan-enable tree was timed in neither.
      - blocker
      - ``shift`` holds only ``test_mode`` and gives ``scan_en`` an input delay
-     - planned: sign-off timing in the ``shift`` mode
+     - sign-off's early check of both modes' constraints (``make early``); planned: sign-off timing in
+       the ``shift`` mode
    * - DR-9
      - OPEN 3 to narrow port {5} waits while phy 5 is connected. The link of phy 5 then goes
        down, the OPEN is never rejected and phy 3 stays masked. A lowered rate, a map change and an
@@ -87,27 +89,28 @@ carries every fix.
      - major
      - every configuration update reruns the arrival checks on the window and the queue and
        rejects the OPENs that fail
-     - planned: testbench run ``config_change``
+     - testbench run ``rejects`` (link down, lowered rate, map change and an ``apb`` reset under
+       pending OPENs), allocator and OPEN queue unit tests
    * - DR-10
      - A ranker with 120 pairs of 80-bit compares is about 36,000 cells, the allocator about
        50,000 and the block about 81,000, against the planned 50,000.
      - blocker
      - the rank key is fixed at arrival, each slot is compared once at load, and a precedence
        matrix keeps the order, with 15 comparators (allocator about 18,000 cells)
-     - planned: cells by module at the first synthesis (run record in runs/), sign-off size
-       check
+     - cells by unit at the first synthesis (run 1: the allocator took 27,620 cells at 16 slots,
+       so ``RANK_SLOTS`` is 8); planned: sign-off size check
    * - DR-11
      - Four matcher SRAMs stacked are 134.4 um against a core about 134 um high at 48% (die near
        187 by 134 um), and the gaps push utilization down to 42%.
      - major
      - a block of two columns of two on each side, the outer column facing the die edge and the
        inner one the core, with the M6 crossing counted against the 20% of the grid
-     - planned: floorplan check in CI (macro places, orientation, utilization), congestion map
-       of the trial placement (run record in runs/)
+     - floorplan check in ``make test`` (macro places, orientation, utilization), placement of run 2
    * - DR-12
      - With ``rx_ready`` as a fill flag alone, a link layer sends back to back at 34 bits a cycle
        while a write slot drains at most 32. The data latency reaches 9 cycles after 64 dwords and
        11 after 96, against 8.
      - major
      - ``rx_ready`` allows at most two transfers in any three cycles
-     - planned: data latency test with back-to-back offered traffic, pacing assertion
+     - data path unit test (6 cycles with back-to-back offered traffic), the crossbar's pacing
+       assertion, the testbench's pacing check

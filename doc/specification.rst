@@ -27,7 +27,7 @@ The locked sign-off limits use these names, so they are fixed.
    * - level, top module and sign-off configuration
      - ``allier_ecm``, ``signoff/allier_ecm.toml`` including ``signoff/allier_ecm.limits.toml``
    * - OPENs ranked per pass
-     - parameter ``RANK_SLOTS``, 8 to 16, planned 16
+     - parameter ``RANK_SLOTS``, 8 to 16, planned 16, set to 8 after the first synthesis
    * - clocks (SDC name on port)
      - ``core`` on ``clk``, ``apb`` on ``pclk``
    * - modes
@@ -79,8 +79,10 @@ Units and data flow
      -
 
 The planned cells add up to 48,800, and to about 50,000 with the wrappers.
-``RANK_SLOTS`` is set after the first synthesis. At 8 slots the allocator shrinks, and a pass takes
-4 cycles in place of 2.
+``RANK_SLOTS`` is set after the first synthesis. That synthesis gave 83,699 cells at 16 slots,
+with the allocator at 27,620 and the 16 rate matchers at about 2,100 each, so ``RANK_SLOTS`` is 8,
+the legal value nearest to the planned size (run 1). At 8 slots the block has 70,552 cells (run 2).
+The pass still takes 2 cycles.
 
 An OPEN frame arrives on the OPEN bus as four beats with its source phy and destination port as
 sideband. The OPEN queue assembles it, runs the arrival checks against the configuration in force,
@@ -121,7 +123,7 @@ Each window slot keeps its rank key, the source SAS address, the source phy, the
 and the frame index. The key is fixed when the OPEN arrives (arrival time less arbitration wait
 time), because every waiting OPEN ages at the same rate. A newly loaded slot is compared once with
 every other valid slot, and the results are kept in a precedence matrix. The ranker therefore
-needs ``RANK_SLOTS - 1`` comparators of the key, the SAS address and the phy number, where a
+needs one comparator of the key, the SAS address and the phy number for each slot, where a
 comparator for every pair of slots would need 120 and about 36,000 cells.
 
 A pass proceeds as follows:
@@ -147,8 +149,9 @@ at any time. A close only frees phys, and a pass that has read a phy as connecte
 it for the next pass. Configuration updates, link-down among them, are applied between passes.
 Because every connection holds two phys, a pass grants at most 8 OPENs.
 
-With ``RANK_SLOTS`` below 16 the pass is split into two half-passes over 4 cycles. The
-connection latency budget below then has no margin left.
+The pass takes 2 cycles at every window size. At 8 slots only the 8 highest-ranked window
+OPENs take part, and the other pending OPENs wait in their port queues, which rank below every
+window slot.
 
 The connection latency is counted in ``core`` cycles from the rising edge at which the last OPEN
 beat moves to the rising edge at which its accept moves on the response bus, with ``resp_ready``
