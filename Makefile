@@ -11,6 +11,7 @@ include tests/unit/allocator.mk
 include tests/unit/datapath.mk
 include tb/tb.mk
 include model/murphi/murphi.mk
+include tests/reset/reset.mk
 
 SIGNOFF_CONFIG = signoff/allier_ecm.toml
 SIGNOFF_THREADS ?= 8
@@ -23,7 +24,7 @@ all: place
 test: unit model-test bench-signoff place early equivalence
 	@echo "test: all steps passed"
 
-unit: top-unit top-smoke queue-unit alloc-unit datapath-unit
+unit: top-unit top-smoke queue-unit alloc-unit datapath-unit reset-check
 
 model-test:
 	python3 tests/test_model.py
