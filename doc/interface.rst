@@ -417,6 +417,9 @@ Order where requests meet
      - the claim wins; the OPEN is answered with a retry wherever it is
    * - a break and the forwarding of the connection's frame
      - the break wins; the frame is dropped and the source's ``rx_ready`` never rises
+   * - a new OPEN from a phy and a pass that grants that phy as a destination
+     - the grant stands when the pass read the phy before the OPEN arrived; the new OPEN then
+       waits until that connection ends
    * - an OPEN and a full response FIFO
      - the OPEN waits (``open_ready`` low) until its reject can be queued; the FIFO never drops a
        response

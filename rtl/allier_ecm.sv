@@ -128,7 +128,9 @@ module allier_ecm
   logic [NUM_PHYS-1:0]        rx_close;
   logic [NUM_PHYS-1:0]        close_sent;
   logic [NUM_PHYS-1:0]        break_mask;
+  logic [NUM_PHYS-1:0]        break_hold;
   logic [NUM_PHYS-1:0]        break_close;
+  logic [NUM_PHYS-1:0]        rx_drop;
 
   // Crossbar to rate matchers
   logic [NUM_PHYS-1:0]        credit;
@@ -254,7 +256,9 @@ module allier_ecm
     .rx_close           (rx_close),
     .close_sent         (close_sent),
     .break_mask         (break_mask),
+    .break_hold         (break_hold),
     .break_close        (break_close),
+    .rx_drop            (rx_drop),
     .resp_valid         (resp_valid),
     .resp_ready         (resp_ready),
     .resp_data          (resp_data),
@@ -272,6 +276,7 @@ module allier_ecm
     .connect_mask    (connect_mask),
     .connect_partner (connect_partner),
     .rx_open         (rx_open),
+    .rx_drop         (rx_drop),
     .break_mask      (break_mask),
     .fwd_valid       (fwd_valid),
     .fwd_phy         (fwd_phy),
@@ -282,27 +287,25 @@ module allier_ecm
     .rx_close        (rx_close)
   );
 
-  // Rate matchers, one pair for phys 2k and 2k+1
-  for (genvar k = 0; k < NUM_PHYS / 2; k++) begin : u_matcher_pair
-    ecm_rate_matcher_pair #(
-      .PAIR (k)
-    ) u_pair (
-      .clk        (clk),
-      .rst        (rst),
-      .scan_en    (scan_en),
-      .wr_valid   (wr_valid[2*k +: 2]),
-      .wr_flit    (wr_flit[2*FLIT_W*k +: 2*FLIT_W]),
-      .credit     (credit[2*k +: 2]),
-      .tx_open    (tx_open[2*k +: 2]),
-      .flush      (break_mask[2*k +: 2]),
-      .send_close (break_close[2*k +: 2]),
-      .close_sent (close_sent[2*k +: 2]),
-      .tx_valid   (tx_valid[2*k +: 2]),
-      .tx_data    (tx_data[64*k +: 64]),
-      .tx_tag     (tx_tag[4*k +: 4]),
-      .tx_ready   (tx_ready[2*k +: 2])
-    );
-  end
+  // Rate matchers, pair k for phys 2k and 2k+1. Each bus is sliced across
+  // the instance array, so that the macros are named u_matcher_pair[k].u_sram.
+  ecm_rate_matcher_pair u_matcher_pair [NUM_PHYS/2-1:0] (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .wr_valid   (wr_valid),
+    .wr_flit    (wr_flit),
+    .credit     (credit),
+    .tx_open    (tx_open),
+    .flush      (break_mask),
+    .hold       (break_hold),
+    .send_close (break_close),
+    .close_sent (close_sent),
+    .tx_valid   (tx_valid),
+    .tx_data    (tx_data),
+    .tx_tag     (tx_tag),
+    .tx_ready   (tx_ready)
+  );
 
   // Scan chains are stitched in the layout, so the outputs stay at 0 here
   assign scan_out = 8'b0;

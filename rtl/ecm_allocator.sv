@@ -59,7 +59,9 @@ module ecm_allocator
   input  logic [15:0]           rx_close,
   input  logic [15:0]           close_sent,
   output logic [15:0]           break_mask,
+  output logic [15:0]           break_hold,
   output logic [15:0]           break_close,
+  output logic [15:0]           rx_drop,
 
   output logic                  resp_valid,
   input  logic                  resp_ready,
@@ -118,6 +120,9 @@ module ecm_allocator
   // phy state table
   logic [15:0] connected_q;
   logic [15:0] closing_q;
+  logic [15:0] draining_q;
+  logic [15:0] rx_ended_q;
+  logic [15:0] frame_due_q;
   logic [15:0][3:0] partner_q;
   logic [15:0] tx_ended_q;
   logic [15:0] rx_open_q;
@@ -137,12 +142,13 @@ module ecm_allocator
   logic [15:0] grant_src_q;
   logic [15:0] connect_mask_q;
   logic [15:0] break_mask_q;
+  logic [15:0] break_hold_q;
   logic [15:0] break_close_q;
 
   logic [15:0] busy;
   logic [15:0] answering;
 
-  assign busy = connected_q | closing_q;
+  assign busy = connected_q | closing_q | draining_q;
 
   always_comb begin
     answering = queue_victim_q ? (16'(1) << queue_victim_src_q) : '0;
@@ -269,7 +275,6 @@ module ecm_allocator
   logic [15:0] broken_self;
   logic [15:0] partner_broken;
   logic [15:0] break_now;
-  logic [15:0] close_now;
 
   always_comb begin
     for (int phy = 0; phy < 16; phy++) begin
@@ -280,7 +285,6 @@ module ecm_allocator
       partner_broken[phy] = connected_q[phy] & broken_self[partner_q[phy]];
     end
     break_now = broken_self | partner_broken;
-    close_now = partner_broken & ~broken_self & cfg_link_up;
   end
 
   always_ff @(posedge clk) begin
@@ -315,6 +319,7 @@ module ecm_allocator
   logic [15:0] walk_others;
   logic walk_no_destination;
   logic walk_bad_rate;
+  logic walk_source_down;
   logic walk_reject;
 
   assign mask_port = walking_q ? slot_port[walk_index_q] : load_port;
@@ -330,7 +335,11 @@ module ecm_allocator
   assign walk_others = live_link_up_q & ~slot_src_onehot[walk_index_q];
   assign walk_no_destination = ~|(new_port_mask & walk_others);
   assign walk_bad_rate = ~|(new_serve_mask & walk_others);
-  assign walk_reject = walking_q & slot_valid_q[walk_index_q] & (walk_no_destination | walk_bad_rate);
+
+  // Answer the OPEN of a source whose link went down with a retry, because
+  // its link layer has been reset and no longer waits for an answer
+  assign walk_source_down = ~|(live_link_up_q & slot_src_onehot[walk_index_q]);
+  assign walk_reject = walking_q & slot_valid_q[walk_index_q] & (walk_no_destination | walk_bad_rate | walk_source_down);
 
   // Load one OPEN into the lowest free slot in the first cycle of a pass
 
@@ -613,7 +622,8 @@ module ecm_allocator
         answer_code_q[slot] <= RESULT_RETRY[1:0];
         answer_dst_q[slot] <= '0;
       end else if (walk_reject & walk_slot[slot]) begin
-        answer_code_q[slot] <= walk_no_destination ? RESULT_NO_DESTINATION[1:0] : RESULT_BAD_RATE[1:0];
+        answer_code_q[slot] <= walk_source_down ? RESULT_RETRY[1:0]
+                             : walk_no_destination ? RESULT_NO_DESTINATION[1:0] : RESULT_BAD_RATE[1:0];
         answer_dst_q[slot] <= '0;
       end
     end
@@ -665,10 +675,37 @@ module ecm_allocator
     end
   end
 
+  // Mark granted phys whose buffer has not yet received the frame
+  logic [15:0] frame_arrived;
+
+  always_comb begin
+    for (int phy = 0; phy < 16; phy++) begin
+      frame_arrived[phy] = fwd_done & (partner_q[phy] == fwd_done_src);
+    end
+  end
+
+  // Wind down the partner of a broken phy whose link is up. It keeps its
+  // transmit register until taken and gets a close unless the direction into
+  // it has ended or its buffer never received the frame. It drains its own
+  // direction up to its close, so that a late close stays out of the next
+  // connection.
+  logic [15:0] partner_kept;
+  logic [15:0] hold_now;
+  logic [15:0] close_now;
+  logic [15:0] drain_now;
+
+  assign partner_kept = partner_broken & ~broken_self & cfg_link_up;
+  assign hold_now = partner_kept & ~ended;
+  assign close_now = hold_now & ~frame_due_q;
+  assign drain_now = partner_kept & ~frame_due_q & ~rx_ended_q & ~rx_close;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       connected_q <= '0;
       closing_q <= '0;
+      draining_q <= '0;
+      rx_ended_q <= '0;
+      frame_due_q <= '0;
       tx_ended_q <= '0;
       rx_open_q <= '0;
       rx_opening_q <= '0;
@@ -677,13 +714,17 @@ module ecm_allocator
       pending_q <= '0;
     end else begin
       connected_q <= (connected_q & ~both_ended & ~break_now) | new_connections;
-      closing_q <= (closing_q & ~close_sent & ~broken_self) | close_now;
+      closing_q <= (closing_q & ~close_sent & ~broken_self) | hold_now;
+      draining_q <= (draining_q & ~rx_close & ~broken_self) | drain_now;
+      rx_ended_q <= (rx_ended_q | rx_close) & ~new_connections;
+      frame_due_q <= ((frame_due_q & ~frame_arrived) | fresh_destinations) & ~fresh_sources;
       tx_ended_q <= ended & ~both_ended & ~break_now & ~new_connections;
       // Open the granted phy's receive direction a cycle after the connect
       // pulse, because the crossbar loads its select register from that pulse
       // and looks up the partner's credit through the register
       rx_opening_q <= fresh_destinations;
-      rx_open_q <= ((rx_open_q | rx_opening_q) & ~rx_close & ~break_now) | forward_done;
+      // A frame that completes in the cycle of a break opens nothing
+      rx_open_q <= (((rx_open_q | rx_opening_q) & ~rx_close) | forward_done) & ~break_now;
       tx_open_q <= (tx_open_q & ~close_sent & ~break_now) | fresh_sources | fresh_destinations;
       reserved_q <= (reserved_q & ~reserve_release) | ((pass_p1_q & claim_valid) ? victim_phy : '0);
       pending_q <= (pending_q & ~drained_src & ~qrej_clearing) | (arrive_valid ? (16'(1) << arrive_src) : '0);
@@ -740,6 +781,7 @@ module ecm_allocator
       grant_src_q <= '0;
       connect_mask_q <= '0;
       break_mask_q <= '0;
+      break_hold_q <= '0;
       break_close_q <= '0;
     end else begin
       fresh_grant_q <= pass_grant;
@@ -748,6 +790,7 @@ module ecm_allocator
       grant_src_q <= fresh_sources;
       connect_mask_q <= fresh_sources | fresh_destinations;
       break_mask_q <= break_now;
+      break_hold_q <= hold_now;
       break_close_q <= close_now;
     end
   end
@@ -769,7 +812,9 @@ module ecm_allocator
   assign rx_open = rx_open_q;
   assign tx_open = tx_open_q;
   assign break_mask = break_mask_q;
+  assign break_hold = break_hold_q;
   assign break_close = break_close_q;
+  assign rx_drop = draining_q;
   assign status_connected = connected_q;
   assign status_partner = partner_q;
 
@@ -803,8 +848,10 @@ module ecm_allocator
   a_partner_symmetric: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (fresh_grant_q == '0) |-> (partner_symmetric == '1));
 
+  // A pass reads the pending sources a cycle before it grants, so an OPEN
+  // that arrives in between does not stop the grant of its source phy
   a_granted_usable: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    pass_p1_q |-> ((column_grant & ~(~busy & live_link_up_q & ~pending_q)) == '0));
+    pass_p1_q |-> ((column_grant & ~(~busy & live_link_up_q & ~$past(pending_q))) == '0));
 
   a_granted_serves: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     grant_served == '1);
@@ -814,5 +861,8 @@ module ecm_allocator
 
   a_no_double_connect: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (new_connections & busy) == '0);
+
+  a_drain_unconnected: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (draining_q & (connected_q | rx_open_q)) == '0);
 
 endmodule

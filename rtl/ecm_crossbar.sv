@@ -12,6 +12,7 @@ module ecm_crossbar
   input  logic [NUM_PHYS-1:0]           connect_mask,
   input  logic [NUM_PHYS*PHY_W-1:0]     connect_partner,
   input  logic [NUM_PHYS-1:0]           rx_open,
+  input  logic [NUM_PHYS-1:0]           rx_drop,
   input  logic [NUM_PHYS-1:0]           break_mask,
   input  logic                          fwd_valid,
   input  logic [PHY_W-1:0]              fwd_phy,
@@ -24,6 +25,7 @@ module ecm_crossbar
 
   logic [PHY_W-1:0]    partner_q  [NUM_PHYS];
   logic                moved_q    [NUM_PHYS];
+  logic [NUM_PHYS-1:0] close_q;
   logic                in_valid_q [NUM_PHYS];
   logic [FLIT_W-1:0]   in_flit_q  [NUM_PHYS];
   logic [NUM_PHYS-1:0] rx_ready_q;
@@ -47,28 +49,36 @@ module ecm_crossbar
       if (connect_mask[source])
         partner_q[source] <= connect_partner[PHY_W*source +: PHY_W];
 
-    // Take every dword but deletable idles
+    // Take every dword but deletable idles, and none of a draining phy
     always_ff @(posedge clk)
       if (rst || break_mask[source])
         in_valid_q[source] <= 1'b0;
       else
-        in_valid_q[source] <= moved & (tag != TAG_IDLE);
+        in_valid_q[source] <= moved & (tag != TAG_IDLE) & ~rx_drop[source];
+
+    // Report every close taken, also one that a break or a drain discards
+    always_ff @(posedge clk)
+      if (rst)
+        close_q[source] <= 1'b0;
+      else
+        close_q[source] <= moved & (tag == TAG_CLOSE);
 
     always_ff @(posedge clk) begin
       in_flit_q[source] <= {tag, rx_data[DWORD_W*source +: DWORD_W]};
       moved_q[source] <= moved;
     end
 
-    // Pace to two transfers in three cycles and stop after a close
+    // Pace to two transfers in three cycles and stop after a close. A
+    // draining phy needs no credit, because its dwords go nowhere.
     always_ff @(posedge clk)
       if (rst)
         rx_ready_q[source] <= 1'b0;
       else
-        rx_ready_q[source] <= rx_open[source] & credit[partner_q[source]] & ~break_mask[source] &
-                              ~(moved & moved_q[source]) & ~(moved & (tag == TAG_CLOSE)) &
-                              ~rx_close[source];
+        rx_ready_q[source] <= ((rx_open[source] & credit[partner_q[source]]) | rx_drop[source]) &
+                              ~break_mask[source] & ~(moved & moved_q[source]) &
+                              ~(moved & (tag == TAG_CLOSE)) & ~rx_close[source];
 
-    assign rx_close[source] = in_valid_q[source] & (in_flit_q[source][FLIT_W-1:DWORD_W] == TAG_CLOSE);
+    assign rx_close[source] = close_q[source];
 
     for (genvar target = 0; target < NUM_PHYS; target++) begin : g_route
       assign route[target][source] = in_valid_q[source] & (partner_q[source] == PHY_W'(target));

@@ -385,6 +385,8 @@ module ecm_open_queue
   logic recheck_start;
   logic recheck_live;
   logic recheck_turn;
+  logic recheck_source_down;
+  logic recheck_fails;
   logic recheck_reject;
   logic recheck_done;
 
@@ -392,9 +394,13 @@ module ecm_open_queue
   assign recheck_pick = first_one(recheck_q);
   assign recheck_live = live_q[recheck_src_q] & ~drop_src[recheck_src_q];
   assign recheck_turn = recheck_valid_q & ~frame_done;
-  assign recheck_reject = recheck_turn & recheck_live & (check_result != RESULT_ACCEPT)
-                        & qrej_free & ~arrival_reject;
-  assign recheck_done = recheck_turn & (~recheck_live | (check_result == RESULT_ACCEPT) | recheck_reject);
+
+  // Retry the OPEN of a source whose own link went down, because its link
+  // layer has been reset and no longer waits for an answer
+  assign recheck_source_down = ~live_link_up[recheck_src_q];
+  assign recheck_fails = recheck_source_down | (check_result != RESULT_ACCEPT);
+  assign recheck_reject = recheck_turn & recheck_live & recheck_fails & qrej_free & ~arrival_reject;
+  assign recheck_done = recheck_turn & (~recheck_live | ~recheck_fails | recheck_reject);
   assign recheck_start = (recheck_q != '0) & (~recheck_valid_q | recheck_done);
 
   always_ff @(posedge clk) begin
@@ -439,7 +445,7 @@ module ecm_open_queue
       qrej_port <= decision_port_q;
       qrej_clear_pending <= 1'b0;
     end else if (recheck_reject) begin
-      qrej_result <= check_result;
+      qrej_result <= recheck_source_down ? RESULT_RETRY : check_result;
       qrej_src <= recheck_src_q;
       qrej_port <= recheck_port_q;
       qrej_clear_pending <= 1'b1;

@@ -12,6 +12,7 @@ module ecm_rate_matcher
   output logic               credit,
   input  logic               tx_open,
   input  logic               flush,
+  input  logic               hold,
   input  logic               send_close,
   output logic               close_sent,
   output logic               tx_valid,
@@ -64,6 +65,7 @@ module ecm_rate_matcher
   logic                close_pending;
   logic                tx_open_q;
   logic                tx_closed;
+  logic                release_q;
   logic                close_sent_q;
 
   function automatic logic [10:0] next_dword(input logic [10:0] pointer);
@@ -71,8 +73,8 @@ module ecm_rate_matcher
   endfunction
 
   // Gate the clock while the phy is quiet
-  assign activity = tx_open | tx_open_q | tx_valid_q | close_sent_q | wr_valid | flush |
-                    send_close | (fill != 7'd0);
+  assign activity = tx_open | tx_open_q | tx_valid_q | close_sent_q | release_q | wr_valid | flush |
+                    (fill != 7'd0);
 
   ecm_clock_gate u_clock_gate (
     .clk         (clk),
@@ -243,8 +245,10 @@ module ecm_rate_matcher
   assign make_close = close_pending | (send_close & ~tx_closed);
   assign insert_idle = tx_open & (new_connection | ~tx_closed) & ~flush;
 
+  // A flush drops the transmit register unless the phy holds it for its
+  // link layer, which is still up and has not yet taken the dword
   always_ff @(posedge gated_clk)
-    if (rst || (flush && !send_close))
+    if (rst || (flush && !hold))
       tx_valid_q <= 1'b0;
     else if (tx_free)
       tx_valid_q <= take | make_close | insert_idle;
@@ -255,7 +259,7 @@ module ecm_rate_matcher
 
   // Hold a close until the transmit register is free
   always_ff @(posedge gated_clk)
-    if (rst || (flush && !send_close))
+    if (rst || (flush && !hold))
       close_pending <= 1'b0;
     else
       close_pending <= make_close & ~tx_free;
@@ -273,11 +277,19 @@ module ecm_rate_matcher
     else if (load_close)
       tx_closed <= 1'b1;
 
+  // Report the end of a held transmit register that gets no close as if a
+  // close had left, once its last dword has been taken
+  always_ff @(posedge gated_clk)
+    if (rst)
+      release_q <= 1'b0;
+    else
+      release_q <= (flush & hold & ~send_close) | (release_q & ~tx_free);
+
   always_ff @(posedge gated_clk)
     if (rst)
       close_sent_q <= 1'b0;
     else
-      close_sent_q <= tx_holds_close & tx_ready;
+      close_sent_q <= (tx_holds_close & tx_ready) | (release_q & tx_free);
 
   assign close_sent = close_sent_q;
   assign tx_valid = tx_valid_q;

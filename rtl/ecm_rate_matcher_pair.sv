@@ -2,9 +2,7 @@
 
 module ecm_rate_matcher_pair
   import ecm_pkg::*;
-#(
-  parameter int PAIR = 0
-) (
+(
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
@@ -13,6 +11,7 @@ module ecm_rate_matcher_pair
   output logic [1:0]           credit,
   input  logic [1:0]           tx_open,
   input  logic [1:0]           flush,
+  input  logic [1:0]           hold,
   input  logic [1:0]           send_close,
   output logic [1:0]           close_sent,
   output logic [1:0]           tx_valid,
@@ -49,6 +48,7 @@ module ecm_rate_matcher_pair
     .credit            (credit),
     .tx_open           (tx_open),
     .flush             (flush),
+    .hold              (hold),
     .send_close        (send_close),
     .close_sent        (close_sent),
     .tx_valid          (tx_valid),

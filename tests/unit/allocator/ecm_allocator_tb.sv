@@ -53,7 +53,9 @@ module ecm_allocator_tb;
   logic [15:0] rx_close = '0;
   logic [15:0] close_sent = '0;
   logic [15:0] break_mask;
+  logic [15:0] break_hold;
   logic [15:0] break_close;
+  logic [15:0] rx_drop;
   logic resp_valid;
   logic resp_ready = 1'b1;
   logic [15:0] resp_data;
@@ -108,7 +110,9 @@ module ecm_allocator_tb;
     .rx_close          (rx_close),
     .close_sent        (close_sent),
     .break_mask        (break_mask),
+    .break_hold        (break_hold),
     .break_close       (break_close),
+    .rx_drop           (rx_drop),
     .resp_valid        (resp_valid),
     .resp_ready        (resp_ready),
     .resp_data         (resp_data),
@@ -124,6 +128,7 @@ module ecm_allocator_tb;
   logic [15:0] responses[$];
   logic [15:0] dropped = '0;
   logic [15:0] seen_break_mask = '0;
+  logic [15:0] seen_break_hold = '0;
   logic [15:0] seen_break_close = '0;
   int grant_pulses = 0;
   logic [15:0] last_grant_src = '0;
@@ -137,6 +142,7 @@ module ecm_allocator_tb;
     if (!rst) begin
       dropped <= dropped | drop_src;
       seen_break_mask <= seen_break_mask | break_mask;
+      seen_break_hold <= seen_break_hold | break_hold;
       seen_break_close <= seen_break_close | break_close;
       if (grant_src != '0) begin
         grant_pulses <= grant_pulses + 1;
@@ -207,10 +213,49 @@ module ecm_allocator_tb;
     rst = 1'b0;
     responses.delete();
     dropped = '0;
-    seen_break_mask = '0;
-    seen_break_close = '0;
+    clear_breaks();
     grant_pulses = 0;
     step(1);
+  endtask
+
+  task automatic clear_breaks();
+    seen_break_mask = '0;
+    seen_break_hold = '0;
+    seen_break_close = '0;
+  endtask
+
+  // Pulse one of the feedback inputs for a cycle
+  task automatic pulse_rx_close(input logic [15:0] phys);
+    rx_close = phys;
+    step();
+    rx_close = '0;
+    step();
+  endtask
+
+  task automatic pulse_close_sent(input logic [15:0] phys);
+    close_sent = phys;
+    step();
+    close_sent = '0;
+    step();
+  endtask
+
+  task automatic pulse_fwd_done(input logic [3:0] src);
+    fwd_done = 1'b1;
+    fwd_done_src = src;
+    step();
+    fwd_done = 1'b0;
+    step();
+  endtask
+
+  // Take the links of some phys down, every phy a narrow port
+  task automatic links_down(input logic [15:0] down, input logic [3:0] rate = 4'hC);
+    logic [15:0][3:0] rates;
+    logic [15:0][3:0] ports;
+    for (int phy = 0; phy < 16; phy++) begin
+      rates[phy] = rate;
+      ports[phy] = 4'(phy);
+    end
+    configure(~down, rates, ports);
   endtask
 
   // Hand a configuration bank to the allocator and wait for its recheck walk
@@ -551,11 +596,14 @@ module ecm_allocator_tb;
     expect_responses(expected, "recheck");
     check(dropped == 16'h000C, $sformatf("rechecked OPENs dropped (%h)", dropped));
     check(u_dut.closing_q == 16'h0200, "phy 9 busy until its close leaves");
+    check(rx_drop == 16'h0200, "phy 9 drains its own direction");
     close_sent = 16'h0200;
     step();
     close_sent = '0;
     step();
-    check(u_dut.closing_q == '0, "phy 9 idle");
+    check(u_dut.closing_q == '0 && u_dut.busy == 16'h1600, "phy 9 still drains after its close left");
+    pulse_rx_close(16'h0200);
+    check(rx_drop == '0 && u_dut.busy == 16'h1400, "phy 9 idle after its own close");
   endtask
 
   // The FIFO holds 16 words plus the output register and keeps their order
@@ -717,6 +765,94 @@ module ecm_allocator_tb;
     check(pending_src == '0, "no pending source left");
   endtask
 
+  // A granted phy whose buffer never received the frame gets no close and
+  // does not drain. After the frame it gets a close, drains, and its port
+  // waits for it.
+  task automatic test_break_before_frame();
+    logic [15:0] expected[$];
+    $display("test: break before and after the frame reached the granted phy");
+    restart();
+    configure_narrow(4'hC);
+    request(4'd0, 4'd5, 4'hC, 27'd1, 64'd0);
+    expected = {word(RESULT_ACCEPT, 4'd0, 4'd5, 4'd5)};
+    expect_responses(expected, "connection 0 to 5");
+    links_down(16'h0001);
+    check(seen_break_mask == 16'h0021, $sformatf("phys 0 and 5 broke (%h)", seen_break_mask));
+    check(seen_break_hold == 16'h0020, "phy 5 holds its transmit register");
+    check(seen_break_close == '0, "no close for phy 5, which never saw the frame");
+    check(rx_drop == '0 && u_dut.busy == 16'h0020, "phy 5 waits for its transmit register only");
+    pulse_close_sent(16'h0020);
+    check(u_dut.busy == '0, "phy 5 idle once its transmit register emptied");
+
+    clear_breaks();
+    configure_narrow(4'hC);
+    request(4'd1, 4'd5, 4'hC, 27'd2, 64'd0);
+    expected = {word(RESULT_ACCEPT, 4'd1, 4'd5, 4'd5)};
+    expect_responses(expected, "connection 1 to 5");
+    pulse_fwd_done(4'd1);
+    links_down(16'h0002);
+    check(seen_break_close == 16'h0020, "phy 5 closes after it received the frame");
+    check(rx_drop == 16'h0020, "phy 5 drains");
+    request(4'd2, 4'd5, 4'hC, 27'd3, 64'd0);
+    step(10);
+    check(responses.size() == 0, "port 5 waits while phy 5 drains");
+    pulse_close_sent(16'h0020);
+    step(10);
+    check(responses.size() == 0 && rx_drop == 16'h0020, "port 5 waits for the close of phy 5");
+    pulse_rx_close(16'h0020);
+    expected = {word(RESULT_ACCEPT, 4'd2, 4'd5, 4'd5)};
+    expect_responses(expected, "port 5 granted after the drain");
+  endtask
+
+  // The partner of a broken phy gets no second close once the direction
+  // into it has ended, and does not drain once its own close was taken
+  task automatic test_break_after_close();
+    logic [15:0] expected[$];
+    $display("test: break after a close");
+    restart();
+    configure_narrow(4'hC);
+    request(4'd3, 4'd6, 4'hC, 27'd1, 64'd0);
+    request(4'd7, 4'd8, 4'hC, 27'd1, 64'd0);
+    expected = {word(RESULT_ACCEPT, 4'd3, 4'd6, 4'd6), word(RESULT_ACCEPT, 4'd7, 4'd8, 4'd8)};
+    expect_responses(expected, "connections 3 to 6 and 7 to 8");
+    pulse_fwd_done(4'd3);
+    pulse_fwd_done(4'd7);
+    pulse_rx_close(16'h0108);
+    pulse_close_sent(16'h0040);
+    links_down(16'h0088);
+    check(seen_break_mask == 16'h01C8, $sformatf("both connections broke (%h)", seen_break_mask));
+    check(seen_break_hold == 16'h0100, "only phy 8 holds its transmit register");
+    check(seen_break_close == 16'h0100, "no second close for phy 6");
+    check(rx_drop == 16'h0040, "phy 6 drains, phy 8 has sent its close");
+    pulse_close_sent(16'h0100);
+    check(u_dut.busy == 16'h0040, "phy 8 idle after its close left");
+    pulse_rx_close(16'h0040);
+    check(u_dut.busy == '0 && rx_drop == '0, "phy 6 idle after its own close");
+  endtask
+
+  // A configuration update retries every pending OPEN whose source link is
+  // down, ahead of any other reject
+  task automatic test_source_down();
+    logic [15:0] expected[$];
+    $display("test: pending OPENs of a source whose link went down");
+    restart();
+    configure_narrow(4'hC);
+    request(4'd4, 4'd9, 4'hC, 27'd1, 64'd0);
+    request(4'd13, 4'd12, 4'hC, 27'd1, 64'd0);
+    expected = {word(RESULT_ACCEPT, 4'd4, 4'd9, 4'd9), word(RESULT_ACCEPT, 4'd13, 4'd12, 4'd12)};
+    expect_responses(expected, "phys 9 and 12 busy");
+    request(4'd2, 4'd9, 4'hC, 27'd5, 64'd0);
+    request(4'd11, 4'd12, 4'hC, 27'd5, 64'd0);
+    request(4'd10, 4'd9, 4'hC, 27'd6, 64'd0);
+    step(10);
+    check(responses.size() == 0, "three OPENs wait");
+    links_down(16'h1804);
+    expected = {word(RESULT_RETRY, 4'd2, 4'd0, 4'd9), word(RESULT_RETRY, 4'd11, 4'd0, 4'd12)};
+    expect_responses(expected, "retries for sources whose link is down");
+    check(dropped == 16'h0804, $sformatf("frames of the retried OPENs dropped (%h)", dropped));
+    check(pending_src == 16'h0400, "the OPEN of phy 10 still waits");
+  endtask
+
   initial begin
     // Start with an unknown reset, as the reset synchronizer's flops do
     step(3);
@@ -733,6 +869,9 @@ module ecm_allocator_tb;
     test_cycle_of_four();
     test_mixed_rates();
     test_recheck();
+    test_break_before_frame();
+    test_break_after_close();
+    test_source_down();
     test_fifo();
     test_eight_grants();
     test_reservation_recheck();

@@ -24,8 +24,10 @@ module datapath_tb;
   logic [NUM_PHYS-1:0]         connect_mask = '0;
   logic [NUM_PHYS*PHY_W-1:0]   connect_partner = '0;
   logic [NUM_PHYS-1:0]         rx_open = '0;
+  logic [NUM_PHYS-1:0]         rx_drop = '0;
   logic [NUM_PHYS-1:0]         tx_open = '0;
   logic [NUM_PHYS-1:0]         break_mask = '0;
+  logic [NUM_PHYS-1:0]         break_hold = '0;
   logic [NUM_PHYS-1:0]         break_close = '0;
   logic                        fwd_valid = 1'b0;
   logic [PHY_W-1:0]            fwd_phy = '0;
@@ -50,6 +52,7 @@ module datapath_tb;
     .connect_mask    (connect_mask),
     .connect_partner (connect_partner),
     .rx_open         (rx_open),
+    .rx_drop         (rx_drop),
     .break_mask      (break_mask),
     .fwd_valid       (fwd_valid),
     .fwd_phy         (fwd_phy),
@@ -65,27 +68,28 @@ module datapath_tb;
   logic [6:0]  sram_write_address [8];
   logic [63:0] sram_write_mask [8];
 
-  for (genvar k = 0; k < 8; k++) begin : u_matcher_pair
-    ecm_rate_matcher_pair #(.PAIR(k)) u_pair (
-      .clk        (clk),
-      .rst        (rst),
-      .scan_en    (1'b0),
-      .wr_valid   (wr_valid[2*k +: 2]),
-      .wr_flit    (wr_flit[2*FLIT_W*k +: 2*FLIT_W]),
-      .credit     (credit[2*k +: 2]),
-      .tx_open    (tx_open[2*k +: 2]),
-      .flush      (break_mask[2*k +: 2]),
-      .send_close (break_close[2*k +: 2]),
-      .close_sent (close_sent[2*k +: 2]),
-      .tx_valid   (tx_valid[2*k +: 2]),
-      .tx_data    (tx_data[2*DWORD_W*k +: 2*DWORD_W]),
-      .tx_tag     (tx_tag[2*TAG_W*k +: 2*TAG_W]),
-      .tx_ready   (tx_ready[2*k +: 2])
-    );
+  ecm_rate_matcher_pair u_matcher_pair [7:0] (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (1'b0),
+    .wr_valid   (wr_valid),
+    .wr_flit    (wr_flit),
+    .credit     (credit),
+    .tx_open    (tx_open),
+    .flush      (break_mask),
+    .hold       (break_hold),
+    .send_close (break_close),
+    .close_sent (close_sent),
+    .tx_valid   (tx_valid),
+    .tx_data    (tx_data),
+    .tx_tag     (tx_tag),
+    .tx_ready   (tx_ready)
+  );
 
-    assign sram_write_enable[k] = u_pair.u_sram.write_enable;
-    assign sram_write_address[k] = u_pair.u_sram.write_address;
-    assign sram_write_mask[k] = u_pair.u_sram.write_mask;
+  for (genvar k = 0; k < 8; k++) begin : g_sram
+    assign sram_write_enable[k] = u_matcher_pair[k].u_sram.write_enable;
+    assign sram_write_address[k] = u_matcher_pair[k].u_sram.write_address;
+    assign sram_write_mask[k] = u_matcher_pair[k].u_sram.write_mask;
   end
 
   // Results
@@ -132,6 +136,8 @@ module datapath_tb;
   int                data_delivered [NUM_PHYS];
   int                closes_delivered [NUM_PHYS];
   int                connection_closes [NUM_PHYS];
+  int                closes_taken [NUM_PHYS];
+  int                ends_reported [NUM_PHYS];
   int                max_latency [2];
   bit                tx_quiet [NUM_PHYS];
   bit                tx_running [NUM_PHYS];
@@ -212,15 +218,18 @@ module datapath_tb;
           flit = {rx_tag[TAG_W*phy +: TAG_W], rx_data[DWORD_W*phy +: DWORD_W]};
           if (rx_queue[phy].size() != 0)
             check(rx_queue[phy].pop_front() == flit, $sformatf("phy %0d rx queue out of step", phy));
-          if (flit[FLIT_W-1:DWORD_W] != TAG_IDLE) begin
+          if (flit[FLIT_W-1:DWORD_W] != TAG_IDLE && !rx_drop[phy]) begin
             expected[partner[phy]].push_back(flit);
             arrival[partner[phy]].push_back(cycle);
           end
           if (flit[FLIT_W-1:DWORD_W] == TAG_CLOSE)
             rx_closed[phy] = 1'b1;
         end
-        if (rx_close[phy])
+        if (rx_close[phy]) begin
+          closes_taken[phy]++;
           rx_open[phy] <= 1'b0;
+          rx_drop[phy] <= 1'b0;
+        end
 
         // Frame dwords join the scoreboard when forwarded
         if (fwd_valid && fwd_phy == PHY_W'(phy)) begin
@@ -266,8 +275,10 @@ module datapath_tb;
         if (tx_running[phy] && tx_open[phy] && !tx_quiet[phy])
           check(tx_valid[phy], $sformatf("phy %0d tx_valid low in a connection", phy));
         tx_running[phy] = tx_open[phy];
-        if (close_sent[phy])
+        if (close_sent[phy]) begin
+          ends_reported[phy]++;
           tx_open[phy] <= 1'b0;
+        end
       end
 
       // SRAM writes complete the dwords whose last bit they hold
@@ -292,25 +303,29 @@ module datapath_tb;
           check(cycle - pending_cycle[phy][0] <= LATENCY_LIMIT,
                 $sformatf("phy %0d dword from cycle %0d not written after %0d cycles", phy, pending_cycle[phy][0], LATENCY_LIMIT));
 
-      // A break empties both buffers, and the partner closes once
+      // A break empties both buffers. A held partner keeps the dword in its
+      // transmit register and then closes once, if a close is due.
       for (int phy = 0; phy < NUM_PHYS; phy++)
         if (break_mask[phy]) begin
+          logic [FLIT_W-1:0] held;
+          bit waiting;
+          held = {tx_tag[TAG_W*phy +: TAG_W], tx_data[DWORD_W*phy +: DWORD_W]};
+          waiting = tx_valid[phy] && !tx_ready[phy];
           expected[phy].delete();
           arrival[phy].delete();
           pending_end[phy].delete();
           pending_cycle[phy].delete();
-          rx_queue[phy].delete();
+          if (!rx_drop[phy])
+            rx_queue[phy].delete();
           ring_count[phy] = 0;
           rx_open[phy] <= 1'b0;
           tx_open[phy] <= 1'b0;
-          tx_quiet[phy] = !break_close[phy] || connection_closes[phy] != 0;
-          idle_held[phy] = break_close[phy];
-          if (break_close[phy] && connection_closes[phy] == 0) begin
-            logic [FLIT_W-1:0] held;
-            held = {tx_tag[TAG_W*phy +: TAG_W], tx_data[DWORD_W*phy +: DWORD_W]};
-            if (tx_valid[phy] && !tx_ready[phy] && held != {TAG_IDLE, 32'd0})
+          tx_quiet[phy] = !break_hold[phy] || connection_closes[phy] != 0;
+          idle_held[phy] = break_hold[phy];
+          if (break_hold[phy] && connection_closes[phy] == 0) begin
+            if (waiting && held != {TAG_IDLE, 32'd0})
               expected[phy].push_back(held);
-            if (!(tx_valid[phy] && !tx_ready[phy] && held == {TAG_CLOSE, 32'd0}))
+            if (break_close[phy] && !(waiting && held == {TAG_CLOSE, 32'd0}))
               expected[phy].push_back({TAG_CLOSE, 32'd0});
           end
         end
@@ -347,14 +362,19 @@ module datapath_tb;
     rx_open[source] <= 1'b1;
   endtask
 
-  // Break a connection, with a close for the partner when its link is up
-  task automatic break_link(int phy, bit partner_up);
+  // Break a connection as the allocator does. A partner whose link is up
+  // holds its transmit register, gets a close unless it never saw the frame,
+  // and may drain its own direction.
+  task automatic break_link(int phy, bit partner_up, bit with_close = 1'b1, bit drain = 1'b0);
     @(negedge clk);
     break_mask[phy] <= 1'b1;
     break_mask[partner[phy]] <= 1'b1;
-    break_close[partner[phy]] <= partner_up;
+    break_hold[partner[phy]] <= partner_up;
+    break_close[partner[phy]] <= partner_up && with_close;
+    rx_drop[partner[phy]] <= drain;
     @(negedge clk);
     break_mask <= '0;
+    break_hold <= '0;
     break_close <= '0;
   endtask
 
@@ -372,6 +392,8 @@ module datapath_tb;
       data_delivered[phy] = 0;
       closes_delivered[phy] = 0;
       connection_closes[phy] = 0;
+      closes_taken[phy] = 0;
+      ends_reported[phy] = 0;
       hold_close[phy] = 1'b0;
       offer_percent[phy] = 100;
       tx_quiet[phy] = 1'b0;
@@ -382,6 +404,7 @@ module datapath_tb;
       moved_2[phy] = 1'b0;
     end
     max_latency = '{0, 0};
+    rx_drop = '0;
     repeat (4) @(negedge clk);
     rst = 1'b0;
     @(negedge clk);
@@ -558,6 +581,79 @@ module datapath_tb;
     finish_test("break", failed_before);
   endtask
 
+  task automatic test_drain();
+    int failed_before = checks_failed;
+    int waited;
+    $display("test drain: the partner of a broken phy drops its dwords up to its own close");
+    reset_all();
+    ready_mode = READY_RANDOM;
+    connect(0, 3, 1'b1);
+    for (int i = 0; i < 40; i++) begin
+      rx_queue[0].push_back(random_flit(1'b1));
+      rx_queue[3].push_back(random_flit(1'b1));
+    end
+    wait_drained(2000);
+    for (int i = 0; i < 200; i++)
+      rx_queue[3].push_back(random_flit(1'b1));
+    rx_queue[3].push_back({TAG_CLOSE, 32'd0});
+    repeat (20) @(negedge clk);
+    break_link(0, 1'b1, 1'b1, 1'b1);
+    check(rx_drop[3], "phy 3 drains after the break");
+    waited = 0;
+    while ((rx_queue[3].size() != 0 || closes_taken[3] == 0) && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    $display("  phy 3 drained %0d cycles after the break", waited);
+    check(rx_queue[3].size() == 0, "phy 3 dwords not all taken in the drain");
+    check(closes_taken[3] == 1, "close of phy 3 not reported once");
+    wait_close(3);
+    repeat (10) @(negedge clk);
+    check(!rx_drop[3] && !rx_ready[3], "phy 3 still ready after its close");
+    check(!tx_valid[0] && !tx_valid[3], "tx_valid high after the drain");
+    check(expected[0].size() == 0 && connection_closes[0] == 0, "a drained dword reached phy 0");
+    $display("  reconnecting phys 0 and 3");
+    connect(3, 0, 1'b1);
+    for (int i = 0; i < 60; i++) begin
+      rx_queue[0].push_back(random_flit(1'b1));
+      rx_queue[3].push_back(random_flit(1'b1));
+    end
+    wait_drained(2000);
+    finish_test("drain", failed_before);
+  endtask
+
+  task automatic test_hold();
+    int failed_before = checks_failed;
+    $display("test hold: the partner of a broken phy keeps its dword but gets no close");
+    reset_all();
+    ready_mode = READY_LOW;
+    connect(4, 7, 1'b0);
+    for (int i = 0; i < 5; i++)
+      rx_queue[4].push_back({TAG_DATA, 32'($urandom)});
+    repeat (30) @(negedge clk);
+    break_link(4, 1'b1, 1'b0);
+    repeat (20) begin
+      @(negedge clk);
+      check(tx_valid[7] && tx_tag[15:14] == TAG_IDLE, "held idle of phy 7 withdrawn");
+    end
+    check(ends_reported[7] == 0, "end of phy 7 reported before its dword left");
+    ready_mode = READY_ALWAYS;
+    repeat (20) begin
+      @(negedge clk);
+      check(!tx_valid[7] || tx_tag[15:14] == TAG_IDLE, "phy 7 sent more than its held idle");
+    end
+    check(!tx_valid[7], "tx_valid of phy 7 high after its held idle left");
+    check(ends_reported[7] == 1 && connection_closes[7] == 0, "phy 7 end not reported once without a close");
+    $display("  held partner with an empty transmit register");
+    connect(8, 11, 1'b0);
+    repeat (10) @(negedge clk);
+    break_link(8, 1'b1, 1'b0);
+    repeat (10) @(negedge clk);
+    check(!tx_valid[11] && ends_reported[11] == 1 && connection_closes[11] == 0,
+          "phy 11 end not reported once without a close");
+    finish_test("hold", failed_before);
+  endtask
+
   // Stop a hung run
   initial begin
     repeat (WATCHDOG_CYCLES) @(posedge clk);
@@ -573,6 +669,8 @@ module datapath_tb;
     test_throughput(1);
     test_throughput(2);
     test_break();
+    test_drain();
+    test_hold();
     $display("%0d passed, %0d failed", tests_passed, tests_failed);
     if (tests_failed != 0)
       $fatal(1, "data path unit test failed");

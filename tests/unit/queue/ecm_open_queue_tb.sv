@@ -92,6 +92,7 @@ module ecm_open_queue_tb;
   int forwards_done = 0;
   int loads_seen = 0;
   int recheck_rejects = 0;
+  int recheck_retries = 0;
   int arrival_rejects = 0;
   int last_fwd_cycle [16];
   int last_fwd_cycle_before [16];
@@ -155,11 +156,18 @@ module ecm_open_queue_tb;
     return check_with(live_link_up, live_link_rate, live_port, src, port, rate);
   endfunction
 
+  // A recheck retries the OPEN of a source whose own link is down, and
+  // otherwise runs the arrival checks
+  function automatic logic [3:0] recheck_with(input int index, input logic [3:0] src);
+    if (!history_link_up[index][src]) return RESULT_RETRY;
+    return check_with(history_link_up[index], history_rate[index], history_port[index], src, port_of[src],
+                      rate_of[src]);
+  endfunction
+
   // A recheck reject may wait while the configuration changes again
   function automatic logic reject_explained(input logic [3:0] src, input logic [3:0] result);
     for (int index = config_at_arrival[src]; index < history_link_up.size(); index++) begin
-      if (check_with(history_link_up[index], history_rate[index], history_port[index], src, port_of[src],
-                     rate_of[src]) == result) return 1'b1;
+      if (recheck_with(index, src) == result) return 1'b1;
     end
     return 1'b0;
   endfunction
@@ -250,6 +258,7 @@ module ecm_open_queue_tb;
         end
       end else begin
         recheck_rejects++;
+        recheck_retries += int'(qrej_result == RESULT_RETRY);
         if (state[qrej_src] != QUEUED) begin
           fail($sformatf("recheck reject of source %0d, which is not queued", qrej_src));
         end else if (qrej_result == RESULT_ACCEPT || !reject_explained(qrej_src, qrej_result)) begin
@@ -661,11 +670,14 @@ module ecm_open_queue_tb;
     idle(1);
     window_open = 1'b0;
     idle(4);
-    // Port 4 goes down, phy 9 slows to 6 Gbit/s and phy 13 moves to port 1 at 1.5 Gbit/s
+    send_open(4'd12, 4'd2, 4'h9, 16'h0);
+    idle(4);
+    // Port 4 goes down with source 12, phy 9 slows to 6 Gbit/s and phy 13 moves to port 1 at 1.5 Gbit/s
     apply_config(16'hefef, {4'hb, 4'hb, 4'h8, 4'hb, 4'hb, 4'hb, 4'ha, {9{4'hb}}},
                  64'h7614_3210_7654_3210);
     idle(40);
-    if (recheck_rejects != 3) fail($sformatf("%0d recheck rejects, expected 3", recheck_rejects));
+    if (recheck_rejects != 4) fail($sformatf("%0d recheck rejects, expected 4", recheck_rejects));
+    if (recheck_retries != 1) fail($sformatf("%0d retries for a source whose link is down, expected 1", recheck_retries));
     window_open = 1'b1;
     wait_quiet(200);
     grant_window();

@@ -125,6 +125,22 @@ module allier_ecm_smoke_tb;
     end
   end
 
+  // Watch the matcher macros through their fixed instance paths
+  logic [7:0] macro_write;
+  logic [7:0] macro_written = '0;
+
+  for (genvar k = 0; k < 8; k++) begin : g_macro
+    assign macro_write[k] = dut.u_matcher_pair[k].u_sram.u_macro.wen_in;
+  end
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (macro_write[k] === 1'b1) begin
+        macro_written[k] <= 1'b1;
+      end
+    end
+  end
+
   // Check the control outputs for unknown values once both resets are over
   int unknown_outputs = 0;
 
@@ -346,6 +362,7 @@ module allier_ecm_smoke_tb;
       end
     end
     check(dwords == 8, "eight dwords forwarded");
+    check(macro_written == 8'h01, $sformatf("frame written through u_matcher_pair[0].u_sram.u_macro (%b)", macro_written));
 
     // Status registers, after the snapshot has caught up
     repeat (8) @(posedge pclk);
@@ -411,6 +428,12 @@ module allier_ecm_smoke_tb;
       expected.push_back(word(4'd1, 4'(FILLERS[index]), 4'd0, 4'd15));
     expect_responses(expected, "rejects for no destination");
     check(close_seen[14], "phy 14 sends a close dword after the break");
+
+    // Phy 14 drains its own direction up to its close
+    check(rx_ready[14] === 1'b1, "phy 14 takes dwords after the break");
+    send_close(14);
+    repeat (4) @(negedge clk);
+    check(rx_ready[14] === 1'b0, "phy 14 idle after its own close");
 
     // The rejected phys must be able to send their OPENs again
     send_open(4'd2, 4'd5, 4'h9, 16'd0, last_beat);
