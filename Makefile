@@ -12,6 +12,8 @@ include tests/unit/datapath.mk
 include tb/tb.mk
 include model/murphi/murphi.mk
 include tests/reset/reset.mk
+include tests/scan/scan.mk
+include scripts/targets.mk
 
 SIGNOFF_CONFIG = signoff/allier_ecm.toml
 SIGNOFF_THREADS ?= 8
@@ -31,7 +33,7 @@ model-test:
 
 # Sign-off's checks of the sources and the testbench
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/bench
 
 # Constraints and taps of the placed design
 early: place
@@ -39,3 +41,8 @@ early: place
 
 clean:
 	rm -rf build/*
+
+# Every level from a clean checkout to GDS, the sign-off command and the project's own checks
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	$(MAKE) targets
