@@ -416,7 +416,9 @@ Order where requests meet
    * - a claim and a window load of the claimed phy's own OPEN
      - the claim wins; the OPEN is answered with a retry wherever it is
    * - a break and the forwarding of the connection's frame
-     - the break wins; the frame is dropped and the source's ``rx_ready`` never rises
+     - the break wins and the frame is dropped; a source whose link is still up then drains
+       as the partner of a broken phy, so its ``rx_ready`` rises only to take and drop its
+       dwords up to its close
    * - a new OPEN from a phy and a pass that grants that phy as a destination
      - the grant stands when the pass read the phy before the OPEN arrived; the new OPEN then
        waits until that connection ends
