@@ -24,10 +24,19 @@ export ASAP7_USE_VT = RVT LVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
+# Corners
+# From the clock tree on, setup and hold are timed at the slow and the fast corner (flow.mk sets CORNERS for
+# those stages). Earlier stages read the slow corner alone, because the constraint check stops on a non-unate
+# XOR arc that only the fast RVT library has. The macros have a typical view only, which both corners read.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Outline
 export CORE_TARGET_UTILIZATION = 0.48
 export DIE_ASPECT_RATIO = 1.4
-export CORE_MARGIN = 1.08
+# The core's edge must lie on whole rows (270 nm) and whole M4 tracks (48 nm) from the die's origin, so that
+# the frame SRAM, which stands on that edge, has its pins on tracks. 2.16 um is the least margin that does both.
+export CORE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(HOOKS)/die_size.tcl
 
 # Keep-out, macros and pins
@@ -37,6 +46,7 @@ export KEEPOUT_LOWEST_OPEN_LAYER = M6
 export MATCHER_COLUMN_GAP = 2.0
 export FRAME_SRAM_OFFSET = 0.05
 export MACRO_HALO = 1.0
+export MACRO_PIN_LAYER = M4
 export LINK_PIN_LAYER = M6
 export SOUTH_PIN_LAYER = M5
 export FOOTPRINT_TCL = $(HOOKS)/floorplan.tcl
@@ -66,4 +76,40 @@ export DONT_BUFFER_PORTS = 1
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/placed.tcl
 
 # Clock tree
-# Not built yet. The SRAM clock pins are to hang on the register tree, and scan_en is to get a buffer tree of its own.
+# The hook reads the SDC again once the tree is built, because port budgets follow the tree, and only then
+# repairs timing.
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export SRAM_CLOCK_PINS = 17
+export SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_R
+export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
+export CLOCK_WIRE_LAYER = M5
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+export PRE_CTS_TCL = $(HOOKS)/cts_setup.tcl
+export POST_CTS_TCL = $(HOOKS)/cts_repair.tcl
+
+# Global route
+# Every layer keeps a quarter of its tracks back for detailed routing. No layer stands out in the congestion
+# report (M6 is the fullest at a third of its capacity), so none gets a value of its own.
+export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/grt_check.tcl
+
+# Detailed route
+# The platform's fillers, decap cells among them, go in ahead of the router, because decap cells placed after
+# routing can break spacing to the wires beside them. The stock fill step after routing then finds no room.
+export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/route_fill.tcl
+export POST_DETAIL_ROUTE_TCL = $(HOOKS)/route_check.tcl
+
+# ECO
+# The ECO repairs the routed design when an end misses these margins after extraction, or a limit is broken.
+# Both can be raised from the environment to try the repair.
+export ECO_SETUP_MARGIN ?= 0
+export ECO_HOLD_MARGIN ?= 0
+
+# Finish
+# The fakeram and fakeregfile views have no layout, so the GDS merge is told to expect none.
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(HOOKS)/final_drc.tcl
+export POST_FINAL_REPORT_TCL = $(HOOKS)/final_timing.tcl

@@ -1,4 +1,4 @@
-# allier_ecm flow through placement
+# allier_ecm layout flow
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(PROJECT_ROOT)/tools/tools.mk
@@ -9,12 +9,14 @@ PLATFORM_SOURCE ?= $(FLOW_HOME)/platforms/asap7
 PLATFORM_DIR = $(BUILD_DIR)/platform7/asap7
 SYNTH_DIR = $(BUILD_DIR)/synth
 FLOW_DIR = $(BUILD_DIR)/flow
-STAMPS = $(FLOW_DIR)/stamps
+FLOW_VARIANT ?= base
+VARIANT_DIR = $(FLOW_DIR)$(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VARIANT))
+STAMPS = $(VARIANT_DIR)/stamps
 PLATFORM_STAMP = $(BUILD_DIR)/platform7/platform.sha
 SYNTH_STAMP = $(SYNTH_DIR)/synth.sha
-RESULTS = $(FLOW_DIR)/results/asap7/allier_ecm/base
-LOGS = $(FLOW_DIR)/logs/asap7/allier_ecm/base
-REPORTS = $(FLOW_DIR)/reports/asap7/allier_ecm/base
+RESULTS = $(FLOW_DIR)/results/asap7/allier_ecm/$(FLOW_VARIANT)
+LOGS = $(FLOW_DIR)/logs/asap7/allier_ecm/$(FLOW_VARIANT)
+REPORTS = $(FLOW_DIR)/reports/asap7/allier_ecm/$(FLOW_VARIANT)
 TOP_LAYER = M7
 FUNC_SDC = $(PROJECT_ROOT)/constraints/allier_ecm_func.sdc
 FLOW_SDC = $(FUNC_SDC)
@@ -24,6 +26,11 @@ FLOORPLAN_HOOKS = $(addprefix $(HOOKS)/,common.tcl check_constraints.tcl die_siz
 	scan_swap.tcl macros.tcl check_macros.tcl tapcell.tcl pdn.tcl check_supplies.tcl)
 PLACE_HOOKS = $(addprefix $(HOOKS)/,common.tcl check_constraints.tcl scan_stitch.tcl check_placed.tcl \
 	report_place.tcl placed.tcl)
+CTS_HOOKS = $(addprefix $(HOOKS)/,common.tcl cts_setup.tcl cts_repair.tcl)
+GRT_HOOKS = $(addprefix $(HOOKS)/,grt_layers.tcl grt_check.tcl)
+ROUTE_HOOKS = $(addprefix $(HOOKS)/,route_fill.tcl route_check.tcl)
+ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/eco/,eco_check.tcl eco.tcl eco_repair.tcl)
+FINISH_HOOKS = $(addprefix $(HOOKS)/,final_drc.tcl final_timing.tcl)
 
 # RTL sources from the design description, unless given on the command line
 DESIGN_JSON = $(PROJECT_ROOT)/design.json
@@ -49,13 +56,19 @@ DONT_USE = $(LAYOUT_DONT_USE) SDF*
 # The flow's own make, with the stage scripts called directly
 ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+	FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+ORFS_CORNERS = $(ORFS) CORNERS='slow fast'
 
-.PHONY: platform synth floorplan place FORCE
+.PHONY: platform synth floorplan place cts grt route eco finish power-sources FORCE
 platform: $(PLATFORM_DIR)/config.mk
 synth: $(SYNTH_DIR)/allier_ecm.v
 floorplan: $(RESULTS)/2_floorplan.odb
-place: $(FLOW_DIR)/allier_ecm_place.png
+place: $(VARIANT_DIR)/allier_ecm_place.png
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_3_fillcell.odb
+eco: $(RESULTS)/5_route.odb
+finish: $(VARIANT_DIR)/allier_ecm_route.png
 
 # Record the content of a stage's inputs. The record, and with it the stage, changes only when that content changes.
 define stamp
@@ -115,9 +128,9 @@ $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha $(RESULTS)/2_floorplan.odb
 	rm -f $(RESULTS)/3_*
 	$(ORFS) do-place
-	cp $(REPORTS)/3_place_summary.rpt $(FLOW_DIR)/allier_ecm_place.rpt
-	cp $(RESULTS)/allier_ecm_pins.csv $(FLOW_DIR)/allier_ecm_pins.csv
-	cat $(FLOW_DIR)/allier_ecm_place.rpt
+	cp $(REPORTS)/3_place_summary.rpt $(VARIANT_DIR)/allier_ecm_place.rpt
+	cp $(RESULTS)/allier_ecm_pins.csv $(VARIANT_DIR)/allier_ecm_pins.csv
+	cat $(VARIANT_DIR)/allier_ecm_place.rpt
 
 # Floorplan and scan check, and a picture of the placement
 CHECK_INPUTS = $(RESULTS)/3_place.def $(CONFIG) $(PROJECT_ROOT)/scripts/check_floorplan.py $(PROJECT_ROOT)/flow/picture.tcl
@@ -125,12 +138,70 @@ CHECK_INPUTS = $(RESULTS)/3_place.def $(CONFIG) $(PROJECT_ROOT)/scripts/check_fl
 $(STAMPS)/check.sha: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$(STAMPS)/check.sha,$(CHECK_INPUTS),$(THREADS))
 
-$(FLOW_DIR)/allier_ecm_place.png: $(STAMPS)/check.sha
+$(VARIANT_DIR)/allier_ecm_place.png: $(STAMPS)/check.sha
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config $(CONFIG) \
 		--pins $(RESULTS)/allier_ecm_pins.csv --chains $(RESULTS)/allier_ecm_scan_chains.txt \
 		--platform $(PLATFORM_DIR)
 	cd $(RESULTS) && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=3_place.def PICTURE=$@ \
 		openroad -no_init -no_splash -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/picture.tcl \
 		> $(LOGS)/3_picture.log 2>&1 || { tail -20 $(LOGS)/3_picture.log; exit 1; }
+
+# Clock tree, with the SRAM clocks hung on the register tree and timing repaired against the built tree
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$(STAMPS)/cts.sha,$(RESULTS)/3_place.odb $(CONFIG) $(FLOW_SDC) $(CTS_HOOKS),$(THREADS) $(LAYOUT_DONT_USE))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
+	rm -f $(RESULTS)/4_* $(REPORTS)/4_* $(LOGS)/4_*
+	$(ORFS_CORNERS) do-cts
+	@grep -E '^cts_repair: setup' $(LOGS)/4_1_cts.log
+
+# Global route, with repair on routed estimates and the antenna check
+$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(STAMPS)/grt.sha,$(RESULTS)/4_cts.odb $(CONFIG) $(GRT_HOOKS),$(THREADS) $(LAYOUT_DONT_USE))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/5_* $(REPORTS)/5_* $(REPORTS)/congestion*.rpt $(LOGS)/5_*
+	$(ORFS_CORNERS) do-5_1_grt
+	@grep -E '^grt_check: ' $(LOGS)/5_1_grt.log
+
+# Detailed route, with fill ahead of it
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$(STAMPS)/route.sha,$(RESULTS)/5_1_grt.odb $(CONFIG) $(ROUTE_HOOKS),$(THREADS) $(LAYOUT_DONT_USE))
+
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(REPORTS)/5_route_drc* $(LOGS)/5_2_* $(LOGS)/5_3_*
+	$(ORFS_CORNERS) do-5_2_route do-5_3_fillcell
+	@grep -E '^route_check: ' $(LOGS)/5_2_route.log
+
+# ECO on the routed design: a copy of it when extraction leaves nothing to fix
+$(STAMPS)/eco.sha: $(RESULTS)/5_3_fillcell.odb FORCE
+	$(call stamp,$(STAMPS)/eco.sha,$(RESULTS)/5_3_fillcell.odb $(CONFIG) $(ECO_SCRIPTS),$(THREADS) $(LAYOUT_DONT_USE) \
+		$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.sha $(RESULTS)/5_3_fillcell.odb
+	rm -f $(RESULTS)/5_route.* $(RESULTS)/5_4_* $(REPORTS)/5_4_* $(LOGS)/5_4_*
+	$(ORFS_CORNERS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check
+	$(ORFS_CORNERS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@test -f $@ -a -f $(RESULTS)/5_route.sdc || { echo "flow: FAIL the ECO wrote no database"; exit 1; }
+	@touch $@
+
+# Final database, DEF, extraction and GDS, and a picture of the routed design
+$(STAMPS)/finish.sha: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$(STAMPS)/finish.sha,$(RESULTS)/5_route.odb $(CONFIG) $(FINISH_HOOKS),$(THREADS) $(LAYOUT_DONT_USE))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish.sha $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_* $(REPORTS)/6_* $(LOGS)/6_*
+	$(ORFS_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(REPORTS)/6_final_summary.rpt $(VARIANT_DIR)/allier_ecm_route.rpt
+	cat $(VARIANT_DIR)/allier_ecm_route.rpt
+
+$(VARIANT_DIR)/allier_ecm_route.png: $(RESULTS)/6_final.gds $(PROJECT_ROOT)/flow/picture.tcl
+	cd $(RESULTS) && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=6_final.def PICTURE=$@ \
+		openroad -no_init -no_splash -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/picture.tcl \
+		> $(LOGS)/6_picture.log 2>&1 || { tail -20 $(LOGS)/6_picture.log; exit 1; }
+
+# Supply bumps for sign-off's IR analysis, from the final die
+power-sources: $(RESULTS)/6_final.gds
+	python3 $(PROJECT_ROOT)/scripts/power_sources.py --def $(RESULTS)/6_final.def --toml $(PROJECT_ROOT)/signoff/allier_ecm.toml
 
 FORCE:

@@ -119,8 +119,15 @@ proc macro_places {} {
 
     # Two rows of two matcher SRAMs on each side, centred on the core's height
     set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-    set north_y [snap $middle [$core yMin] $row_height]
-    set south_y [snap [expr {$north_y - $height}] [$core yMin] $row_height down]
+    # The SRAM pins lie on M4's track pitch from the macro origin, so the macros stand on the least pitch
+    # that holds whole rows and whole M4 tracks. The core's edge is on both grids.
+    set track_pitch [[[ord::get_db_tech] findLayer $::env(MACRO_PIN_LAYER)] getPitch]
+    set macro_pitch $row_height
+    while {$macro_pitch % $track_pitch} {
+        incr macro_pitch $row_height
+    }
+    set north_y [snap $middle [$core yMin] $macro_pitch]
+    set south_y [snap [expr {$north_y - $height}] [$core yMin] $macro_pitch down]
     set west_outer [expr {[$core xMin] + $strip}]
     set west_inner [snap [expr {$west_outer + $width + $gap}] [$core xMin] $site_width up]
     set east_outer [snap [expr {[$core xMax] - $strip - $width}] [$core xMin] $site_width down]

@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 
 # Cut the rows at the keep-out
 # A row whose top edge meets the keep-out goes too, because its supply rail would reach into the keep-out.
+# The cut leaves a site free on each side, so that the rails end clear of M2's end-of-line keep-out.
 lassign [keepout_box] x1 y1 x2 y2
 set cut 0
 foreach row [$block getRows] {
@@ -21,11 +22,11 @@ foreach row [$block getRows] {
     lassign [$row getOrigin] origin_x origin_y
     set row_end [$box xMax]
     odb::dbRow_destroy $row
-    set west_sites [expr {($x1 - $origin_x) / $spacing}]
+    set west_sites [expr {($x1 - $origin_x) / $spacing - 1}]
     if {$west_sites > 0} {
         odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient $direction $west_sites $spacing
     }
-    set east_x [snap $x2 $origin_x $spacing up]
+    set east_x [expr {[snap $x2 $origin_x $spacing up] + $spacing}]
     set east_sites [expr {($row_end - $east_x) / $spacing}]
     if {$east_sites > 0} {
         odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient $direction $east_sites $spacing
