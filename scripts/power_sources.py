@@ -32,24 +32,27 @@ def read_def(path, layer):
     return box, straps
 
 
-def bump_points(box, straps, pitch, offset):
+def bump_points(box, straps, pitch, offset, pad):
     x_low, y_low, x_high, y_high = box
     points = []
     x = x_low + offset
     while x <= x_high:
         y = y_low + offset
         while y <= y_high:
-            # Move the bump to the nearest strap of its net, within the strap's length
-            strap_x, strap_low, strap_high = min(straps, key=lambda strap: abs(strap[0] - x))
-            points.append((strap_x, min(max(y, strap_low), strap_high)))
+            # Feed every strap of the net under the bump's pad, or the nearest one if none lies under it
+            under = [strap for strap in straps if abs(strap[0] - x) <= pad / 2]
+            if not under:
+                under = [min(straps, key=lambda strap: abs(strap[0] - x))]
+            for strap_x, strap_low, strap_high in under:
+                points.append((strap_x, min(max(y, strap_low), strap_high)))
             y += pitch
         x += pitch
     return points
 
 
-def toml_block(layer, pitch, sources):
+def toml_block(layer, pitch, pad, sources):
     lines = [f"# Supply bumps every {pitch:g} um for each net, moved {pitch / 2:g} um in x and y from the other net's, "
-             f"each on the nearest {layer} strap of its net.", GENERATED, "[power]"]
+             f"each a {pad:g} um pad that feeds every {layer} strap of its net beneath it.", GENERATED, "[power]"]
     for net, points in sources.items():
         entries = ", ".join(f'["{layer}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{entries}]")
@@ -73,6 +76,7 @@ def main():
     parser.add_argument("--layer", default="M7")
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--pad", type=float, default=16.0)
     args = parser.parse_args()
 
     try:
@@ -84,11 +88,12 @@ def main():
                 raise ValueError(f"net {net} has no vertical {args.layer} straps")
             # Each net's grid stands half a pitch from the one before
             offset = (index + 1) * args.pitch / 2
-            sources[net] = bump_points(box, straps[net], args.pitch, offset)
-            print(f"power_sources: {net}, {len(sources[net])} bumps on {len(straps[net])} {args.layer} straps", flush=True)
+            sources[net] = bump_points(box, straps[net], args.pitch, offset, args.pad)
+            print(f"power_sources: {net}, {len(sources[net])} feed points under {args.pad:g} um bumps "
+                  f"on {len(straps[net])} {args.layer} straps", flush=True)
             if not sources[net]:
                 raise ValueError(f"the die holds no {net} bump at a {args.pitch} um pitch")
-        write_toml(args.toml, toml_block(args.layer, args.pitch, sources))
+        write_toml(args.toml, toml_block(args.layer, args.pitch, args.pad, sources))
     except (OSError, ValueError) as error:
         print(f"power_sources: FAIL {error}", flush=True)
         return 1
