@@ -36,5 +36,25 @@ router's count. A dash means the stage was not reached.
      - -
      - 14,940
 
-Area is standard cells, taps and macros as placed. Hold is before the clock tree, with ideal
-clocks.
+   * - 3
+     - 8 slots, drain
+     - finish (route, GDS)
+     - +37.6
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 15,446
+   * - 4
+     - as run 3
+     - finish (route, GDS)
+     - +30.0
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 15,458
+
+Area is standard cells, taps and macros as placed (runs 3 and 4: cells without fill, decap and
+taps, plus the macros). Hold in runs 1 and 2 is before the clock tree, with ideal clocks; from run
+3 on it is at FF on extracted wires.
