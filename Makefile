@@ -33,7 +33,7 @@ model-test:
 
 # Sign-off's checks of the sources and the testbench
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/bench
 
 # Constraints and taps of the placed design
 early: place

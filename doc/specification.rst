@@ -437,6 +437,28 @@ The keep-out is 10% of the die area. With the die close to the core, the die is 
 22,507 / 0.9 = 25,000 um2, or 187 by 134 um at 1.4:1. A margin of about 1 um between core and die
 on every side brings the die near 190 by 136 um, with a core about 188 by 134 um.
 
+At RTL freeze the synthesized netlist holds 70,840 cells (13,280 registers) at ``RANK_SLOTS`` 8,
+and 11,121 um2 of standard cells after the scan swap and the port buffers, so the placed area is
+14,925 um2 with the macros. The floorplan script sizes the core for 48% of that over the core less
+the keep-out, and puts the core 2.16 um inside the die on every side, which places the macros on
+the M4 track grid. The outline that follows is frozen with the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - die
+     - 221.184 by 158.220 um (1.40:1), 34,995.7 um2
+   * - core
+     - 216.864 by 153.900 um, 33,375.4 um2, 30,003.9 um2 beside the keep-out
+   * - utilization after placement (run 4), with port and repair buffers
+     - 49.7%
+
+The die is larger than the estimate above because the rate matchers and the OPEN queue came out at
+about twice their planned cells (run 1).
+
 The hold buffers at the SRAM inputs come on top of this. The kit's macros need about 50 ps of hold
 at every corner, which is about five buffers an input. That is 144 inputs for each matcher SRAM and
 264 for the frame SRAM, about 7,100 buffers and 500 um2 in all (estimate), and it raises the
