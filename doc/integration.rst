@@ -19,10 +19,10 @@ Hand-off views
      - status
    * - GDS
      - routed layout, M1 to M7 and their vias only
-     - not yet built
+     - ``make finish``: ``6_final.gds`` in the flow's results folder
    * - DEF
      - routed layout, with the keep-out and the pin places
-     - not yet built
+     - ``make finish``: ``6_final.def``
    * - LEF abstract
      - outline, pins and obstructions on M1 to M7
      - not yet built
@@ -31,16 +31,16 @@ Hand-off views
      - not yet built
    * - netlist
      - routed Verilog netlist with the scan chains stitched
-     - not yet built
+     - ``make finish``: ``6_final.v``
    * - SPEF
      - parasitics extracted from the routed layout, at the slow and the fast corner
-     - not yet built
+     - ``make finish``: ``6_final.spef`` (one corner); per-corner files not yet built
    * - SDC
      - one file for each mode (``func`` and ``shift``)
-     - not yet built
+     - ``constraints/``, committed
    * - pin order
      - the pins of each edge in order, as the link layers and the function block expect them
-     - not yet built
+     - ``make place``: ``allier_ecm_pins.csv``
 
 Each Liberty view is written in a session with that corner alone, from an SDC without the driving
 cell lines. The clock-to-output times and hold checks at the ports then describe the block alone,

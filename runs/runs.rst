@@ -55,6 +55,16 @@ router's count. A dash means the stage was not reached.
      - 0
      - 15,458
 
-Area is standard cells, taps and macros as placed (runs 3 and 4: cells without fill, decap and
+   * - 5
+     - as run 3
+     - full sign-off of run 4
+     - +36.2
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 15,458
+
+Area is standard cells, taps and macros as placed (runs 3 to 5: cells without fill, decap and
 taps, plus the macros). Hold in runs 1 and 2 is before the clock tree, with ideal clocks; from run
 3 on it is at FF on extracted wires.
