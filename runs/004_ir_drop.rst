@@ -43,3 +43,7 @@ from the nearest VSS column, each with 3 mW at its pins, in a block whose cells 
 open in signoff/pending with these figures; the next attempts are a macro grid with wider M5
 straps over the SRAMs and M6 straps joined to them on both sides, and rows of bumps placed by the
 SRAM blocks, which the chip's bump plan has to allow.
+
+The grid's track-share check in the floorplan stage was seen to stop the flow on a bad input: with
+its limit set to 10% in a trial copy of the settings, it failed with ``M6 straps take 15.7% of the
+tracks`` and ``M7 straps take 15.5% of the tracks``.
