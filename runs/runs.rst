@@ -65,6 +65,16 @@ router's count. A dash means the stage was not reached.
      - 0
      - 15,458
 
-Area is standard cells, taps and macros as placed (runs 3 to 5: cells without fill, decap and
+   * - 6 (trial)
+     - as run 3
+     - finish, power and IR only
+     - +33.6
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 15,494
+
+Area is standard cells, taps and macros as placed (runs 3 to 6: cells without fill, decap and
 taps, plus the macros). Hold in runs 1 and 2 is before the clock tree, with ideal clocks; from run
 3 on it is at FF on extracted wires.
