@@ -202,8 +202,11 @@ An output port is the set of phys whose ``PORT`` field holds its number: a narro
 phy and a wide port several. The source phy never counts as a destination of its own OPEN. When
 the last beat of a frame has moved, the block checks it against the configuration in force:
 
-#. If no phy of the port, other than the source, has its link up, the OPEN is answered with a
-   reject for no destination.
+#. If the source phy's link is down, the OPEN is answered with a retry reject, because that link
+   layer has lost its OPEN.
+#. Otherwise, if no phy of the port, other than the source, has its link up, the OPEN is answered
+   with a reject for no destination. This covers an OPEN whose source is the only phy of its
+   destination port with its link up, as a routing loop can produce.
 #. Otherwise, if the requested rate is above the link rate of every such phy, it is answered
    with a reject for an unsupported rate.
 #. Otherwise it is accepted into the queue, and its source phy becomes a pending source until
@@ -212,7 +215,11 @@ the last beat of a frame has moved, the block checks it against the configuratio
 A configuration update runs the same checks again on every pending OPEN, and answers each that
 now fails with the matching reject. It also answers with a retry reject every pending OPEN whose
 source phy's link is down, because that link layer has lost its OPEN. No OPEN waits for a phy that
-has gone.
+has gone, and no OPEN is granted for a source whose link is down.
+
+``core`` sees a link that is written down and then up again as down in at least one update,
+however close together the two writes are. A pending OPEN of that source is therefore answered
+with a retry reject, and a connection of that phy breaks, before the link counts as up again.
 
 Ranking
 -------
@@ -407,8 +414,8 @@ Order where requests meet
    * - a close dword and a link down on the same phy
      - the link down wins; the partner gets one close dword
    * - an APB write and a pending update
-     - the bank holds the newest values; every write is applied in ``core`` in at most two
-       updates
+     - the bank holds the newest values, except that a link written down since the last bank
+       goes down in the next one; every write is applied in ``core`` within three updates
    * - two OPENs from one source phy
      - the second is answered with a retry at once and is not stored
    * - a frame's last beat and a configuration update in the same cycle

@@ -230,6 +230,8 @@ class Switch:
                 if entry.port == port and p != source and entry.link_up]
 
     def arrival_check(self, request):
+        if not self.phys[request.source].link_up:
+            return RETRY
         members = self.port_members(request.port, request.source)
         if not members:
             return NO_DESTINATION

@@ -84,6 +84,17 @@ module ecm_apb
     end
   end
 
+  // Links written down since the last bank. The next bank carries them down
+  // even when a later write has brought them up again, so that core breaks
+  // their connections and answers their pending OPENs.
+  logic [NUM_PHYS-1:0] link_dropped_q;
+  logic [NUM_PHYS-1:0] link_down_write;
+
+  always_comb begin
+    link_down_write = '0;
+    link_down_write[index] = write & config_hit & ~apb_pwdata[0];
+  end
+
   // Configuration handshake, APB side
   logic config_request;
   logic config_acknowledge;
@@ -121,9 +132,12 @@ module ecm_apb
     if (prst) begin
       config_request <= 1'b0;
       config_stale <= 1'b1;
+      link_dropped_q <= '0;
     end else begin
       config_request <= config_request ^ config_start;
-      config_stale <= config_write | core_unconfigured_apb | (config_stale & ~config_start);
+      config_stale <= config_write | core_unconfigured_apb | (config_stale & ~config_start)
+                    | (config_start & |(link_dropped_q & link_up_q));
+      link_dropped_q <= (config_start ? '0 : link_dropped_q) | link_down_write;
     end
   end
 
@@ -132,7 +146,7 @@ module ecm_apb
   // request that the core is still serving.
   always_ff @(posedge pclk) begin
     if (config_start && !prst) begin
-      cfg_link_up <= link_up_q;
+      cfg_link_up <= link_up_q & ~link_dropped_q;
       cfg_prescale <= prescale_q;
       for (int phy = 0; phy < NUM_PHYS; phy++) begin
         cfg_link_rate[RATE_W*phy +: RATE_W] <= link_rate_q[phy];

@@ -191,14 +191,16 @@ module ecm_open_queue
   end
 
   // The frame is written to the free word before the decision, so a
-  // rejected frame costs nothing but the unused write.
+  // rejected frame costs nothing but the unused write. A source whose link
+  // is down gets a retry, as a recheck gives it, because its link layer has
+  // lost the OPEN.
   always_ff @(posedge clk) begin
     if (frame_done) begin
       decision_src_q <= frame_src;
       decision_port_q <= frame_port;
       decision_rate_q <= frame_rate;
       decision_key_q <= time_now - KEY_W'(frame_wait_us);
-      decision_result_q <= pending_src[frame_src] ? RESULT_RETRY : check_result;
+      decision_result_q <= (pending_src[frame_src] | ~live_link_up[frame_src]) ? RESULT_RETRY : check_result;
       decision_word_q <= free_index_q;
     end
   end

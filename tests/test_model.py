@@ -217,6 +217,24 @@ def test_source_is_never_its_own_destination():
     assert results(switch) == [(NO_DESTINATION, 4, 0)]
 
 
+def test_source_link_down_is_a_retry():
+    switch = full_switch()
+    switch.configure(6, link_up=False)
+    switch.arrive(6, 9, 0xC)
+    assert results(switch) == [(RETRY, 6, 0)]
+    assert not switch.phys[6].pending
+    switch.configure(6, link_up=True)
+    switch.arrive(6, 9, 0xC)
+    switch.arrive(3, 9, 0xC)
+    switch.allocate()
+    switch.arrive(2, 6, 0xC)
+    switch.allocate()
+    assert switch.phys[2].pending
+    switch.update_config({2: {"link_up": False}})
+    assert results(switch)[-1] == (RETRY, 2, 0)
+    assert not switch.phys[2].pending
+
+
 def test_dr9_link_down_rejects_waiting_open():
     switch = full_switch()
     switch.arrive(7, 5, 0xC)

@@ -208,7 +208,8 @@ module ecm_open_queue_tb;
     // Work out the expected decision the cycle after a last beat
     if (capture_next) begin
       logic [3:0] result;
-      result = pending_src[capture_src] ? RESULT_RETRY : check_open(capture_src, capture_port, capture_frame[243:240]);
+      result = (pending_src[capture_src] || !live_link_up[capture_src]) ? RESULT_RETRY
+             : check_open(capture_src, capture_port, capture_frame[243:240]);
       expected_decisions.push_back(int'(capture_src));
       expected_results.push_back(int'(result));
       if (result == RESULT_ACCEPT) begin
@@ -573,8 +574,10 @@ module ecm_open_queue_tb;
     send_open(4'd9, 4'd5, 4'h9, 16'h0);
     send_open(4'd9, 4'd5, 4'h9, 16'h0);
     send_open(4'd10, 4'd3, 4'h9, 16'h0);
+    // Send from phy 7, whose link is down
+    send_open(4'd7, 4'd3, 4'h9, 16'h0);
     wait_quiet(200);
-    if (arrival_rejects != 5) fail($sformatf("%0d arrival rejects, expected 5", arrival_rejects));
+    if (arrival_rejects != 6) fail($sformatf("%0d arrival rejects, expected 6", arrival_rejects));
     window_open = 1'b1;
     idle(10);
     grant_window();

@@ -457,9 +457,10 @@ module allier_ecm_smoke_tb;
     check(frames_taken - taken_before inside {[15:16]}, "15 or 16 OPENs taken into a full response FIFO");
     resp_ready = 1'b1;
     wait fork;
+    // Phy 15 is down, so its own OPEN is a retry, and the others find no destination
     expected = {};
     for (int index = 0; index < 20; index++)
-      expected.push_back(word(4'd1, 4'(index % 16), 4'd0, 4'd15));
+      expected.push_back(word((index % 16 == 15) ? 4'd3 : 4'd1, 4'(index % 16), 4'd0, 4'd15));
     expect_responses(expected, "every held reject answered");
 
     apb_access(1'b0, 12'h0C0, 32'b0, rdata);

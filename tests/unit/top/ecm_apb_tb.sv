@@ -105,6 +105,7 @@ module ecm_apb_tb;
   logic [15:0]                live_prescale;
   logic [NUM_PHYS + 2*NUM_PHYS*4 + 15:0] bank_seen;
   bit                         bank_watched = 1'b0;
+  bit                         link3_down_applied = 1'b0;
 
   always @(posedge clk) begin
     cfg_applied <= 1'b0;
@@ -125,6 +126,8 @@ module ecm_apb_tb;
         live_prescale <= cfg_prescale;
         live_ready <= 1'b1;
         updates <= updates + 1;
+        if (!cfg_link_up[3])
+          link3_down_applied <= 1'b1;
         apply_wait <= $urandom_range(apply_wait_max, 0);
         bank_watched <= 1'b0;
       end else begin
@@ -388,6 +391,24 @@ module ecm_apb_tb;
     apply_wait_max = 3;
     check_registers();
     finish_test("apb_reset_during_update", failed_before);
+
+    // Link written down and up again while an update is outstanding
+    failed_before = checks_failed;
+    apply_wait_max = 80;
+    for (int n = 0; n < 4; n++) begin
+      phy_config[3] = 32'h0000_03B1;
+      apb_write(12'h00C, phy_config[3]);
+      wait_applied(400);
+      apb_write(12'h040, {16'b0, prescale});
+      repeat (n) @(posedge pclk);
+      link3_down_applied = 1'b0;
+      apb_write(12'h00C, 32'h0000_03B0);
+      apb_write(12'h00C, phy_config[3]);
+      wait_applied(400);
+      check(link3_down_applied, $sformatf("core never saw phy 3 down (gap %0d)", n));
+    end
+    apply_wait_max = 3;
+    finish_test("link_bounce", failed_before);
 
     $display("%0d updates applied", updates);
     $display("%0d passed, %0d failed", tests_passed, tests_failed);
