@@ -4,6 +4,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export PROJECT_ROOT
 
 include flow/flow.mk
+include flow/handoff.mk
 include tools/equiv.mk
 include tests/unit/top.mk
 include tests/unit/queue.mk
