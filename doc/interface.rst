@@ -270,10 +270,15 @@ on ``tx`` of ``d`` as data dwords (tag 0), beat 0's upper dword first. From the 
 stays low until the frame's eight dwords have been written into ``d``'s buffer, so data never
 overtakes its frame.
 
+``tx_valid`` of ``s`` stays low until the accept for its OPEN has moved on the response bus, and
+rises at the earliest in the cycle after. Until then ``d``'s dwords, and a close from a break,
+wait in the buffer of ``s``. The link layer of ``s`` therefore always sees its accept before any
+dword of the connection.
+
 Each transmitting phy has a rate matcher that buffers up to 120 dwords. While the connection is
 open and no dword is buffered, the transmit register is loaded with a deletable idle (tag 2,
 data 0) whenever it is empty or its dword is being taken. ``tx_valid`` is therefore high for
-the whole connection, until the close dword has left. After that, ``tx_valid`` of that phy stays
+the whole connection, from the accept on for a source phy, until the close dword has left. After that, ``tx_valid`` of that phy stays
 low until it has a new connection.
 
 ``rx_ready`` of a phy is a registered flag. It is high only when the phy is in a connection whose
@@ -429,6 +434,9 @@ Order where requests meet
    * - a new OPEN from a phy and a pass that grants that phy as a destination
      - the grant stands when the pass read the phy before the OPEN arrived; the new OPEN then
        waits until that connection ends
+   * - an accept on the response bus and the first dword on ``tx`` of its source
+     - the accept moves first; ``tx_valid`` of the source rises at the earliest in the next
+       cycle, so a close from a break also follows the accept
    * - an OPEN and a full response FIFO
      - the OPEN waits (``open_ready`` low) until its reject can be queued; the FIFO never drops a
        response

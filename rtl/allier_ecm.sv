@@ -129,6 +129,7 @@ module allier_ecm
   logic [NUM_PHYS-1:0]        close_sent;
   logic [NUM_PHYS-1:0]        break_mask;
   logic [NUM_PHYS-1:0]        break_hold;
+  logic [NUM_PHYS-1:0]        accept_wait;
   logic [NUM_PHYS-1:0]        break_close;
   logic [NUM_PHYS-1:0]        rx_drop;
 
@@ -259,6 +260,7 @@ module allier_ecm
     .break_hold         (break_hold),
     .break_close        (break_close),
     .rx_drop            (rx_drop),
+    .accept_wait        (accept_wait),
     .resp_valid         (resp_valid),
     .resp_ready         (resp_ready),
     .resp_data          (resp_data),
@@ -300,6 +302,7 @@ module allier_ecm
     .flush      (break_mask),
     .hold       (break_hold),
     .send_close (break_close),
+    .accept_wait(accept_wait),
     .close_sent (close_sent),
     .tx_valid   (tx_valid),
     .tx_data    (tx_data),

@@ -62,6 +62,7 @@ module ecm_allocator
   output logic [15:0]           break_hold,
   output logic [15:0]           break_close,
   output logic [15:0]           rx_drop,
+  output logic [15:0]           accept_wait,
 
   output logic                  resp_valid,
   input  logic                  resp_ready,
@@ -750,6 +751,27 @@ module ecm_allocator
     end
   end
 
+  // Hold the transmit side of a granted source until its accept has left
+  // the response bus, so that its link layer sees the accept before any
+  // dword of the connection, a break close included
+  logic [15:0] accept_wait_q;
+  logic [15:0] accept_left;
+
+  always_comb begin
+    accept_left = '0;
+    if (resp_valid & resp_ready & (resp_data[3:0] == RESULT_ACCEPT)) begin
+      accept_left[resp_data[7:4]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accept_wait_q <= '0;
+    end else begin
+      accept_wait_q <= (accept_wait_q & ~accept_left) | fresh_sources;
+    end
+  end
+
   // Keep a claim victim that is still in the queue until its retry is queued
 
   logic queue_victim_now;
@@ -815,6 +837,7 @@ module ecm_allocator
   assign break_hold = break_hold_q;
   assign break_close = break_close_q;
   assign rx_drop = draining_q;
+  assign accept_wait = accept_wait_q;
   assign status_connected = connected_q;
   assign status_partner = partner_q;
 

@@ -14,6 +14,7 @@ module ecm_rate_matcher
   input  logic               flush,
   input  logic               hold,
   input  logic               send_close,
+  input  logic               accept_wait,
   output logic               close_sent,
   output logic               tx_valid,
   output logic [DWORD_W-1:0] tx_data,
@@ -187,7 +188,11 @@ module ecm_rate_matcher
   logic              drop;
   logic [1:0]        land_index;
 
-  assign tx_free = ~tx_valid_q | tx_ready;
+  // The link layer may take nothing while the accept of its own OPEN waits
+  logic tx_taken;
+
+  assign tx_taken = tx_ready & ~accept_wait;
+  assign tx_free = ~tx_valid_q | tx_taken;
   assign head_ready = read_steps >= 7'(DWORD_STEPS);
   assign head_flit = FLIT_W'({read_word[1], read_word[0]} >> {rd_ptr[4:0], 1'b0});
   assign take = tx_free & head_ready & ~flush;
@@ -289,10 +294,10 @@ module ecm_rate_matcher
     if (rst)
       close_sent_q <= 1'b0;
     else
-      close_sent_q <= (tx_holds_close & tx_ready) | (release_q & tx_free);
+      close_sent_q <= (tx_holds_close & tx_taken) | (release_q & tx_free);
 
   assign close_sent = close_sent_q;
-  assign tx_valid = tx_valid_q;
+  assign tx_valid = tx_valid_q & ~accept_wait;
   assign tx_tag = tx_flit_q[FLIT_W-1:DWORD_W];
   assign tx_data = tx_flit_q[DWORD_W-1:0];
 

@@ -41,6 +41,7 @@ module datapath_tb;
   logic [NUM_PHYS*DWORD_W-1:0] tx_data;
   logic [NUM_PHYS*TAG_W-1:0]   tx_tag;
   logic [NUM_PHYS-1:0]         tx_ready = '0;
+  logic [NUM_PHYS-1:0]         accept_wait = '0;
 
   ecm_crossbar u_crossbar (
     .clk             (clk),
@@ -79,6 +80,7 @@ module datapath_tb;
     .flush      (break_mask),
     .hold       (break_hold),
     .send_close (break_close),
+    .accept_wait(accept_wait),
     .close_sent (close_sent),
     .tx_valid   (tx_valid),
     .tx_data    (tx_data),
@@ -272,7 +274,7 @@ module datapath_tb;
           end
         end else if (tx_quiet[phy])
           check(!tx_valid[phy], $sformatf("phy %0d tx_valid high after its close", phy));
-        if (tx_running[phy] && tx_open[phy] && !tx_quiet[phy])
+        if (tx_running[phy] && tx_open[phy] && !tx_quiet[phy] && !accept_wait[phy])
           check(tx_valid[phy], $sformatf("phy %0d tx_valid low in a connection", phy));
         tx_running[phy] = tx_open[phy];
         if (close_sent[phy]) begin
@@ -654,6 +656,37 @@ module datapath_tb;
     finish_test("hold", failed_before);
   endtask
 
+  task automatic test_accept_wait();
+    int failed_before = checks_failed;
+    $display("test accept wait: a source sends nothing until its accept has left");
+    reset_all();
+    ready_mode = READY_ALWAYS;
+    accept_wait[5] = 1'b1;
+    connect(5, 10, 1'b1);
+    for (int i = 0; i < 40; i++)
+      rx_queue[10].push_back({TAG_DATA, 32'($urandom)});
+    repeat (60) begin
+      @(negedge clk);
+      check(!tx_valid[5], "phy 5 sent a dword while its accept waited");
+    end
+    accept_wait[5] = 1'b0;
+    wait_drained(2000);
+    check(data_delivered[5] == 40, $sformatf("phy 5 delivered %0d of 40 dwords", data_delivered[5]));
+
+    $display("  break close held behind the accept");
+    accept_wait[6] = 1'b1;
+    connect(6, 9, 1'b1);
+    repeat (10) @(negedge clk);
+    break_link(9, 1'b1);
+    repeat (30) begin
+      @(negedge clk);
+      check(!tx_valid[6] && connection_closes[6] == 0, "phy 6 sent its break close while its accept waited");
+    end
+    accept_wait[6] = 1'b0;
+    wait_close(6);
+    finish_test("accept_wait", failed_before);
+  endtask
+
   // Stop a hung run
   initial begin
     repeat (WATCHDOG_CYCLES) @(posedge clk);
@@ -671,6 +704,7 @@ module datapath_tb;
     test_break();
     test_drain();
     test_hold();
+    test_accept_wait();
     $display("%0d passed, %0d failed", tests_passed, tests_failed);
     if (tests_failed != 0)
       $fatal(1, "data path unit test failed");
