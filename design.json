@@ -71,9 +71,9 @@
       "+test=rates",
       "+test=close",
       "+test=apb",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=random"
+      "+test=reset_core,reset_apb",
+      "+test=random",
+      "+test=review"
     ],
     "timescale": "1ns/1ps"
   },

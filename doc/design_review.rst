@@ -114,3 +114,64 @@ carries every fix.
      - ``rx_ready`` allows at most two transfers in any three cycles
      - data path unit test (6 cycles with back-to-back offered traffic), the crossbar's pacing
        assertion, the testbench's pacing check
+
+Second review
+-------------
+
+A second reading of the plan against the sheet, with no runs, gave five more cases. Each held for
+the plan as first written. Each has a directed phase in the testbench run ``review``, which was
+run on the design as it stood before any fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-13
+     - Phys 3 and 9 stream and an OPEN from phy 5 to phy 9 waits. Phy 3's link goes down, both
+       buffers are emptied and phy 9 is made idle at once, so the next pass grants 5 to 9 while
+       phy 9's link layer still sends old data and its close, which then end up in the new
+       connection.
+     - major
+     - the partner of a broken phy stays busy. Its receive direction takes and drops its dwords
+       up to its own close, or until its link goes down, and only then is it idle
+     - testbench run ``review`` (three timings of the partner's close), run ``close``, allocator
+       unit test
+   * - DR-14
+     - Phy 3's OPEN waits for the busy phy 9 and phy 3's link goes down. The checks after an
+       update look only at the destination, so the OPEN stays and is granted once 9 is idle. The
+       connection can never end, and a link that comes back gets a connection it never asked for.
+     - major
+     - every arrival and every update answers an OPEN whose source link is down with a retry
+       reject. A link written down is carried down in the next bank even when it was written up
+       again before that bank left
+     - testbench run ``review`` (update, back-to-back down and up writes, arrival from a down
+       source), APB and OPEN queue unit tests
+   * - DR-15
+     - An OPEN from the narrow port's own phy 3 to port 3 passes the arrival checks, makes phy 3
+       a pending source and can then never be granted or claimed. A later OPEN for port 3 hangs
+       behind it.
+     - major
+     - the source never counts as a phy of its destination port, so the OPEN is answered with no
+       destination at arrival and after every update
+     - testbench run ``review``, OPEN queue unit test
+   * - DR-16
+     - In wide port {14, 15}, phy 14 runs at 12G and phy 15 at 24G. The top-ranked OPEN needs 24G
+       and the second one can use either. With both rows requesting, the wrapped diagonal can
+       give phy 15 to the second OPEN, and the first waits while phy 14 stays free.
+     - major
+     - a port whose taking-part OPENs cannot all use the same phys grants only its
+       highest-ranked OPEN that has a usable phy in that pass
+     - testbench run ``review`` (every priority diagonal), allocator array test
+   * - DR-17
+     - After a ``core`` reset alone, the core's copy of the configuration has every link down
+       until the APB side sends it again, about a microsecond later. An OPEN offered in the
+       first cycles after the reset is answered with no destination.
+     - major
+     - ``open_ready`` stays low after a ``core`` reset until the configuration has been received
+       and applied
+     - testbench runs ``review`` and ``reset_core`` (an OPEN on the first cycle after the reset)
