@@ -37,6 +37,8 @@ export DIE_ASPECT_RATIO = 1.4
 # The core's edge must lie on whole rows (270 nm) and whole M4 tracks (48 nm) from the die's origin, so that
 # the frame SRAM, which stands on that edge, has its pins on tracks. 2.16 um is the least margin that does both.
 export CORE_MARGIN = 2.16
+# The outline was fixed at RTL freeze from the 48% target and stays, whatever later netlists need
+export FROZEN_DIE_SIZE = 221.184 158.220
 export PRE_FLOORPLAN_TCL = $(HOOKS)/die_size.tcl
 
 # Keep-out, macros and pins

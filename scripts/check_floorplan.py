@@ -209,6 +209,13 @@ def check_outline(report, design, settings):
     report.item("outline", abs(aspect - target) <= ASPECT_TOLERANCE,
                 f"die {(x2 - x1) / design['dbu']:.3f} x {(y2 - y1) / design['dbu']:.3f} um, {aspect:.3f}:1 against {target}:1")
 
+    # The outline frozen with the RTL
+    frozen = [round(float(value) * design["dbu"]) for value in setting(settings, "FROZEN_DIE_SIZE").split()]
+    frozen_text = " x ".join(f"{value / design['dbu']:.3f}" for value in frozen)
+    report.item("frozen outline", frozen == [x2 - x1, y2 - y1],
+                f"die {(x2 - x1) / design['dbu']:.3f} x {(y2 - y1) / design['dbu']:.3f} um against the frozen "
+                f"{frozen_text} um")
+
 
 def find_keepout(design):
     x1, y1, x2, y2 = design["die"]

@@ -59,6 +59,23 @@ set core_width [expr {ceil(($aspect * $high - 2 * $margin) / $site_width) * $sit
 set core_height [expr {ceil(($high - 2 * $margin) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+puts [format "die_size: the netlist alone gives a die of %.3f x %.3f um" $die_width $die_height]
+
+# Keep the frozen outline, and report the utilization that this netlist gives in it
+if {[info exists ::env(FROZEN_DIE_SIZE)] && $::env(FROZEN_DIE_SIZE) ne ""} {
+    lassign $::env(FROZEN_DIE_SIZE) die_width die_height
+    set core_width [expr {$die_width - 2 * $margin}]
+    set core_height [expr {$die_height - 2 * $margin}]
+    foreach {size step name} [list $core_width $site_width "core width" $core_height $row_height "core height"] {
+        if {abs($size / $step - round($size / $step)) > 1e-6} {
+            error "die_size: the frozen $name $size um is no whole number of [format %.3f $step] um steps"
+        }
+    }
+    set height [expr {$die_height}]
+    set aspect [expr {$die_width / $die_height}]
+    puts [format "die_size: frozen outline, %.1f%% utilization of the core beside the keep-out" \
+        [expr {100 * ($cell_area + $macro_area) / [usable_area $die_height]}]]
+}
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
