@@ -170,13 +170,17 @@ Power
 -----
 
 The block has one supply and one ground, ``VDD`` and ``VSS``. Its grid has followpins on M1 and
-M2 and straps on M5, M6 and M7, and its supply pins are on M7. Feed each net at bump points
-on M7 every 50 um.
+M2 and straps on M5, M6 and M7, and its supply pins are the M7 straps. Feed each net at bump
+points on M7 every 50 um, with the two nets' bumps half a pitch apart in x and y and the pattern
+centred on the block. The sign-off configuration lists the points (``[power]`` sources). The
+block's IR analysis takes each bump as a 16 um pad that lands on the M7 straps of its own net, so
+the chip's bump plan must give each bump such a landing, clear of the other net's straps.
 
-The static IR drop of the block is within 3% on each rail, measured from those bump points with
-3 mW for each matcher SRAM, 5 mW for the frame SRAM and the cell power of the workload. The drop in
-the chip grid above the bump points adds to it, so your budget for the chip must leave the block
-its 3%.
+The static IR drop is measured from those points with 3 mW for each matcher SRAM, 5 mW for the
+frame SRAM and the cell power of the workload. See the README for the figure of the last sign-off
+run. The phase matters: on one layout, a pattern that left each net's last bump column 46 to 50
+um from a die edge dropped 8.05% and 9.81%, and the centred one 5.37% and 6.23% (run 7). The drop in the chip's own supply network adds to the block's, so your
+budget for the chip must leave the block its 3%.
 
 Keep-out for the process monitor
 --------------------------------

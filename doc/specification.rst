@@ -561,10 +561,21 @@ height. The signals that cross the matcher SRAM blocks on M6 are counted against
 
 M1 to M5 stop at the keep-out, and M6 and M7 cross it.
 
-The supplies are fed at bump points on M7, every 50 um for each net, which gives about four by three
-points a net over the die. The static IR analysis uses those points, with 3 mW for each matcher
-SRAM and 5 mW for the frame SRAM (29 mW of macro power in all) and the cell power of the workload.
-The static drop must be within 3% on each rail.
+The M6 and M7 straps are 0.544 um wide, the widest that the technology LEF allows, in VDD and VSS
+pairs at an 8.64 um pitch. Both layers close to a 5.76 um pitch where the matcher SRAM blocks
+draw their current: M6 across the rows of the blocks, and M7 across the west and east strips that
+hold them. The grid script finds the blocks by query. This takes 19.1% of the M6 tracks and 18.6%
+of the M7 tracks over the core. Each M6 to M7 crossing is filled with cuts 78 nm apart, the
+closest that the DRC deck allows. The M5 straps over the macros are 0.216 um wide.
+
+The supplies are fed at bump points on M7, every 50 um for each net. The two nets' bumps stand
+half a pitch apart in x and in y, and the pattern is centred on the die, which gives VDD five
+columns of four bumps and VSS four columns of three. Each bump is taken as a 16 um pad that feeds
+the M7 straps of its net beneath it where they cross the net's M6 straps.
+``scripts/power_sources.py`` writes these points into the sign-off configuration from the final
+DEF. The static IR analysis uses them, with 3 mW for each matcher SRAM and 5 mW for the frame SRAM
+(29 mW of macro power in all) and the cell power of the workload. The static drop must be within
+3% on each rail.
 
 Verification
 ------------
