@@ -75,6 +75,34 @@ router's count. A dash means the stage was not reached.
      - 0
      - 15,494
 
-Area is standard cells, taps and macros as placed (runs 3 to 6: cells without fill, decap and
+   * - 7
+     - review fixes and M3
+     - sign-off of 22 layout and timing checks
+     - +32.2
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 15,521
+   * - 8 (trials)
+     - as run 7
+     - finish, power, IR, DRC and slack only
+     - +39.5, +29.5
+     - 0
+     - +3.8, +4.9 (FF)
+     - 0
+     - 0
+     - 15,555, 15,477
+   * - 9
+     - as run 7
+     - full sign-off, recorded
+     - +33.6
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 15,565
+
+Area is standard cells, taps and macros as placed (runs 3 to 9: cells without fill, decap and
 taps, plus the macros). Hold in runs 1 and 2 is before the clock tree, with ideal clocks; from run
 3 on it is at FF on extracted wires.
