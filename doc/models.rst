@@ -56,14 +56,19 @@ Message model
 
 ``model/murphi/connection.m`` exchanges the protocol's messages between the link layer of every
 phy and the block: OPENs, the four response codes, the forwarded frame, data, closes, link-down
-and link-up, and rate changes. A pass is one atomic step. The tx buffer of each phy holds three
-dwords, and the response queue of each phy holds two words. Every dword carries the phy that sent
-it, so a link layer can tell which connection it belongs to.
+and link-up, and rate changes. A pass is one atomic step. The OPEN frame is forwarded to the
+granted phy as two dwords, a first part and a last part, each pushed into ``tx`` by its own step.
+A break can therefore fall after the first part has reached the link layer and before the last
+part has. The tx buffer of each phy holds three dwords, and the response queue of each phy holds
+two words. Every dword carries the phy that sent it, so a link layer can tell which connection it
+belongs to.
 
-Each link layer checks what reaches it. A frame while it is connected, data or a close without a
+Each link layer checks what reaches it. A frame while it is connected, a frame part after a close,
+a last part without a first part, data before the whole frame, data or a close without a
 connection or from a phy that is not its peer, data after the close of its direction, a second
-close, a response without an OPEN and an accept while it is connected are all errors. The model
-also checks:
+close, a response without an OPEN and an accept while it is connected are all errors. A link layer
+that holds only the first part of a frame sends nothing, and a close drops the part that it holds.
+The model also checks:
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +84,15 @@ also checks:
      - no two live connections share a phy (ownership)
    * - reservations belong to pending OPENs
      - a reserved phy is held for an OPEN that is still pending
+   * - no partial frame outlives its connection
+     - a link layer that holds the first part of a frame has its phy connected or draining, so a
+       close is still to come
    * - every state can drain to idle
      - from every state, all OPENs can be answered and all connections closed (deadlock)
+
+The constant ``CLOSE_AFTER_WHOLE_FRAME`` brings back the first fix of M2, which closes a granted
+phy only once its whole frame has left ``tx``. The model then leaves a link layer with the first
+part of a frame and its phy idle.
 
 Pipeline model
 --------------
@@ -127,9 +139,13 @@ to the fix shown. Each is a testbench case, and each fix must be carried by the 
    * - M2
      - Phy 0 opens port 1, phy 1 opens port 0. The pass grants 0 to 2. Link 0 goes down before
        the frame has left ``tx`` of phy 2. The break sends a close to phy 2, which never saw
-       the frame.
-     - The partner gets the close only when its frame has left ``tx``. Otherwise the frame is
-       dropped and no close is sent.
+       the frame. With the frame in two parts and a close only after the whole frame, a second
+       trace remains. Phy 2 opens port 0 and is granted phy 0. The first part reaches the link
+       layer of phy 0, and link 2 goes down before the last part is forwarded. No close is
+       sent, and phy 0 is idle while its link layer holds the first part of a frame.
+     - The partner gets the close when a part of its frame has left ``tx``. The parts not yet
+       out are dropped, so the close follows the last part that the link layer saw. When no
+       part has left ``tx``, the frame is dropped and no close is sent.
    * - M3
      - Phy 1 opens port 0, and the pass grants 1 to 0. Link 0 goes down while the accept for
        phy 1 waits on the response bus. The close on ``tx`` of phy 1 arrives before the accept.
@@ -212,10 +228,12 @@ What the models leave out
 
 The message model leaves out the queue and the window (every pending OPEN is ranked directly),
 the frame SRAM, the data path timing, map changes, resets and the APB side. Rates change only on
-phy 2, and every direction carries at most one data dword before its close. The pipeline model
-leaves out link rates and rate changes, map changes, the response FIFO's depth and
-``open_ready``, resets, the data path and the forwarder's eight dwords. Neither model covers
-more than three phys, more than one wide port, or the half-passes at 8 to 15 slots.
+phy 2, and every direction carries at most one data dword before its close. The frame has two
+parts rather than eight dwords, which is enough to place a break between a part that has left
+``tx`` and one that has not. The pipeline model leaves out link rates and rate changes, map
+changes, the response FIFO's depth and ``open_ready``, resets, the data path and the forwarder's
+eight dwords. Neither model covers more than three phys, more than one wide port, or the
+half-passes at 8 to 15 slots.
 
 Reference model
 ---------------
@@ -276,17 +294,27 @@ Last run
      - time (2 threads)
      - result
    * - message model
-     - 1,609,274
-     - 142 s
+     - 2,109,740
+     - 173 s
      - no error
+   * - message model with ``CLOSE_AFTER_WHOLE_FRAME``
+     - 2,093
+     - 0 s
+     - error trace (partial frame)
    * - pipeline model
      - 865,288
-     - 47 s
+     - 46 s
      - no error
    * - reference model self-test
      - 25 checks
      - 2 s
      - 25 passed
+
+The two Murphi models passed in one run of ``make model``, which took 3 min 47 s. The run with
+``CLOSE_AFTER_WHOLE_FRAME`` set used the same flags and stopped at its first error trace.
+Splitting the frame raised the message model from 1,609,274 to 2,109,740 states. On the same
+machine the model took 162 s before the split, and after it between 173 s and 203 s as the load
+varied, which is within the 300 s limit.
 
 These were run with rumur 2025.02.02 and GCC 12.4. The message model with three rank levels and
 rate changes on every phy reached 10.1 million states and ran past ten minutes, which is why it

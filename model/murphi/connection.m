@@ -7,6 +7,9 @@ const
   -- Only phy 2 changes its link rate. With every phy changing rate the
   -- model ran past five minutes.
   RATE_PHY: 2;
+  -- Set to true to bring back the first fix of M2, under which a break
+  -- closes a granted phy only once its whole frame has left tx.
+  CLOSE_AFTER_WHOLE_FRAME: false;
 
 type
   phy_t: 0..PHY_COUNT-1;
@@ -21,7 +24,8 @@ type
   response_count_t: 0..RESPONSE_DEPTH;
 
   result_t: enum { ACCEPT, NO_DESTINATION, BAD_RATE, RETRY };
-  kind_t: enum { FRAME, DATA, CLOSE };
+  -- The OPEN frame is forwarded as two parts
+  kind_t: enum { FRAME_FIRST, FRAME_LAST, DATA, CLOSE };
 
   -- One dword on tx, with the phy whose rx it came from
   dword_t: record
@@ -45,6 +49,7 @@ type
     reserved: boolean;
     claimant: phy_t;
     frame_due: boolean;
+    frame_started: boolean;
     frame_source: phy_t;
     rx_open: boolean;
     rx_closed: boolean;
@@ -62,6 +67,7 @@ type
     waiting: boolean;
     connected: boolean;
     peer: phy_t;
+    partial_frame: boolean;
     data_sent: boolean;
     close_sent: boolean;
     close_seen: boolean;
@@ -176,6 +182,7 @@ begin
   table[phy].tx_ended := false;
   table[phy].draining := false;
   table[phy].frame_due := false;
+  table[phy].frame_started := false;
   undefine table[phy].frame_source;
 end;
 
@@ -223,11 +230,20 @@ begin
   end;
 end;
 
-function frame_queued(phy: phy_t): boolean;
+function queued(phy: phy_t; kind: kind_t): boolean;
 begin
   return exists index: tx_index_t do
-    index < tx[phy].count & tx[phy].entry[index].kind = FRAME
+    index < tx[phy].count & tx[phy].entry[index].kind = kind
   end;
+end;
+
+-- Return whether the link layer of a granted phy has seen its frame, or part of it
+function frame_seen(phy: phy_t): boolean;
+begin
+  if CLOSE_AFTER_WHOLE_FRAME then
+    return !table[phy].frame_due & !queued(phy, FRAME_FIRST) & !queued(phy, FRAME_LAST);
+  end;
+  return (table[phy].frame_started | !table[phy].frame_due) & !queued(phy, FRAME_FIRST);
 end;
 
 procedure break_connection(phy: phy_t);
@@ -239,7 +255,7 @@ var
 begin
   if table[phy].connected then
     partner := table[phy].partner;
-    seen := !(table[partner].frame_due | frame_queued(partner));
+    seen := frame_seen(partner);
     ended := table[partner].tx_ended;
     closed := table[partner].rx_closed;
     empty_tx(phy);
@@ -248,8 +264,10 @@ begin
     make_idle(phy);
 
     -- Close only a direction that the partner has seen and that is still
-    -- open. The partner then drains: its dwords are taken and dropped up to
-    -- its own close, so that no new connection meets its link layer early.
+    -- open. A frame part still in tx is dropped with the buffer, so the
+    -- close follows the last part that the link layer saw. The partner then
+    -- drains: its dwords are taken and dropped up to its own close, so that
+    -- no new connection meets its link layer early.
     if config[partner].link_up & seen then
       if !ended then
         push_dword(partner, CLOSE, phy);
@@ -313,6 +331,7 @@ begin
   table[phy].partner := source;
   table[phy].rx_open := true;
   table[phy].frame_due := true;
+  table[phy].frame_started := false;
   table[phy].frame_source := source;
   if table[phy].reserved then
     table[phy].reserved := false;
@@ -518,6 +537,7 @@ procedure reset_link(phy: phy_t);
 begin
   link[phy].connected := false;
   undefine link[phy].peer;
+  link[phy].partial_frame := false;
   link[phy].data_sent := false;
   link[phy].close_sent := false;
   link[phy].close_seen := false;
@@ -538,15 +558,33 @@ begin
   head := tx[phy].entry[0];
   pop_dword(phy);
   switch (head.kind)
-  case FRAME:
+  case FRAME_FIRST:
+    if link[phy].close_seen then
+      error "frame part after a close";
+    end;
     if link[phy].connected then
       error "frame reached a link layer that is still connected";
     end;
     link[phy].connected := true;
     link[phy].peer := head.source;
+    link[phy].partial_frame := true;
+  case FRAME_LAST:
+    if link[phy].close_seen then
+      error "frame part after a close";
+    end;
+    if !link[phy].partial_frame then
+      error "last frame part without a first part";
+    end;
+    if link[phy].peer != head.source then
+      error "frame part from a phy that is not the link layer's peer";
+    end;
+    link[phy].partial_frame := false;
   case DATA:
     if !link[phy].connected then
       error "data reached a link layer before its frame";
+    end;
+    if link[phy].partial_frame then
+      error "data reached a link layer before its whole frame";
     end;
     if link[phy].peer != head.source then
       error "data from a phy that is not the link layer's peer";
@@ -565,6 +603,9 @@ begin
       error "second close in one direction";
     end;
     link[phy].close_seen := true;
+
+    -- Drop a frame that the close has cut short
+    link[phy].partial_frame := false;
 
     -- End the direction in the switch
     if table[phy].draining then
@@ -700,19 +741,29 @@ ruleset high: boolean do
 end;
 
 ruleset phy: phy_t do
-  rule "forward frame"
-    table[phy].frame_due & tx[phy].count < TX_DEPTH
+  rule "forward first frame part"
+    table[phy].frame_due & !table[phy].frame_started & tx[phy].count < TX_DEPTH
   ==>
   begin
-    push_dword(phy, FRAME, table[phy].frame_source);
+    push_dword(phy, FRAME_FIRST, table[phy].frame_source);
+    table[phy].frame_started := true;
+  end;
+
+  rule "forward last frame part"
+    table[phy].frame_due & table[phy].frame_started & tx[phy].count < TX_DEPTH
+  ==>
+  begin
+    push_dword(phy, FRAME_LAST, table[phy].frame_source);
     table[table[phy].frame_source].rx_open := true;
     table[phy].frame_due := false;
     undefine table[phy].frame_source;
   end;
 
-  -- Send one data dword a direction at most
+  -- Send one data dword a direction at most. A link layer answers only
+  -- once it holds the whole frame.
   rule "send data"
-    link[phy].connected & !link[phy].close_sent & !link[phy].data_sent & rx_ready(phy)
+    link[phy].connected & !link[phy].partial_frame & !link[phy].close_sent
+    & !link[phy].data_sent & rx_ready(phy)
   ==>
   begin
     take_dword(phy, DATA);
@@ -720,7 +771,7 @@ ruleset phy: phy_t do
   end;
 
   rule "send close"
-    link[phy].connected & !link[phy].close_sent & rx_ready(phy)
+    link[phy].connected & !link[phy].partial_frame & !link[phy].close_sent & rx_ready(phy)
   ==>
   begin
     take_dword(phy, CLOSE);
@@ -803,6 +854,12 @@ invariant "no phy has two partners"
 invariant "reservations belong to pending OPENs"
   forall phy: phy_t do
     table[phy].reserved -> table[table[phy].claimant].pending
+  end;
+
+-- A partial frame must be closed before the switch lets its phy go
+invariant "no partial frame outlives its connection"
+  forall phy: phy_t do
+    link[phy].partial_frame -> (table[phy].connected | table[phy].draining)
   end;
 
 -- Deadlock
