@@ -294,11 +294,14 @@ ended, both phys become idle.
 A phy whose link goes down or whose port number changes breaks its connection at once. Its own
 ``tx_valid`` drops and both buffers are emptied. The partner, if its link is still up and the
 direction into it has not ended, receives one close dword (tag 3, data 0) and then transmits
-nothing more. A granted phy whose buffer has not yet received the forwarded frame gets no close
-dword, because its link layer never saw the OPEN. The partner's own receive direction stays open
-after the break: the dwords that it still sends are taken and dropped, up to and including its
-close dword, and only then is it idle. This keeps a late close of the old connection out of the
-next one.
+nothing more. A granted phy that the break meets while its frame is being forwarded gets the
+close dword only if a dword of the frame has already appeared on its ``tx``. The frame is then
+cut short: the dwords of it that have not appeared are dropped, and the close dword is the first
+dword other than an idle after the last frame dword that appeared. A granted phy on whose ``tx`` no frame dword
+has appeared gets no close dword, because its link layer never saw the OPEN. The partner's own
+receive direction stays open after the break: the dwords that it still sends are taken and
+dropped, up to and including its close dword, and only then is it idle. This keeps a late close
+of the old connection out of the next one.
 
 Response bus
 ------------
@@ -428,7 +431,9 @@ Order where requests meet
    * - a claim and a window load of the claimed phy's own OPEN
      - the claim wins; the OPEN is answered with a retry wherever it is
    * - a break and the forwarding of the connection's frame
-     - the break wins and the frame is dropped; a source whose link is still up then drains
+     - the break wins and the rest of the frame is dropped; a granted phy whose link is still
+       up gets a close dword after the frame dwords that have appeared on its ``tx``, and none
+       if no frame dword has appeared there; a source whose link is still up then drains
        as the partner of a broken phy, so its ``rx_ready`` rises only to take and drop its
        dwords up to its close
    * - a new OPEN from a phy and a pass that grants that phy as a destination

@@ -360,6 +360,17 @@ class Switch:
                 raise AssertionError(f"phy {phy} reserved for an answered OPEN")
 
 
+# A granted phy that a break meets in mid-frame closes only the part of the
+# frame that has appeared on its tx. With no frame dword shown, its link
+# layer never saw the OPEN, so it gets nothing (finding M2).
+def break_close_owed(link_up, direction_ended, frame_dwords_shown):
+    if not link_up or direction_ended:
+        return False
+    if frame_dwords_shown is None:
+        return True
+    return frame_dwords_shown > 0
+
+
 def crossing_demo():
     switch = Switch()
     for phy in range(16):

@@ -245,9 +245,16 @@ module ecm_rate_matcher
   logic insert_idle;
   logic load_close;
 
+  logic frame_shown;
+  logic close_owed;
+
   assign new_connection = tx_open & ~tx_open_q;
   assign tx_holds_close = tx_valid_q & (tx_flit_q[FLIT_W-1:DWORD_W] == TAG_CLOSE);
-  assign make_close = close_pending | (send_close & ~tx_closed);
+
+  // A held break also owes a close when a dword of the frame has already
+  // been loaded, so that the part of the frame that left is closed
+  assign close_owed = send_close | (flush & hold & frame_shown);
+  assign make_close = close_pending | (close_owed & ~tx_closed);
   assign insert_idle = tx_open & (new_connection | ~tx_closed) & ~flush;
 
   // A flush drops the transmit register unless the phy holds it for its
@@ -282,13 +289,20 @@ module ecm_rate_matcher
     else if (load_close)
       tx_closed <= 1'b1;
 
+  // Note a data dword loaded in this connection
+  always_ff @(posedge gated_clk)
+    if (rst || new_connection)
+      frame_shown <= 1'b0;
+    else if (take && head_flit[FLIT_W-1:DWORD_W] == TAG_DATA)
+      frame_shown <= 1'b1;
+
   // Report the end of a held transmit register that gets no close as if a
   // close had left, once its last dword has been taken
   always_ff @(posedge gated_clk)
     if (rst)
       release_q <= 1'b0;
     else
-      release_q <= (flush & hold & ~send_close) | (release_q & ~tx_free);
+      release_q <= (flush & hold & ~close_owed) | (release_q & ~tx_free);
 
   always_ff @(posedge gated_clk)
     if (rst)

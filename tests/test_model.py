@@ -267,6 +267,16 @@ def test_close_frees_both_phys():
     assert switch.phys[1].partner is None and switch.phys[2].partner is None
 
 
+def test_m2_break_closes_only_a_frame_that_has_shown():
+    # None stands for a partner that is not waiting for a forwarded frame
+    assert allocator.break_close_owed(True, False, None)
+    assert not allocator.break_close_owed(True, False, 0)
+    for shown in range(1, 9):
+        assert allocator.break_close_owed(True, False, shown)
+    assert not allocator.break_close_owed(False, False, 3)
+    assert not allocator.break_close_owed(True, True, None)
+
+
 def test_reservation_released_when_claimant_is_answered():
     switch = full_switch()
     switch.arrive(4, 6, 0xC, wait=10)

@@ -145,9 +145,11 @@ module datapath_tb;
   bit                tx_running [NUM_PHYS];
   bit                rx_closed [NUM_PHYS];
   bit                idle_held [NUM_PHYS];
+  bit                data_shown [NUM_PHYS];
   bit                moved_1 [NUM_PHYS];
   bit                moved_2 [NUM_PHYS];
   bit                break_request = 1'b0;
+  int                shown_counts [4] = '{1, 3, 5, 6};
   int                break_phy = 0;
 
   function automatic logic [FLIT_W-1:0] random_flit(bit mixed);
@@ -251,6 +253,8 @@ module datapath_tb;
         end
 
         // Transmit side
+        if (tx_valid[phy] && tx_tag[TAG_W*phy +: TAG_W] == TAG_DATA)
+          data_shown[phy] = 1'b1;
         if (tx_valid[phy] && tx_ready[phy]) begin
           flit = {tx_tag[TAG_W*phy +: TAG_W], tx_data[DWORD_W*phy +: DWORD_W]};
           check(!tx_quiet[phy], $sformatf("phy %0d transmitted while it should be quiet", phy));
@@ -327,7 +331,7 @@ module datapath_tb;
           if (break_hold[phy] && connection_closes[phy] == 0) begin
             if (waiting && held != {TAG_IDLE, 32'd0})
               expected[phy].push_back(held);
-            if (break_close[phy] && !(waiting && held == {TAG_CLOSE, 32'd0}))
+            if ((break_close[phy] || data_shown[phy]) && !(waiting && held == {TAG_CLOSE, 32'd0}))
               expected[phy].push_back({TAG_CLOSE, 32'd0});
           end
         end
@@ -348,6 +352,8 @@ module datapath_tb;
     tx_quiet[target] = 1'b0;
     connection_closes[source] = 0;
     connection_closes[target] = 0;
+    data_shown[source] = 1'b0;
+    data_shown[target] = 1'b0;
     rx_closed[source] = 1'b0;
     rx_closed[target] = 1'b0;
     @(negedge clk);
@@ -402,6 +408,7 @@ module datapath_tb;
       tx_running[phy] = 1'b0;
       rx_closed[phy] = 1'b0;
       idle_held[phy] = 1'b0;
+      data_shown[phy] = 1'b0;
       moved_1[phy] = 1'b0;
       moved_2[phy] = 1'b0;
     end
@@ -656,6 +663,38 @@ module datapath_tb;
     finish_test("hold", failed_before);
   endtask
 
+  // Break the source while its frame is partly on tx of the target. The
+  // allocator orders no close, because the frame has not been forwarded
+  // in full, so the rate matcher must close the part that left.
+  task automatic test_partial();
+    int failed_before = checks_failed;
+    int start_count;
+    int shown;
+    $display("test partial: a break in mid-frame closes the part of the frame that has left");
+    reset_all();
+    foreach (shown_counts[i]) begin
+      ready_mode = (i % 2 == 0) ? READY_ALWAYS : READY_PATTERN;
+      connect(4, 7, 1'b0);
+      start_count = data_delivered[7];
+      for (int j = 0; j < 8; j++)
+        forward_queue[7].push_back($urandom);
+      while (data_delivered[7] - start_count < shown_counts[i])
+        @(negedge clk);
+      forward_queue[7].delete();
+      break_link(4, 1'b1, 1'b0);
+      ready_mode = READY_ALWAYS;
+      repeat (30) @(negedge clk);
+      shown = data_delivered[7] - start_count;
+      $display("  break after %0d frame dwords left, %0d left in all", shown_counts[i], shown);
+      check(shown >= 1 && shown < 8, $sformatf("phy 7 sent %0d frame dwords, expected part of the frame", shown));
+      check(connection_closes[7] == 1, $sformatf("phy 7 sent %0d closes after part of its frame, expected 1",
+                                                 connection_closes[7]));
+      check(ends_reported[7] == i + 1, "end of phy 7 not reported once");
+      check(!tx_valid[7], "tx_valid of phy 7 high after its close");
+    end
+    finish_test("partial", failed_before);
+  endtask
+
   task automatic test_accept_wait();
     int failed_before = checks_failed;
     $display("test accept wait: a source sends nothing until its accept has left");
@@ -704,6 +743,7 @@ module datapath_tb;
     test_break();
     test_drain();
     test_hold();
+    test_partial();
     test_accept_wait();
     $display("%0d passed, %0d failed", tests_passed, tests_failed);
     if (tests_failed != 0)
