@@ -10,41 +10,117 @@ edge over the OPEN, response and APB buses. The ports and registers are specifie
 Hand-off views
 --------------
 
+``make handoff`` writes every view to ``build/handoff`` from the final layout of the flow. From a
+clean checkout it runs synthesis and the layout first.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 55 20
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``allier_ecm.gds``
+     - routed layout, M1 to M7 and their vias only
+   * - ``allier_ecm.def``
+     - routed layout with the pins, and the keep-out as a placement blockage
+   * - ``allier_ecm_synth.v``
+     - synthesized netlist, the one that sign-off names, before the scan chains are stitched
+   * - ``allier_ecm.v``
+     - final netlist, with the scan chains stitched and the repair buffers of the layout
+   * - ``allier_ecm.lef``
+     - abstract: outline, pins, and obstructions on M1 to M7 that leave the keep-out open on M1
+       to M5
+   * - ``allier_ecm_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of each corner, each written in a session of its own
+   * - ``allier_ecm_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of the routed layout
+   * - ``allier_ecm_func.sdc``, ``allier_ecm_shift.sdc``
+     - constraints of each mode as they apply to the final layout
+   * - ``allier_ecm_pins.csv``
+     - pin order: edge, layer and place of every pin
+   * - ``allier_ecm_readback.txt``
+     - what each view showed when it was read back
+   * - ``allier_ecm_manifest.txt``
+     - size and SHA-256 of every file above, and the commit that built them
+
+The manifest says "with uncommitted changes" after the commit when the work tree differed from
+it, and the views then match no commit. To write the views from a copy of the final results,
+give the folder as ``HANDOFF_RESULTS``, for example ``make handoff
+HANDOFF_RESULTS=build/handoff_src``.
+
+Each timing model is written from ``constraints/allier_ecm_model.sdc``, the clocks and test
+controls of the functional mode without any driver, load, port delay, derate or clock
+uncertainty. A driver on the clock port would be counted into every arc. The insertion delay of
+the block is in the clock-to-output and setup arcs of the models, so the clock that you connect is
+timed to the clock port.
+
+The SDC of each mode stands alone. It sources no file and names no path of the build machine, and
+the make step fails on a ``source`` or ``read_sdc`` line or on an absolute path. A comment at its
+top says what its port delays count from (see Port budgets).
+
+Limits of the views
+-------------------
+
+Allow for the following limits when you use the views:
+
+- The three SPEF files are copies of one extraction, because the platform has one set of
+  extraction rules for every corner. The SS and FF models are built on the same parasitics.
+- The models carry no derate and no clock uncertainty. Apply your own on-chip variation and
+  uncertainty in the chip's timing.
+- The SRAM macros (``fakeram7_64x256``, ``fakeregfile_128x64``) have typical views only, which
+  every corner reads. The figures that rest on them are estimates: the arcs of every model that
+  pass through an SRAM, the timing of paths through the SRAMs at SS and FF, and the power and
+  static IR drop, which take the SRAMs' power as stated values.
+
+Reading the views back
+----------------------
+
+The last step of ``make handoff`` reads every view back in a fresh session, one session at a time
+on 4 threads, and writes what it read and what it found to ``allier_ecm_readback.txt``, which
+the manifest lists. The session logs are in ``build/handoff_work``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
 
    * - view
-     - content
-     - status
-   * - GDS
-     - routed layout, M1 to M7 and their vias only
-     - ``make finish``: ``6_final.gds`` in the flow's results folder
-   * - DEF
-     - routed layout, with the keep-out and the pin places
-     - ``make finish``: ``6_final.def``
-   * - LEF abstract
-     - outline, pins and obstructions on M1 to M7
-     - not yet built
-   * - Liberty
-     - one file at each corner (SS, TT, FF)
-     - not yet built
-   * - netlist
-     - routed Verilog netlist with the scan chains stitched
-     - ``make finish``: ``6_final.v``
-   * - SPEF
-     - parasitics extracted from the routed layout, at the slow and the fast corner
-     - ``make finish``: ``6_final.spef`` (one corner); per-corner files not yet built
-   * - SDC
-     - one file for each mode (``func`` and ``shift``)
-     - ``constraints/``, committed
-   * - pin order
-     - the pins of each edge in order, as the link layers and the function block expect them
-     - ``make place``: ``allier_ecm_pins.csv``
+     - read into
+     - what must hold
+   * - ``allier_ecm.v``
+     - timing analysis, SS libraries
+     - links as ``allier_ecm``; its ports are the reference for every other view
+   * - ``allier_ecm_synth.v``
+     - timing analysis, SS libraries
+     - the same ports as the final netlist; it is also compared byte for byte with the netlist
+       that ``signoff/allier_ecm.toml`` names when it is copied
+   * - ``allier_ecm.lef``, ``allier_ecm.def``
+     - the layout tool, with the seven-metal technology LEF and the cells' LEF
+     - as many signal pins as the netlist has ports, with the same names, each on the layer and
+       edge of the pin order; no layer or shape above M7; no cell in the keep-out and no wire or
+       via on M1 to M5 there; the abstract open over it on M1 to M5 and obstructed on M6 and M7
+   * - ``allier_ecm.gds``
+     - KLayout, with the layer maps of the seven-metal and the full stack
+     - one top cell ``allier_ecm`` within the die, no shape on a layer above M7, and no shape on
+       M1 to M5 in the keep-out
+   * - ``allier_ecm_func.sdc``, ``allier_ecm_shift.sdc``
+     - timing analysis, final netlist at SS
+     - every name matches; the clocks and any port without a delay are listed
+   * - each model
+     - timing analysis, in a wrapper netlist that instantiates the block as a cell
+     - a pin for every netlist port, with the same direction; every clock of ``func`` on a clock
+       pin of the model; the pins without any arc are listed
+   * - each SPEF
+     - timing analysis, final netlist at that corner
+     - parasitics on every driver that has a load
 
-Each Liberty view is written in a session with that corner alone, from an SDC without the driving
-cell lines. The clock-to-output times and hold checks at the ports then describe the block alone,
-and the driver that you connect is timed by your own analysis.
+The clock-to-output time, late and early, of ``tx_data[0]``, ``resp_valid`` and
+``apb_prdata[0]``, and the setup and hold times of ``rx_data[0]``, ``open_valid`` and
+``apb_pwdata[0]``, are then timed twice at each corner: through the model in its wrapper, and in
+a flat session of the final netlist with that corner's SPEF, both under the models' constraints.
+The report sets the two side by side, and each model must meet its flat figure within 5 ps or 2%.
+
+A view that is missing, gives an error, names something that the design lacks, gives a count that
+differs or misses its flat figure fails the step.
 
 Clocks
 ------
@@ -54,7 +130,7 @@ Clocks
    :widths: 15 15 20 20 30
 
    * - clock
-     - port
+     - source port
      - ``func``
      - ``shift``
      - drives
@@ -70,12 +146,8 @@ Clocks
      - APB ports, scan chain 7
 
 The two clocks are asynchronous, and you need not relate them in phase or frequency. Every crossing
-between them is inside the block. The port budgets below count from the mean arrival of the clock at
-the registers of the block, so balance your clock tree to those registers, not to the clock pin. The
-insertion delay of the block is in its Liberty views once they are built.
-
-Both clocks must run while their reset is held, because every flip-flop in the block has a
-synchronous reset.
+between them is inside the block. Both clocks must run while their reset is held, because every
+flip-flop in the block has a synchronous reset.
 
 Resets
 ------
@@ -104,8 +176,12 @@ Port budgets
 ------------
 
 Each budget is the delay that the outside takes, counted from the mean clock arrival at the
-registers of the block. The minimum delay is 0 on every port, so a register of yours that drives the
-block must not change its output before the block's registers are clocked.
+registers of the block. In the SDC views each port delay names a reference pin, the clock pin of
+the register whose arrival is nearest that mean in the final layout. The delays of ``rst_n`` and
+``presetn`` have no reference pin and count from the clock edge at the port. Balance your clock
+tree to the registers of the block, not to its clock pin. The minimum delay is 0 on every port,
+so a register of yours that drives the block must not change its output before the block's
+registers are clocked.
 
 .. list-table::
    :header-rows: 1
@@ -152,60 +228,138 @@ block must not change its output before the block's registers are clocked.
      -
      - both
 
-The block assumes a ``BUFx2_ASAP7_75t_R`` driving every input except the clocks, and a load of
-3 fF on every output, because the link layers and the function block sit next to it. Keep the wires
-between them short, and place any longer connection behind a register of your own. In ``func``,
+The block assumes a ``BUFx2_ASAP7_75t_R`` driving every input, and a load of 3 fF on every
+output, because the link layers and the function block sit next to it. Keep the wires between
+them short, and place any longer connection behind a register of your own. In ``func``,
 ``scan_en`` and ``test_mode`` must be held at 0.
+
+Hold margin in the chip
+-----------------------
+
+When you time the chip flat, every endpoint inside the block must keep a hold slack of at least
++6 ps at FF. The block's own worst hold slack at FF comes from the slack check of the full
+sign-off, in the ``report.json`` that it writes.
 
 Scan
 ----
 
-The block has full scan in eight chains. Chains 0 to 6 are clocked by ``core`` and chain 7 by
-``apb``. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. In the ``shift`` mode, with
-``test_mode`` held at 1, both clocks run at 10 ns and ``scan_en`` selects shift or capture. With
-``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act directly
-on the flip-flops. The chain lengths are recorded in runs/ once the chains are stitched.
+The block has full scan in eight chains. In the ``shift`` mode, with ``test_mode`` held at 1,
+both clocks run at 10 ns and ``scan_en`` selects shift or capture. With ``test_mode`` at 1 the
+reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act directly on the flip-flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 20 30
+
+   * - chain
+     - clock
+     - input
+     - output
+     - flip-flops
+   * - 0 to 6
+     - ``core``
+     - ``scan_in[n]``
+     - ``scan_out[n]``
+     - equal shares of the ``core`` flip-flops, in stripes from west to east
+   * - 7
+     - ``apb``
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - every ``apb`` flip-flop
+
+The chains are stitched after placement, so their lengths come from the final layout:
+``allier_ecm_scan_chains.txt`` in the flow's results folder lists every flip-flop with its chain
+and its place on it.
 
 Power
 -----
 
 The block has one supply and one ground, ``VDD`` and ``VSS``. Its grid has followpins on M1 and
-M2 and straps on M5, M6 and M7, and its supply pins are the M7 straps. Feed each net at bump
-points on M7 every 50 um, with the two nets' bumps half a pitch apart in x and y and the pattern
-centred on the block. The sign-off configuration lists the points (``[power]`` sources). The
-block's IR analysis takes each bump as a 16 um pad that lands on the M7 straps of its own net, so
-the chip's bump plan must give each bump such a landing, clear of the other net's straps.
+M2 and straps on M5, M6 and M7, and its supply pins are the M7 straps. The static IR drop of the
+block was analysed with the bump plan below, and the chip's bump plan must give each bump such a
+landing, clear of the other net's straps.
 
-The static IR drop is measured from those points with 3 mW for each matcher SRAM, 5 mW for the
-frame SRAM and the cell power of the workload. See the README for the figure of the last sign-off
-run. The phase matters: on one layout, a pattern that left each net's last bump column 46 to 50
-um from a die edge dropped 8.05% and 9.81%, and the centred one 5.37% and 6.23% (run 7). The drop in the chip's own supply network adds to the block's, so your
-budget for the chip must leave the block its 3%.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - bump pitch
+     - 50 um in x and y for each net
+   * - VDD and VSS bumps
+     - half a pitch apart in x and y, with the pattern centred on the block
+   * - bump landing
+     - a 16 um pad on the M7 straps of its own net, feeding them where they cross the net's M6
+       straps
+   * - bump points
+     - ``[power]`` sources of ``signoff/allier_ecm.toml``
+   * - SRAM power in the analysis
+     - 3 mW for each matcher SRAM and 5 mW for the frame SRAM, with the cell power of the workload
+   * - block's share of the chip's static IR budget
+     - 3% of the supply on each rail
+
+The drop of the final layout comes from the IR check of the full sign-off (``ir_drop_pct`` and
+``ir_drop_mv`` in the ``report.json`` that it writes). The drop in the chip's own supply network adds to the
+block's, so your budget for the chip must leave the block its 3%. The phase of the bumps matters:
+on an earlier layout, a pattern that left each net's last bump column 46 to 50 um from a die edge
+dropped 8.05% and 9.81%, and the centred one 5.37% and 6.23% (run 7).
 
 Keep-out for the process monitor
 --------------------------------
 
-The block leaves a rectangle of 10% of its area, centered on its north edge, for the process
+The block leaves a rectangle of 10% of its area, centred on its north edge, for the process
 monitor of the chip. It holds no cells of the block and no wire or via of the block on M1 to M5.
 The block's straps and signals on M6 and M7 cross it, so the monitor must stay on M1 to M5. The
 other three sides of the keep-out face the block, so its wiring must leave across the north edge.
-The exact rectangle is fixed with the outline and is in the DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - keep-out
+   * - ``allier_ecm.lef``
+     - open on M1 to M5, obstructed on M6 and M7
+   * - ``allier_ecm.def``
+     - a placement blockage with the exact rectangle; the DEF has no routing blockage
+   * - ``allier_ecm.gds``
+     - no shape on M1 to M5
 
 Metal stack
 -----------
 
 The product has no M8 or M9. The block uses M1 to M7 for signals and power, and has no shape or
-via above M7. The LEF abstract obstructs M1 to M7 over the whole block except the keep-out, where
-only M6 and M7 are obstructed. The chip has no layer left to route across the block, so route around
-it.
+via above M7. The abstract obstructs M1 to M7 over the whole block except the keep-out, where
+only M6 and M7 are obstructed. The chip has no layer left to route across the block, so route
+around it.
 
 Pins
 ----
 
-Phys 0 to 7 sit on the west edge and phys 8 to 15 on the east edge, in link-layer order from north
-to south, with the receive and transmit ports of each phy together. The OPEN bus, the response bus,
-the APB bus, the clocks, the resets and the test pins are on the south edge. The pin order view
-gives the exact order.
+The pins of each phy are together, in link-layer order from north to south. The pin order view
+gives the exact order and place of every pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - west
+     - M6
+     - 576
+     - ``rx_*`` and ``tx_*`` of phys 0 to 7
+   * - east
+     - M6
+     - 576
+     - ``rx_*`` and ``tx_*`` of phys 8 to 15
+   * - south
+     - M5
+     - 196
+     - the OPEN, response and APB buses, the clocks, the resets and the test pins
 
 Reading the status over APB
 ---------------------------

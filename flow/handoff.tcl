@@ -1,7 +1,6 @@
 # Hand-off views
 
 set step $::env(HANDOFF_STEP)
-set corner $::env(HANDOFF_CORNER)
 set output $::env(HANDOFF_OUTPUT)
 
 # Read the final layout with the libraries and parasitics of one corner
@@ -25,32 +24,80 @@ proc read_layout {corner} {
     puts "handoff: [file tail $::env(HANDOFF_SDC)] read"
 }
 
+# Cut one rectangle out of another, as a list of up to four rectangles: below, above, left and right
+proc rectangle_minus {rectangle hole} {
+    lassign $rectangle x1 y1 x2 y2
+    lassign $hole hx1 hy1 hx2 hy2
+    if {$hx1 >= $x2 || $hx2 <= $x1 || $hy1 >= $y2 || $hy2 <= $y1} {
+        return [list $rectangle]
+    }
+    set pieces {}
+    if {$hy1 > $y1} {
+        lappend pieces [list $x1 $y1 $x2 $hy1]
+    }
+    if {$hy2 < $y2} {
+        lappend pieces [list $x1 $hy2 $x2 $y2]
+    }
+    set low [expr {max($y1, $hy1)}]
+    set high [expr {min($y2, $hy2)}]
+    if {$hx1 > $x1} {
+        lappend pieces [list $x1 $low $hx1 $high]
+    }
+    if {$hx2 < $x2} {
+        lappend pieces [list $hx2 $low $x2 $high]
+    }
+    return $pieces
+}
+
 switch $step {
     model {
+        set corner $::env(HANDOFF_CORNER)
         read_layout $corner
         puts "handoff: writing the $corner timing model"
         write_timing_model -library_name allier_ecm_$corner -cell_name allier_ecm $output
     }
 
-    abstract {
-        read_layout $corner
+    constraints {
+        read_layout $::env(HANDOFF_CORNER)
 
         # Write the mode's constraints as they apply to the final layout
-        write_sdc -digits 4 $::env(HANDOFF_MODE_SDC)
-        puts "handoff: [file tail $::env(HANDOFF_MODE_SDC)] written"
+        write_sdc -digits 4 $output
+        puts "handoff: [file tail $output] written"
+    }
 
-        # Write the abstract
+    abstract {
+        read_db $::env(HANDOFF_ODB)
+
+        # Write the abstract, with every layer in use obstructed over the whole die
         set whole [file rootname $output]_whole.lef
-        write_abstract_lef $whole
+        write_abstract_lef -bloat_occupied_layers $whole
 
-        # Leave the implant layers out of the obstructions
-        # The cells' threshold implants reach the abstract as obstructions, which no router above can use.
+        # Find the rectangles that the layout keeps free of wires, layer by layer
+        set block [ord::get_db_block]
         set tech [ord::get_db_tech]
+        set dbu [$block getDbUnitsPerMicron]
+        set kept_free {}
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            set layer [$box getTechLayer]
+            if {[$layer getType] eq "ROUTING"} {
+                dict lappend kept_free [$layer getName] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                    expr {double($value) / $dbu}
+                }]
+            }
+        }
+        if {![dict size $kept_free]} {
+            error "handoff: the layout has no routing obstruction, so the abstract would close the keep-out"
+        }
+
+        # Copy the abstract, without the implant layers and with the free rectangles cut out of the obstructions
+        # The cells' threshold implants reach the abstract as obstructions, which no router above can use.
         set input [open $whole r]
         set lef [open $output w]
         set inside 0
         set keep 1
         set dropped {}
+        set opened {}
         while {[gets $input line] >= 0} {
             if {[regexp {^\s*OBS\s*$} $line]} {
                 set inside 1
@@ -62,6 +109,17 @@ switch $step {
                 if {!$keep} {
                     lappend dropped $name
                 }
+            } elseif {$inside && $keep && [dict exists $kept_free $name] \
+                    && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+                set pieces [list [list $x1 $y1 $x2 $y2]]
+                foreach free [dict get $kept_free $name] {
+                    set pieces [concat {*}[lmap piece $pieces {rectangle_minus $piece $free}]]
+                }
+                foreach piece $pieces {
+                    puts $lef "${indent}RECT [join [lmap value $piece {format %.4f $value}]] ;"
+                }
+                lappend opened $name
+                continue
             }
             if {$keep} {
                 puts $lef $line
@@ -70,54 +128,7 @@ switch $step {
         close $input
         close $lef
         puts "handoff: abstract written without the implant layers [join $dropped {, }]"
-    }
-
-    check {
-        read_liberty $::env(HANDOFF_MODEL)
-        set cell allier_ecm_$corner/allier_ecm
-
-        # Wrap the model, with one rx_data and one tx_data bit as ports
-        set rx_width [llength [get_lib_pins $cell/rx_data\[*\]]]
-        set tx_width [llength [get_lib_pins $cell/tx_data\[*\]]]
-        if {$rx_width < 2 || $tx_width < 2} {
-            error "handoff: the $corner model has no rx_data or tx_data bus"
-        }
-        set wrapper [file rootname $output].v
-        set channel [open $wrapper w]
-        puts $channel "module allier_ecm_probe (clk, rx_bit, tx_bit);"
-        puts $channel "  input clk;"
-        puts $channel "  input rx_bit;"
-        puts $channel "  output tx_bit;"
-        puts $channel "  wire \[[expr {$rx_width - 1}]:1\] rx_rest;"
-        puts $channel "  wire \[[expr {$tx_width - 1}]:1\] tx_rest;"
-        puts $channel "  allier_ecm block (.clk(clk), .rx_data({rx_rest, rx_bit}), .tx_data({tx_rest, tx_bit}));"
-        puts $channel "endmodule"
-        close $channel
-        read_verilog $wrapper
-        link_design allier_ecm_probe
-
-        # Time the two bits from the model's clock pin
-        set period 1111
-        create_clock -name core -period $period [get_ports clk]
-        set_propagated_clock [all_clocks]
-        set_input_delay 0 -clock core [get_ports rx_bit]
-        set_output_delay 0 -clock core [get_ports tx_bit]
-        set late [find_timing_paths -to [get_ports tx_bit] -path_delay max]
-        set early [find_timing_paths -to [get_ports tx_bit] -path_delay min]
-        set setup [find_timing_paths -from [get_ports rx_bit] -path_delay max]
-        set hold [find_timing_paths -from [get_ports rx_bit] -path_delay min]
-        if {![llength $late] || ![llength $early] || ![llength $setup] || ![llength $hold]} {
-            error "handoff: the $corner model has no arc from clk to tx_data\[0\] or from rx_data\[0\] to clk"
-        }
-        set ends [lmap path [list $late $early $setup $hold] {lindex [get_property $path points] end}]
-        set values [list [get_property [lindex $ends 0] arrival] [get_property [lindex $ends 1] arrival] \
-            [expr {$period - [get_property [lindex $ends 2] required]}] [get_property [lindex $ends 3] required]]
-        set values [lmap value $values {format %.1f $value}]
-        puts "handoff: $corner model, tx_data\[0\] clock to output [lindex $values 0] ps late and\
-            [lindex $values 1] ps early, rx_data\[0\] setup [lindex $values 2] ps and hold [lindex $values 3] ps"
-        set channel [open $output w]
-        puts $channel "$corner $values"
-        close $channel
+        puts "handoff: abstract open where the layout keeps free of wires, on [join [lsort -unique $opened] {, }]"
     }
 
     default {
