@@ -6,6 +6,7 @@ export PROJECT_ROOT
 include flow/flow.mk
 include flow/handoff.mk
 include flow/plan.mk
+include flow/record.mk
 include tools/equiv.mk
 include tests/unit/top.mk
 include tests/unit/queue.mk
