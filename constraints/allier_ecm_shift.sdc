@@ -88,9 +88,22 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # Clock domain crossings
-# core and apb are asynchronous. Every crossing goes through a two-flop synchronizer or a held bank
-# qualified by one, so its delay is bounded to one core period and hold is not checked.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core] -to [get_clocks apb]
-set_false_path -hold -from [get_clocks core] -to [get_clocks apb]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb] -to [get_clocks core]
-set_false_path -hold -from [get_clocks apb] -to [get_clocks core]
+# core and apb are asynchronous. Every crossing starts at a register and goes through a two-flop
+# synchronizer or a held bank qualified by one, so its delay is bounded to one shift period and hold is
+# not checked. The exceptions start at the registers, so that no port path takes them.
+set core_registers [all_registers -clock core -clock_pins]
+set apb_registers [all_registers -clock apb -clock_pins]
+set_max_delay 10000 -ignore_clock_latency -from $core_registers -to [get_clocks apb]
+set_false_path -hold -from $core_registers -to [get_clocks apb]
+set_max_delay 10000 -ignore_clock_latency -from $apb_registers -to [get_clocks core]
+set_false_path -hold -from $apb_registers -to [get_clocks core]
+
+# Scan enable in the other domain
+# scan_en has an input delay for each clock, so that the scan enable of every register is timed against
+# its own clock. The copy of each delay that reaches the registers of the other clock is no path of the
+# tester, which times scan_en to each clock alone: it is bounded to one shift period, and hold is not
+# checked.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb] -through [get_ports scan_en] -to [get_clocks core]
+set_false_path -hold -from [get_clocks apb] -through [get_ports scan_en] -to [get_clocks core]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core] -through [get_ports scan_en] -to [get_clocks apb]
+set_false_path -hold -from [get_clocks core] -through [get_ports scan_en] -to [get_clocks apb]
