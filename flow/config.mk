@@ -106,9 +106,11 @@ export POST_DETAIL_ROUTE_TCL = $(HOOKS)/route_check.tcl
 
 # ECO
 # The ECO repairs the routed design when an end misses these margins after extraction, or a limit is broken.
+# Hold keeps 8 ps at FF, because chip integration needs 6 ps on every endpoint inside the block (the chip's
+# flat timing reads a few ps worse), and the flow's extraction and sign-off's differ by about 2 ps.
 # Both can be raised from the environment to try the repair.
 export ECO_SETUP_MARGIN ?= 0
-export ECO_HOLD_MARGIN ?= 0
+export ECO_HOLD_MARGIN ?= 8
 
 # Finish
 # The fakeram and fakeregfile views have no layout, so the GDS merge is told to expect none.
