@@ -82,12 +82,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # Clock domain crossings
-# core and apb are asynchronous. Every crossing starts at a register and goes through a two-flop
-# synchronizer or a held bank qualified by one, so its delay is bounded to one core period and hold is
-# not checked. The exceptions start at the registers, so that no port path takes them.
-set core_registers [all_registers -clock core -clock_pins]
-set apb_registers [all_registers -clock apb -clock_pins]
-set_max_delay 1111 -ignore_clock_latency -from $core_registers -to [get_clocks apb]
-set_false_path -hold -from $core_registers -to [get_clocks apb]
-set_max_delay 1111 -ignore_clock_latency -from $apb_registers -to [get_clocks core]
-set_false_path -hold -from $apb_registers -to [get_clocks core]
+# core and apb are asynchronous. Every crossing goes through a two-flop synchronizer or a held bank
+# qualified by one, so its delay is bounded to one core period and hold is not checked. scan_en is held
+# at 0 here, so only register paths cross. The exceptions name clocks rather than registers, because
+# the layout replaces every flip-flop by its scan twin and an exception on the old pins would be lost.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks core] -to [get_clocks apb]
+set_false_path -hold -from [get_clocks core] -to [get_clocks apb]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks apb] -to [get_clocks core]
+set_false_path -hold -from [get_clocks apb] -to [get_clocks core]

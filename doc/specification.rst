@@ -42,47 +42,65 @@ Units and data flow
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 44 16
+   :widths: 14 20 36 14 16
 
    * - unit
      - module
      - content
      - planned cells
+     - synthesized cells
    * - OPEN queue
      - ``ecm_open_queue``
      - frame assembly, frame SRAM, free list, per-port linked lists (next pointers, head, tail and count
        in flip-flops), window loader, frame forwarder
      - 3,500
+     - 7,116
    * - allocator
      - ``ecm_allocator``
      - ``RANK_SLOTS`` window slots, load-time ranker and precedence matrix, 16x16 wavefront
        array, phy state table, pending-source vector, response FIFO of 16 entries
      - 18,000 at 16 slots
+     - 14,814 at 8 slots
    * - crossbar
      - ``ecm_crossbar``
      - 16 input registers at the receive ports, 16 select registers, 16:1 multiplexers for 34
        bits plus valid, 16 output registers, reverse ready path
      - 9,000
-   * - rate matcher
+     - 7,557
+   * - rate matchers
      - ``ecm_rate_matcher`` (16), in ``ecm_rate_matcher_pair`` (8)
-     - write packer, read unpacker, fill level, idle insertion, transmit register
+     - write packer, read unpacker, fill level, idle insertion, transmit register; each pair with
+       its SRAM port sharing
      - 16 x 1,050
+     - 38,352 (16 x 2,088 and 8 x 602 for the pairs)
    * - APB slave
      - ``ecm_apb``
      - registers, configuration handshake into ``core``, status snapshot into ``apb``
      - 1,500
-   * - wrappers
-     - ``ecm_sync``, ``ecm_reset_sync``, ``ecm_clock_gate``, ``ecm_frame_sram``,
+     - 1,606
+   * - top and wrappers
+     - ``allier_ecm``, ``ecm_sync``, ``ecm_reset_sync``, ``ecm_clock_gate``, ``ecm_frame_sram``,
        ``ecm_matcher_sram``
-     - two-flop synchronizer, reset synchronizer with test bypass, clock gate, the two macro
-       types
+     - two-flop synchronizers, reset synchronizers with test bypass, clock gates, the two macro
+       types, port logic
      -
+     - 1,470
 
-The planned cells add up to 48,800, and to about 50,000 with the wrappers.
-``RANK_SLOTS`` is set after the first synthesis. That synthesis gave 83,699 cells at 16 slots,
-with the allocator at 27,620 and the 16 rate matchers at about 2,100 each, so ``RANK_SLOTS`` is 8,
-the legal value nearest to the planned size (run 1). At 8 slots the block has 70,552 cells (run 2).
-The pass still takes 2 cycles.
+The planned cells add up to 48,800, and to about 50,000 with the wrappers. The synthesized
+netlist of the final RTL holds 70,915 cells, counted by unit from its instance names, with
+13,328 registers (run 10). ``RANK_SLOTS`` is set after the first synthesis. That synthesis gave
+83,699 cells at 16 slots, with the allocator at 27,620, so ``RANK_SLOTS`` is 8, the legal value
+nearest to the planned size (run 1). The pass still takes 2 cycles.
+
+Three estimates were low, and no unit was cut to meet them. Each rate matcher packs 34-bit dwords
+at 2-bit steps into 64-bit SRAM words and unpacks them again. The plan counted a dword FIFO with
+its pointers. The packer needs two 64-bit staging words loaded bit by bit and the unpacker three
+64-bit read words behind a shifter over 32 positions, which more than doubles the unit. The OPEN
+queue keeps a whole frame twice in flip-flops, in the assembly register and in the forwarder's
+buffer, which the plan left to the SRAM. Its own logic, with the linked lists, the free list and
+the window loader, is 5,007 cells. The allocator at 16 slots came out 50% over its estimate, with about
+5,400 cells in its 16 rank comparators and 8,500 in the pass (run 1). The crossbar and the APB slave are within 20%
+of their estimates.
 
 An OPEN frame arrives on the OPEN bus as four beats with its source phy and destination port as
 sideband. The OPEN queue assembles it, runs the arrival checks against the configuration in force,
