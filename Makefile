@@ -45,7 +45,10 @@ early: place
 clean:
 	rm -rf build/*
 
-# Every level from a clean checkout to GDS, the sign-off command and the project's own checks
+# Every level from a clean checkout to GDS, the sign-off command and the project's own checks. A release
+# run gives SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
+
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) targets

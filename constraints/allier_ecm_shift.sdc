@@ -100,10 +100,13 @@ set_false_path -hold -from $apb_registers -to [get_clocks core]
 
 # Scan enable in the other domain
 # scan_en has an input delay for each clock, so that the scan enable of every register is timed against
-# its own clock. The copy of each delay that reaches the registers of the other clock is no path of the
-# tester, which times scan_en to each clock alone: it is bounded to one shift period, and hold is not
-# checked.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb] -through [get_ports scan_en] -to [get_clocks core]
-set_false_path -hold -from [get_clocks apb] -through [get_ports scan_en] -to [get_clocks core]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core] -through [get_ports scan_en] -to [get_clocks apb]
-set_false_path -hold -from [get_clocks core] -through [get_ports scan_en] -to [get_clocks apb]
+# its own clock. The copy of each delay that reaches the scan enables of the other clock's registers is no
+# path of the tester, which times scan_en to each clock alone: it is bounded to one shift period, and hold
+# is not checked. Every clock gate is in the core domain.
+set core_scan_enables [concat [get_pins -of_objects [all_registers -clock core] -filter "lib_pin_name == SE"] \
+    [get_pins -hierarchical *u_icg/SE]]
+set apb_scan_enables [get_pins -of_objects [all_registers -clock apb] -filter "lib_pin_name == SE"]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb] -to $core_scan_enables
+set_false_path -hold -from [get_clocks apb] -to $core_scan_enables
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core] -to $apb_scan_enables
+set_false_path -hold -from [get_clocks core] -to $apb_scan_enables
