@@ -15,6 +15,7 @@ include tests/unit/datapath.mk
 include tb/tb.mk
 include model/murphi/murphi.mk
 include tests/reset/reset.mk
+include tests/formal/formal.mk
 include tests/scan/scan.mk
 include scripts/targets.mk
 
