@@ -87,8 +87,8 @@ Units and data flow
      - 1,470
 
 The planned cells add up to 48,800, and to about 50,000 with the wrappers. The synthesized
-netlist of the final RTL holds 70,915 cells, counted by unit from its instance names, with
-13,328 registers (run 10). ``RANK_SLOTS`` is set after the first synthesis. That synthesis gave
+netlist of the final RTL holds 70,906 cells and the nine macros, counted by unit from its instance
+names with each unit's macros included, and 13,328 registers (run 10). ``RANK_SLOTS`` is set after the first synthesis. That synthesis gave
 83,699 cells at 16 slots, with the allocator at 27,620, so ``RANK_SLOTS`` is 8, the legal value
 nearest to the planned size (run 1). The pass still takes 2 cycles.
 

@@ -37,7 +37,7 @@ items), drc, mutants, exceptions, clocks, constrained, sdc and goals.
    * - clock latency, skew, clock-pin slew at TT
      - 308 ps at SS, 38 ps, 32 ps
    * - power at TT (workload activity)
-     - 91.4 mW, of which 62.1 mW is the macros' stated power
+     - 91.4 mW, of which 62.1 mW is the macros' power (see the correction below)
    * - logic cells, placed cells
      - 70,806, 82,580
    * - die, core
@@ -61,3 +61,14 @@ The project's own checks (``make targets``) passed on the same layout: 0.00% SLV
 no GDS shape above M7 on 38 layers, the floorplan check (32 items), the scan shift simulation of
 all eight chains (13,280 flip-flops) on the routed netlist, and the four-state reset check (46
 items).
+
+Correction
+----------
+
+This record first called the 62.1 mW the macros' stated power. That was wrong: sign-off's
+``macro_power_mw`` is all the power of the nine macros, and their stated power is only 29 mW of it
+(3 mW for each matcher SRAM and 5 mW for the frame SRAM, as ``power.macro_mw`` of the limits
+states). The rest comes from the macros' Liberty tables at the workload's activity. Run 5's report
+is not kept, so its split is not known. Run 10 gives the split on a later layout of the same
+design: 91.8 mW in all, with the macros at 62.1 mW (29.0 mW stated and 33.1 mW from their Liberty
+tables), flip-flops 12.3 mW, other logic 12.2 mW and the clock tree and clock gates 5.2 mW.
