@@ -47,7 +47,8 @@ clean:
 	rm -rf build/*
 
 # Every level from a clean checkout to GDS, the sign-off command and the project's own checks. A release
-# run gives SIGNOFF_FLAGS="--release --record".
+# run gives SIGNOFF_FLAGS=--release, which compares its figures with runs/signoff.csv; that record is
+# written by a run of its own (SIGNOFF_FLAGS=--record).
 SIGNOFF_FLAGS ?=
 
 signoff: finish
