@@ -102,7 +102,16 @@ router's count. A dash means the stage was not reached.
      - 0
      - 0
      - 15,565
+   * - 10
+     - M2 fix
+     - full sign-off, recorded; failed exceptions
+     - +44.6
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 15,567
 
-Area is standard cells, taps and macros as placed (runs 3 to 9: cells without fill, decap and
+Area is standard cells, taps and macros as placed (runs 3 to 10: cells without fill, decap and
 taps, plus the macros). Hold in runs 1 and 2 is before the clock tree, with ideal clocks; from run
 3 on it is at FF on extracted wires.
