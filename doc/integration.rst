@@ -238,7 +238,9 @@ Hold margin in the chip
 
 When you time the chip flat, every endpoint inside the block must keep a hold slack of at least
 +6 ps at FF. The block's own worst hold slack at FF comes from the slack check of the full
-sign-off, in the ``report.json`` that it writes.
+sign-off, in the ``report.json`` that it writes: +9.4 ps in run 11, on scan chain links. The flow's
+ECO stage repairs every endpoint under 8 ps at FF, so that flat timing a few ps worse still keeps
+the 6 ps.
 
 Scan
 ----

@@ -120,7 +120,16 @@ router's count. A dash means the stage was not reached.
      - 0
      - 0
      - 15,543
+   * - 12
+     - M2 fix, release 1.0
+     - release run, fresh clone, and hand-off views
+     - +34.2
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 15,543
 
-Area is standard cells, taps and macros as placed (runs 3 to 11: cells without fill, decap and
+Area is standard cells, taps and macros as placed (runs 3 to 12: cells without fill, decap and
 taps, plus the macros). Hold in runs 1 and 2 is before the clock tree, with ideal clocks; from run
 3 on it is at FF on extracted wires.
