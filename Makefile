@@ -8,6 +8,7 @@ include flow/handoff.mk
 include flow/plan.mk
 include flow/record.mk
 include tools/equiv.mk
+include tools/mutant_equiv.mk
 include tests/unit/top.mk
 include tests/unit/queue.mk
 include tests/unit/allocator.mk

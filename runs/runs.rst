@@ -129,6 +129,15 @@ router's count. A dash means the stage was not reached.
      - 0
      - 0
      - 15,543
+   * - 13
+     - M2 fix, release 1.0
+     - equivalence of the two surviving forwarder mutants, no layout; undecided
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Area is standard cells, taps and macros as placed (runs 3 to 12: cells without fill, decap and
 taps, plus the macros). Hold in runs 1 and 2 is before the clock tree, with ideal clocks; from run
