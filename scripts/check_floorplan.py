@@ -11,6 +11,9 @@ from pathlib import Path
 # Port buffers and repair only add cells after the outline is sized, so utilization may rise more than fall.
 UTILIZATION_BELOW = 0.01
 UTILIZATION_ABOVE = 0.03
+# The tree, hold and repair buffers add to the cell area after placement. On the final layout the area may
+# exceed the floorplan's by a tenth, relative to the target.
+FINAL_GROWTH = 0.10
 ASPECT_TOLERANCE = 0.01
 KEEPOUT_SHARE_TOLERANCE = 0.005
 
@@ -28,13 +31,18 @@ class Report:
         if not passed:
             self.failures += 1
 
+    def unchecked(self, name, reason):
+        print(f"check_floorplan: NOT CHECKED {name}: {reason}", flush=True)
 
-def read_config(path):
+
+def read_config(paths):
+    # A later file's setting replaces an earlier one, as in make
     settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -47,6 +55,9 @@ def setting(settings, name, kind=str):
 outputs_of = {}
 
 
+layer_rules = {}
+
+
 def read_lefs(paths):
     layers = []
     cells = {}
@@ -56,6 +67,15 @@ def read_lefs(paths):
         for match in re.finditer(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1", text, re.M | re.S):
             kind = re.search(r"TYPE\s+(\w+)", match.group(2))
             layers.append((match.group(1), kind.group(1) if kind else ""))
+            direction = re.search(r"^\s*DIRECTION\s+(\w+)", match.group(2), re.M)
+            width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", match.group(2), re.M)
+            table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH\s+[\d.]+\s+(.*?);", match.group(2), re.S)
+            spacing = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", match.group(2), re.M)
+            rows = [(float(low), float(space)) for low, space in re.findall(r"WIDTH\s+([\d.]+)\s+([\d.]+)", table.group(1))] \
+                if table else []
+            if direction and width:
+                layer_rules[match.group(1)] = (direction.group(1), float(width.group(1)),
+                                               float(spacing.group(1)) if spacing else 0.0, rows)
         for match in re.finditer(r"^VIA\s+(\S+).*?\n(.*?)^END\s+\1", text, re.M | re.S):
             vias[match.group(1)] = set(re.findall(r"LAYER\s+(\S+)\s*;", match.group(2)))
         for match in re.finditer(r"^MACRO\s+(\S+)\s*\n(.*?)^END\s+\1", text, re.M | re.S):
@@ -93,6 +113,9 @@ def read_def(path):
         for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) \d+ ;", text, re.M)
     ]
     design["tracks"] = set(re.findall(r"^TRACKS [XY] .*? LAYER (\S+) ;", text, re.M))
+    design["track_grid"] = defaultdict(list)
+    for axis, start, count, step, layer in re.findall(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+) ;", text, re.M):
+        design["track_grid"][(layer, axis)].extend(int(start) + index * int(step) for index in range(int(count)))
 
     components = {}
     for entry in section("COMPONENTS").split(";"):
@@ -137,6 +160,14 @@ def read_def(path):
     design["via_layers"] = via_layers
 
     design["special"] = read_wiring(section("SPECIALNETS"))
+    design["stripes"] = []
+    for block in re.split(r"^\s*- ", section("SPECIALNETS"), flags=re.M)[1:]:
+        net = block.split()[0]
+        for layer, width, x1, y1, x2, y2 in re.findall(
+                r"(\S+) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", block):
+            x2 = int(x1) if x2 == "*" else int(x2)
+            y2 = int(y1) if y2 == "*" else int(y2)
+            design["stripes"].append((net, layer, int(width), int(x1), int(y1), x2, y2))
     nets = {}
     wiring = []
     for entry in section("NETS").split(";\n"):
@@ -209,7 +240,12 @@ def check_outline(report, design, settings):
     report.item("outline", abs(aspect - target) <= ASPECT_TOLERANCE,
                 f"die {(x2 - x1) / design['dbu']:.3f} x {(y2 - y1) / design['dbu']:.3f} um, {aspect:.3f}:1 against {target}:1")
 
-    # The outline frozen with the RTL
+    # A derived outline is held to its area limit, a frozen one to its size
+    if not setting(settings, "FROZEN_DIE_SIZE").strip():
+        area = (x2 - x1) * (y2 - y1) / design["dbu"] ** 2
+        limit = setting(settings, "DIE_AREA_LIMIT", float)
+        report.item("derived outline", area <= limit, f"die area {area:.1f} um2, limit {limit:g} um2")
+        return
     frozen = [round(float(value) * design["dbu"]) for value in setting(settings, "FROZEN_DIE_SIZE").split()]
     frozen_text = " x ".join(f"{value / design['dbu']:.3f}" for value in frozen)
     report.item("frozen outline", frozen == [x2 - x1, y2 - y1],
@@ -225,7 +261,7 @@ def find_keepout(design):
     return found[0]
 
 
-def check_keepout(report, design, settings, cells, layers, via_lef):
+def check_keepout(report, design, settings, cells, layers, via_lef, final):
     dbu = design["dbu"]
     die = design["die"]
     keepout = find_keepout(design)
@@ -246,12 +282,17 @@ def check_keepout(report, design, settings, cells, layers, via_lef):
         raise CheckError(f"{open_layer} is no layer of the technology")
     blocked = stack[:stack.index(open_layer)]
     crossing = stack[stack.index(open_layer):]
-    have = {layer for layer, box in design["blockages"] if box == keepout}
+    have = {layer for layer, box in design["blockages"] if box == keepout and layer != "PLACEMENT"}
     missing = [layer for layer in blocked if layer not in have]
     extra = [layer for layer in crossing if layer in have]
-    report.item("keep-out routing blockages", not missing and not extra,
-                f"blocked {' '.join(layer for layer in blocked if layer in have)}"
-                + (f", missing {' '.join(missing)}" if missing else "") + (f", wrongly blocked {' '.join(extra)}" if extra else ""))
+    if final and not have:
+        report.unchecked("keep-out routing blockages", "the final DEF keeps no routing blockages, so the wiring inside"
+                         " the keep-out is checked instead (keep-out shapes)")
+    else:
+        report.item("keep-out routing blockages", not missing and not extra,
+                    f"blocked {' '.join(layer for layer in blocked if layer in have)}"
+                    + (f", missing {' '.join(missing)}" if missing else "")
+                    + (f", wrongly blocked {' '.join(extra)}" if extra else ""))
 
     # No cell inside
     inside = [name for name, component in design["components"].items()
@@ -287,7 +328,7 @@ def check_keepout(report, design, settings, cells, layers, via_lef):
                 + f", {dict(crossings)} crossing on the open layers")
 
 
-def check_utilization(report, design, settings, cells):
+def check_utilization(report, design, settings, cells, final):
     dbu = design["dbu"]
     die = design["die"]
     margin = round(setting(settings, "CORE_MARGIN", float) * dbu)
@@ -302,9 +343,15 @@ def check_utilization(report, design, settings, cells):
             area += width * height
     utilization = area / usable
     target = setting(settings, "CORE_TARGET_UTILIZATION", float)
-    report.item("utilization", target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
-                f"{utilization * 100:.1f}% of the core beside the keep-out ({area:.0f} of {usable:.0f} um2),"
-                f" target {target * 100:.0f}% less {UTILIZATION_BELOW * 100:.0f} or more {UTILIZATION_ABOVE * 100:.0f} points")
+    if final:
+        report.item("utilization", target - UTILIZATION_BELOW <= utilization <= target * (1 + FINAL_GROWTH),
+                    f"{utilization * 100:.1f}% of the core beside the keep-out ({area:.0f} of {usable:.0f} um2),"
+                    f" target {target * 100:.0f}% less {UTILIZATION_BELOW * 100:.0f} points or more {FINAL_GROWTH * 100:.0f}%"
+                    f" after the tree and repair")
+    else:
+        report.item("utilization", target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
+                    f"{utilization * 100:.1f}% of the core beside the keep-out ({area:.0f} of {usable:.0f} um2),"
+                    f" target {target * 100:.0f}% less {UTILIZATION_BELOW * 100:.0f} or more {UTILIZATION_ABOVE * 100:.0f} points")
     narrow = [(x, y) for x, y, count, step in design["rows"] if count * step < setting(settings, "ROW_MIN_WIDTH", float) * dbu]
     report.item("rows", not narrow, f"{len(design['rows'])} rows, {len(narrow)} narrower than {settings['ROW_MIN_WIDTH']} um")
 
@@ -456,7 +503,8 @@ def trace_chains(design):
         return driver_of.get((owner, pin))
 
     def next_scan(net, seen):
-        # Follow buffers from a net to the scan input or scan output port that it reaches
+        # Follow buffers, inverters and delay cells from a net to the scan input or scan output port that it
+        # reaches. Repair after placement puts inverter pairs and hold delay cells on scan paths.
         found = []
         for owner, pin in loads.get(net, []):
             if owner == "PIN":
@@ -466,7 +514,7 @@ def trace_chains(design):
             master = components[owner][0]
             if pin == "SI" and master.startswith("SDFH"):
                 found.append((owner, pin))
-            elif master.startswith("BUF") and pin == "A" and owner not in seen:
+            elif re.match(r"(BUF|INV|HB)", master) and pin == "A" and owner not in seen:
                 seen.add(owner)
                 found.extend(next_scan(pin_net(owner, "Y"), seen))
         return found
@@ -555,6 +603,73 @@ def check_chains(report, design, settings, chain_file):
                     if same else f"{Path(chain_file).name} differs from the layout")
 
 
+def strap_spacing(layer, width):
+    direction, least, spacing, rows = layer_rules[layer]
+    for low, space in rows:
+        if width >= low:
+            spacing = space
+    return spacing
+
+
+def check_straps(report, design, settings):
+    # Share of each counted layer's tracks over the core that the supply straps take, by length
+    dbu = design["dbu"]
+    die = design["die"]
+    margin = round(setting(settings, "CORE_MARGIN", float) * dbu)
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    limit = setting(settings, "PDN_TRACK_SHARE_LIMIT", float)
+    for layer in setting(settings, "PDN_COUNTED_LAYERS").split():
+        if layer not in layer_rules:
+            raise CheckError(f"the technology LEF gives no direction or width for {layer}")
+        direction, least, spacing, rows = layer_rules[layer]
+        horizontal = direction == "HORIZONTAL"
+        tracks = design["track_grid"].get((layer, "Y" if horizontal else "X"), [])
+        low, high = (core[1], core[3]) if horizontal else (core[0], core[2])
+        length = (core[2] - core[0]) if horizontal else (core[3] - core[1])
+        straps = []
+        for net, strap_layer, width, x1, y1, x2, y2 in design["stripes"]:
+            if strap_layer != layer or (y1 == y2) != horizontal:
+                continue
+            keep = round((strap_spacing(layer, width / dbu) + least / 2) * dbu) + width // 2
+            if horizontal:
+                along = min(max(x1, x2), core[2]) - max(min(x1, x2), core[0])
+                straps.append((y1 - keep, y1 + keep, along))
+            else:
+                along = min(max(y1, y2), core[3]) - max(min(y1, y2), core[1])
+                straps.append((x1 - keep, x1 + keep, along))
+        counted = [track for track in tracks if low <= track <= high]
+        if not counted or not straps:
+            raise CheckError(f"no {layer} tracks or straps over the core")
+        taken = 0.0
+        for track in counted:
+            blocked = sum(along for start, end, along in straps if start < track < end and along > 0)
+            taken += min(1.0, blocked / length)
+        share = taken / len(counted)
+        report.item(f"{layer} strap tracks", share <= limit,
+                    f"{len(straps)} straps take {taken:.1f} of {len(counted)} tracks over the core, {share * 100:.1f}%"
+                    f" (limit {limit * 100:.0f}%)")
+
+
+def check_block_straps(report, design, settings, cells):
+    # Pitch of each net's M6 straps across the rows of the matcher SRAM blocks, which the crossing signals share
+    dbu = design["dbu"]
+    least = setting(settings, "PDN_BLOCK_M6_PITCH_MIN", float)
+    height = round(cells["fakeregfile_128x64"][1] * dbu)
+    blocks = [component for component in design["components"].values() if component[0] == "fakeregfile_128x64"]
+    if not blocks:
+        raise CheckError("no matcher SRAM to hold the M6 strap pitch to")
+    band = (min(component[3] for component in blocks), max(component[3] for component in blocks) + height)
+    pitches = {}
+    for net in ("VDD", "VSS"):
+        levels = sorted({y1 for strap_net, layer, width, x1, y1, x2, y2 in design["stripes"]
+                         if strap_net == net and layer == "M6" and y1 == y2 and band[0] <= y1 <= band[1]})
+        if len(levels) < 2:
+            raise CheckError(f"fewer than two {net} M6 straps cross the matcher SRAM blocks")
+        pitches[net] = min(b - a for a, b in zip(levels, levels[1:])) / dbu
+    report.item("M6 pitch over the SRAM blocks", min(pitches.values()) >= least - 1e-6,
+                ", ".join(f"{net} {pitch:.2f} um" for net, pitch in pitches.items()) + f", at least {least:g} um")
+
+
 def check_layers(report, design, layers, platform):
     routing = [name for name, kind in layers if kind == "ROUTING"]
     top = routing.index("M7") if "M7" in routing else None
@@ -583,10 +698,12 @@ def check_layers(report, design, layers, platform):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds the placed DEF to the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Holds a placed or final DEF to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True, help="flow settings, later files replacing earlier ones")
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--stage", choices=("placed", "final"), default="placed",
+                        help="the layout's stage: the final one has the tree and repair buffers and no routing blockages")
     parser.add_argument("--pins")
     parser.add_argument("--chains")
     args = parser.parse_args()
@@ -605,11 +722,14 @@ def main():
         if unknown:
             raise CheckError(f"no LEF for {unknown[:5]}")
         check_outline(report, design, settings)
-        check_utilization(report, design, settings, cells)
-        check_keepout(report, design, settings, cells, layers, via_lef)
+        final = args.stage == "final"
+        check_utilization(report, design, settings, cells, final)
+        check_keepout(report, design, settings, cells, layers, via_lef, final)
         check_pins(report, design, settings, cells, args.pins)
         check_macros(report, design, cells)
         check_chains(report, design, settings, args.chains)
+        check_straps(report, design, settings)
+        check_block_straps(report, design, settings, cells)
         check_layers(report, design, layers, args.platform)
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"check_floorplan: FAIL the check could not run: {error}", flush=True)

@@ -5,9 +5,9 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)/flow/flow.mk
 endif
 
 TARGETS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-TARGETS_BUILD = $(TARGETS_ROOT)/build/checks/targets
+TARGETS_BUILD = $(TARGETS_ROOT)/build/checks/targets$(LEVEL_SUFFIX)
 TARGETS_MAKE = $(MAKE) --no-print-directory -C $(TARGETS_ROOT) -f $(abspath $(firstword $(MAKEFILE_LIST)))
-TARGET_NAMES = vt-share gds-layers floorplan scan-check reset-check
+TARGET_NAMES = vt-share gds-layers floorplan floorplan-final scan-check reset-check
 
 # Vt mix
 VT_NETLIST ?= $(RESULTS)/6_final.v
@@ -25,17 +25,18 @@ GDS_COMMAND = $(GDS_PYTHON) $(TARGETS_ROOT)/scripts/check_gds_layers.py --gds $(
   --lyt $(GDS_KIT_TECH)/asap7.lyt --lyp $(GDS_KIT_TECH)/asap7.lyp --top-metal M7
 GDS_FIGURE = sed -nE 's/^check_gds_layers: (PASS|FAIL) //p' $$log | tail -n 1
 
-# Floorplan and scan targets
-# The check reads the placed DEF, because three of its items do not hold after routing. The final DEF has
-# no routing blockages over the keep-out, repair puts inverters on scan paths where the chain tracer follows
-# only buffers, and the clock tree and repair raise utilization past the placement margin.
+# Floorplan and scan targets, on the placed and on the final DEF
+# On the final DEF the utilization may have grown by the tree and repair buffers, and the keep-out's
+# routing blockages are gone, so the wiring inside it is checked in their place.
 FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
-FLOORPLAN_COMMAND = python3 $(TARGETS_ROOT)/scripts/check_floorplan.py --def $(FLOORPLAN_DEF) \
-  --config $(TARGETS_ROOT)/flow/config.mk --platform $(PLATFORM_DIR) \
+FLOORPLAN_FINAL_DEF ?= $(RESULTS)/6_final.def
+floorplan_command = python3 $(TARGETS_ROOT)/scripts/check_floorplan.py --stage $(1) --def $(2) \
+  --config $(CONFIG_FILES) --platform $(PLATFORM_DIR) \
   --pins $(RESULTS)/allier_ecm_pins.csv --chains $(RESULTS)/allier_ecm_scan_chains.txt
-FLOORPLAN_FIGURE = grep -q '^check_floorplan: \(PASS\|FAIL\)' $$log && \
+floorplan_figure = grep -q '^check_floorplan: \(PASS\|FAIL\)' $$log && \
   echo "$$(grep -c '^check_floorplan: PASS .*:' $$log) items passed, $$(grep -c '^check_floorplan: FAIL .*:' $$log) failed," \
-  "$$(sed -nE 's/^check_floorplan: (PASS|FAIL) utilization: ([0-9.]+%).*/utilization \2/p' $$log) in $(notdir $(FLOORPLAN_DEF))"
+  "$$(grep -c '^check_floorplan: NOT CHECKED .*:' $$log) not checked," \
+  "$$(sed -nE 's/^check_floorplan: (PASS|FAIL) utilization: ([0-9.]+%).*/utilization \2/p' $$log) in $(notdir $(1))"
 
 # Scan shift and reset
 SCAN_COMMAND = $(TARGETS_MAKE) scan-check
@@ -63,7 +64,8 @@ targets:
 	@rm -f $(TARGETS_BUILD)/*.log $(TARGETS_BUILD)/*.status $(TARGETS_BUILD)/summary.txt
 	$(call target_check,vt-share,$(VT_COMMAND),$(VT_FIGURE))
 	$(call target_check,gds-layers,$(GDS_COMMAND),$(GDS_FIGURE))
-	$(call target_check,floorplan,$(FLOORPLAN_COMMAND),$(FLOORPLAN_FIGURE))
+	$(call target_check,floorplan,$(call floorplan_command,placed,$(FLOORPLAN_DEF)),$(call floorplan_figure,$(FLOORPLAN_DEF)))
+	$(call target_check,floorplan-final,$(call floorplan_command,final,$(FLOORPLAN_FINAL_DEF)),$(call floorplan_figure,$(FLOORPLAN_FINAL_DEF)))
 	$(call target_check,scan-check,$(SCAN_COMMAND),$(SCAN_FIGURE))
 	$(call target_check,reset-check,$(RESET_COMMAND),$(RESET_FIGURE))
 	@echo "targets: summary"
