@@ -20,7 +20,8 @@ include tests/formal/formal.mk
 include tests/scan/scan.mk
 include scripts/targets.mk
 
-SIGNOFF_CONFIG = signoff/allier_ecm.toml
+# Each level has its own configuration: make signoff FLOW_VARIANT=compact signs off the compact derivative
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_THREADS ?= 8
 
 .PHONY: all test unit model-test bench-signoff early floorplan-check equivalence signoff clean

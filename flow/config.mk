@@ -68,6 +68,9 @@ export TAPCELL_TCL = $(HOOKS)/tapcell.tcl
 # Power grid
 export PDN_COUNTED_LAYERS = M6 M7
 export PDN_TRACK_SHARE_LIMIT = 0.20
+# M6 over the matcher SRAM blocks carries the crossbar and link signals across them, so no net's straps
+# there may come closer than 5.04 um
+export PDN_BLOCK_M6_PITCH_MIN = 5.04
 export PDN_TCL = $(HOOKS)/pdn.tcl
 export POST_PDN_TCL = $(HOOKS)/check_supplies.tcl
 
@@ -117,3 +120,8 @@ export ECO_HOLD_MARGIN ?= 8
 export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = $(HOOKS)/final_drc.tcl
 export POST_FINAL_REPORT_TCL = $(HOOKS)/final_timing.tcl
+
+# Compact derivative: its own outline, macro places and placement density, in flow/compact.mk
+ifeq ($(FLOW_VARIANT),compact)
+include $(PROJECT_ROOT)/flow/compact.mk
+endif

@@ -10,6 +10,9 @@ PLATFORM_DIR = $(BUILD_DIR)/platform7/asap7
 SYNTH_DIR = $(BUILD_DIR)/synth
 FLOW_DIR = $(BUILD_DIR)/flow
 FLOW_VARIANT ?= base
+# Level: the base block, or with FLOW_VARIANT=compact its compact derivative, each with its own results
+LEVEL = allier_ecm$(if $(filter compact,$(FLOW_VARIANT)),_compact)
+LEVEL_SUFFIX = $(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 VARIANT_DIR = $(FLOW_DIR)$(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VARIANT))
 STAMPS = $(VARIANT_DIR)/stamps
 PLATFORM_STAMP = $(BUILD_DIR)/platform7/platform.sha
@@ -21,6 +24,7 @@ TOP_LAYER = M7
 FUNC_SDC = $(PROJECT_ROOT)/constraints/allier_ecm_func.sdc
 FLOW_SDC = $(FUNC_SDC)
 CONFIG = $(PROJECT_ROOT)/flow/config.mk
+CONFIG_FILES = $(CONFIG) $(if $(filter compact,$(FLOW_VARIANT)),$(PROJECT_ROOT)/flow/compact.mk)
 HOOKS = $(PROJECT_ROOT)/flow/hooks
 FLOORPLAN_HOOKS = $(addprefix $(HOOKS)/,common.tcl check_constraints.tcl die_size.tcl floorplan.tcl pins.tcl \
 	scan_swap.tcl macros.tcl check_macros.tcl tapcell.tcl pdn.tcl check_supplies.tcl)
@@ -105,7 +109,7 @@ $(SYNTH_DIR)/allier_ecm.v: $(SYNTH_STAMP) $(PLATFORM_DIR)/config.mk
 	@grep -E '$(SYNTH_SUMMARY_MESSAGES)' $(SYNTH_DIR)/synth.log || true
 
 # Floorplan: the synthesized netlist, keep-out, pins, scan flip-flops, macros, taps and power grid
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/allier_ecm.v $(FLOW_SDC) $(CONFIG) $(FLOORPLAN_HOOKS) $(PLATFORM_STAMP) \
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/allier_ecm.v $(FLOW_SDC) $(CONFIG_FILES) $(FLOORPLAN_HOOKS) $(PLATFORM_STAMP) \
 	$(PROJECT_ROOT)/tools/tools.mk
 
 $(STAMPS)/floorplan.sha: $(SYNTH_DIR)/allier_ecm.v FORCE
@@ -123,7 +127,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(SYNTH_DIR)/allier_ecm.v
 
 # Placement: global placement, scan stitching, repair and detailed placement
 $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(STAMPS)/place.sha,$(RESULTS)/2_floorplan.odb $(CONFIG) $(PLACE_HOOKS),$(THREADS) $(LAYOUT_DONT_USE))
+	$(call stamp,$(STAMPS)/place.sha,$(RESULTS)/2_floorplan.odb $(CONFIG_FILES) $(PLACE_HOOKS),$(THREADS) $(LAYOUT_DONT_USE))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha $(RESULTS)/2_floorplan.odb
 	rm -f $(RESULTS)/3_*
@@ -133,13 +137,13 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha $(RESULTS)/2_floorplan.odb
 	cat $(VARIANT_DIR)/allier_ecm_place.rpt
 
 # Floorplan and scan check, and a picture of the placement
-CHECK_INPUTS = $(RESULTS)/3_place.def $(CONFIG) $(PROJECT_ROOT)/scripts/check_floorplan.py $(PROJECT_ROOT)/flow/picture.tcl
+CHECK_INPUTS = $(RESULTS)/3_place.def $(CONFIG_FILES) $(PROJECT_ROOT)/scripts/check_floorplan.py $(PROJECT_ROOT)/flow/picture.tcl
 
 $(STAMPS)/check.sha: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$(STAMPS)/check.sha,$(CHECK_INPUTS),$(THREADS))
 
 $(VARIANT_DIR)/allier_ecm_place.png: $(STAMPS)/check.sha
-	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config $(CONFIG) \
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config $(CONFIG_FILES) \
 		--pins $(RESULTS)/allier_ecm_pins.csv --chains $(RESULTS)/allier_ecm_scan_chains.txt \
 		--platform $(PLATFORM_DIR)
 	cd $(RESULTS) && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=3_place.def PICTURE=$@ \
@@ -148,7 +152,7 @@ $(VARIANT_DIR)/allier_ecm_place.png: $(STAMPS)/check.sha
 
 # Clock tree, with the SRAM clocks hung on the register tree and timing repaired against the built tree
 $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
-	$(call stamp,$(STAMPS)/cts.sha,$(RESULTS)/3_place.odb $(CONFIG) $(FLOW_SDC) $(CTS_HOOKS),$(THREADS) $(LAYOUT_DONT_USE))
+	$(call stamp,$(STAMPS)/cts.sha,$(RESULTS)/3_place.odb $(CONFIG_FILES) $(FLOW_SDC) $(CTS_HOOKS),$(THREADS) $(LAYOUT_DONT_USE))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
 	rm -f $(RESULTS)/4_* $(REPORTS)/4_* $(LOGS)/4_*
@@ -157,7 +161,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
 
 # Global route, with repair on routed estimates and the antenna check
 $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
-	$(call stamp,$(STAMPS)/grt.sha,$(RESULTS)/4_cts.odb $(CONFIG) $(GRT_HOOKS),$(THREADS) $(LAYOUT_DONT_USE))
+	$(call stamp,$(STAMPS)/grt.sha,$(RESULTS)/4_cts.odb $(CONFIG_FILES) $(GRT_HOOKS),$(THREADS) $(LAYOUT_DONT_USE))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha $(RESULTS)/4_cts.odb
 	rm -f $(RESULTS)/5_* $(REPORTS)/5_* $(REPORTS)/congestion*.rpt $(LOGS)/5_*
@@ -166,7 +170,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha $(RESULTS)/4_cts.odb
 
 # Detailed route, with fill ahead of it
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
-	$(call stamp,$(STAMPS)/route.sha,$(RESULTS)/5_1_grt.odb $(CONFIG) $(ROUTE_HOOKS),$(THREADS) $(LAYOUT_DONT_USE))
+	$(call stamp,$(STAMPS)/route.sha,$(RESULTS)/5_1_grt.odb $(CONFIG_FILES) $(ROUTE_HOOKS),$(THREADS) $(LAYOUT_DONT_USE))
 
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha $(RESULTS)/5_1_grt.odb
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(REPORTS)/5_route_drc* $(LOGS)/5_2_* $(LOGS)/5_3_*
@@ -175,7 +179,7 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha $(RESULTS)/5_1_grt.odb
 
 # ECO on the routed design: a copy of it when extraction leaves nothing to fix
 $(STAMPS)/eco.sha: $(RESULTS)/5_3_fillcell.odb FORCE
-	$(call stamp,$(STAMPS)/eco.sha,$(RESULTS)/5_3_fillcell.odb $(CONFIG) $(ECO_SCRIPTS),$(THREADS) $(LAYOUT_DONT_USE) \
+	$(call stamp,$(STAMPS)/eco.sha,$(RESULTS)/5_3_fillcell.odb $(CONFIG_FILES) $(ECO_SCRIPTS),$(THREADS) $(LAYOUT_DONT_USE) \
 		$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sha $(RESULTS)/5_3_fillcell.odb
@@ -187,7 +191,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sha $(RESULTS)/5_3_fillcell.odb
 
 # Final database, DEF, extraction and GDS, and a picture of the routed design
 $(STAMPS)/finish.sha: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$(STAMPS)/finish.sha,$(RESULTS)/5_route.odb $(CONFIG) $(FINISH_HOOKS),$(THREADS) $(LAYOUT_DONT_USE))
+	$(call stamp,$(STAMPS)/finish.sha,$(RESULTS)/5_route.odb $(CONFIG_FILES) $(FINISH_HOOKS),$(THREADS) $(LAYOUT_DONT_USE))
 
 $(RESULTS)/6_final.gds: $(STAMPS)/finish.sha $(RESULTS)/5_route.odb
 	rm -f $(RESULTS)/6_* $(REPORTS)/6_* $(LOGS)/6_*
@@ -202,6 +206,6 @@ $(VARIANT_DIR)/allier_ecm_route.png: $(RESULTS)/6_final.gds $(PROJECT_ROOT)/flow
 
 # Supply bumps for sign-off's IR analysis, from the final die
 power-sources: $(RESULTS)/6_final.gds
-	python3 $(PROJECT_ROOT)/scripts/power_sources.py --def $(RESULTS)/6_final.def --toml $(PROJECT_ROOT)/signoff/allier_ecm.toml
+	python3 $(PROJECT_ROOT)/scripts/power_sources.py --def $(RESULTS)/6_final.def --toml $(PROJECT_ROOT)/signoff/$(LEVEL).toml
 
 FORCE:

@@ -7,13 +7,13 @@ endif
 # The views can be written from a copy of the final results, for example HANDOFF_RESULTS=build/handoff_src
 HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_SOURCE = $(abspath $(HANDOFF_RESULTS))
-HANDOFF_DIR = $(BUILD_DIR)/handoff
-HANDOFF_WORK = $(BUILD_DIR)/handoff_work
+HANDOFF_DIR = $(BUILD_DIR)/handoff$(LEVEL_SUFFIX)
+HANDOFF_WORK = $(BUILD_DIR)/handoff_work$(LEVEL_SUFFIX)
 HANDOFF_THREADS = 4
 HANDOFF_TCL = $(PROJECT_ROOT)/flow/handoff.tcl
 HANDOFF_MODEL_SDC = $(PROJECT_ROOT)/constraints/allier_ecm_model.sdc
 HANDOFF_MODES = func shift
-HANDOFF_SIGNOFF = $(PROJECT_ROOT)/signoff/allier_ecm.toml
+HANDOFF_SIGNOFF = $(PROJECT_ROOT)/signoff/$(LEVEL).toml
 HANDOFF_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_SOURCE)/,6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.spef \
@@ -58,8 +58,8 @@ define handoff_sdc_check
 endef
 
 # Title and reference of each mode's constraints
-HANDOFF_SDC_TITLE_func = allier_ecm functional mode, final layout
-HANDOFF_SDC_TITLE_shift = allier_ecm scan shift mode, final layout
+HANDOFF_SDC_TITLE_func = $(LEVEL) functional mode, final layout
+HANDOFF_SDC_TITLE_shift = $(LEVEL) scan shift mode, final layout
 HANDOFF_SDC_REFERENCE = "\# Port delays count from the clock's arrival at the register clock pin given with -reference_pin," \
 	"\# which is the register of that clock nearest the mean arrival over all its registers in this layout." \
 	"\# The resets' delays (rst_n, presetn) have no reference pin and count from the clock's edge at its port."
@@ -236,7 +236,7 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_READBACK) FORCE
 	@commit=$$(git -C $(PROJECT_ROOT) rev-parse HEAD) || { echo "handoff: FAIL no git commit to record"; exit 1; }; \
 	if test -n "$$(git -C $(PROJECT_ROOT) status --porcelain --untracked-files=no)"; then \
 		commit="$$commit, with uncommitted changes"; fi; \
-	{ echo "allier_ecm hand-off views"; \
+	{ echo "$(LEVEL) hand-off views"; \
 		echo "Built by make handoff from commit $$commit."; \
 		echo "Written from $(patsubst $(PROJECT_ROOT)/%,%,$(HANDOFF_SOURCE))."; \
 		echo "The macros (fakeram7_64x256, fakeregfile_128x64) have a typical view only, so their arcs in every model are estimates."; \

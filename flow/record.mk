@@ -1,7 +1,7 @@
 # Timing record of a sign-off run
 
-RECORD_SIGNOFF ?= $(BUILD_DIR)/signoff/allier_ecm
-RECORD_DIR = $(BUILD_DIR)/record
+RECORD_SIGNOFF ?= $(BUILD_DIR)/signoff/$(LEVEL)
+RECORD_DIR = $(BUILD_DIR)/record$(LEVEL_SUFFIX)
 RECORD_TCL = $(PROJECT_ROOT)/flow/clock_record.tcl
 RECORD_PATHS = python3 $(PROJECT_ROOT)/scripts/worst_paths.py
 

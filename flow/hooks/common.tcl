@@ -129,9 +129,49 @@ proc macro_places {} {
     set north_y [snap $middle [$core yMin] $macro_pitch]
     set south_y [snap [expr {$north_y - $height}] [$core yMin] $macro_pitch down]
     set west_outer [expr {[$core xMin] + $strip}]
-    set west_inner [snap [expr {$west_outer + $width + $gap}] [$core xMin] $site_width up]
     set east_outer [snap [expr {[$core xMax] - $strip - $width}] [$core xMin] $site_width down]
+
+    # Where the chip's bump pitch is given, centre each block midway between a VDD and a VSS bump column.
+    # A block then draws from a column of each net about a quarter pitch away, where a block under one
+    # net's column has the other net's columns half a pitch off. The columns of both nets stand half a
+    # pitch apart, centred on the die as in the bump plan. Each block takes the midpoint nearest the die
+    # edge that still leaves its outer strip as wide as above.
+    if {[info exists ::env(BUMP_PITCH)] && $::env(BUMP_PITCH) ne ""} {
+        set die [$block getDieArea]
+        set step [expr {[dbu $::env(BUMP_PITCH)] / 2.0}]
+        set columns [expr {int([$die dx] / $step) + 1}]
+        set first_column [expr {[$die xMin] + ([$die dx] - ($columns - 1) * $step) / 2}]
+        set half_block [expr {$width + $gap / 2.0}]
+        set west_least [expr {$west_outer + $half_block}]
+        set east_most [expr {$east_outer + $width - $half_block}]
+        set west_centre [expr {$first_column + (ceil(($west_least - $first_column) / $step - 0.5) + 0.5) * $step}]
+        set east_centre [expr {$first_column + (floor(($east_most - $first_column) / $step - 0.5) + 0.5) * $step}]
+        set west_outer [snap [expr {$west_centre - $half_block}] [$core xMin] $site_width]
+        set east_outer [snap [expr {$east_centre + $half_block - $width}] [$core xMin] $site_width]
+        puts [format "macros: blocks centred between bump columns at x %.3f and %.3f um" \
+            [microns $west_centre] [microns $east_centre]]
+    }
+    set west_inner [snap [expr {$west_outer + $width + $gap}] [$core xMin] $site_width up]
     set east_inner [snap [expr {$east_outer - $gap - $width}] [$core xMin] $site_width down]
+
+    # Frame SRAM on the south edge, left of centre, pins facing east towards the allocator.
+    # It keeps a row of full width from the west block, so no narrow rows are left between them. Where it
+    # can't do that and stay left of the centre, both blocks move north of it instead, clear of its rows.
+    set pin_edge [expr {([$core xMin] + [$core xMax]) / 2 - $::env(FRAME_SRAM_OFFSET) * [$core dx]}]
+    set clear [expr {$west_inner + $width + [dbu [expr {2 * $::env(MACRO_ROWS_HALO_X) + $::env(ROW_MIN_WIDTH)}]]}]
+    set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+    if {$pin_edge - [$frame getWidth] < $clear && $clear + [$frame getWidth] > $centre} {
+        set frame_x [snap [expr {$pin_edge - [$frame getWidth]}] [$core xMin] $site_width up]
+        set rise [expr {[snap [expr {[$core yMin] + [$frame getHeight] + [dbu [expr {2 * $::env(MACRO_ROWS_HALO_Y)}]]}] \
+            [$core yMin] $macro_pitch up] - $south_y}]
+        if {$rise > 0} {
+            incr north_y $rise
+            incr south_y $rise
+            puts [format "macros: blocks raised %.3f um to clear the frame SRAM" [microns $rise]]
+        }
+    } else {
+        set frame_x [snap [expr {max($pin_edge - [$frame getWidth], $clear)}] [$core xMin] $site_width up]
+    }
 
     # The outer columns hold the pairs whose link pins lie beside the block, so their rate matchers
     # fit in the strip. Pins face the die edge in the outer columns and the core in the inner ones.
@@ -145,11 +185,6 @@ proc macro_places {} {
     lappend places [list [dict get $matcher 6] $east_outer $south_y MY]
     lappend places [list [dict get $matcher 7] $east_inner $south_y R0]
 
-    # Frame SRAM on the south edge, left of centre, pins facing east towards the allocator.
-    # It keeps a row of full width from the west block, so no narrow rows are left between them.
-    set pin_edge [expr {([$core xMin] + [$core xMax]) / 2 - $::env(FRAME_SRAM_OFFSET) * [$core dx]}]
-    set clear [expr {$west_inner + $width + [dbu [expr {2 * $::env(MACRO_ROWS_HALO_X) + $::env(ROW_MIN_WIDTH)}]]}]
-    set frame_x [snap [expr {max($pin_edge - [$frame getWidth], $clear)}] [$core xMin] $site_width up]
     lappend places [list [lindex $frame_inst 0] $frame_x [$core yMin] MY]
     return $places
 }

@@ -76,6 +76,15 @@ if {[info exists ::env(FROZEN_DIE_SIZE)] && $::env(FROZEN_DIE_SIZE) ne ""} {
     puts [format "die_size: frozen outline, %.1f%% utilization of the core beside the keep-out" \
         [expr {100 * ($cell_area + $macro_area) / [usable_area $die_height]}]]
 }
+
+# Hold a derived outline to its area limit, where the variant sets one
+if {[info exists ::env(DIE_AREA_LIMIT)] && $::env(DIE_AREA_LIMIT) ne ""} {
+    set die_area [expr {$die_width * $die_height}]
+    if {$die_area > $::env(DIE_AREA_LIMIT)} {
+        error [format "die_size: the die takes %.1f um2, over the limit of %s um2" $die_area $::env(DIE_AREA_LIMIT)]
+    }
+    puts [format "die_size: die area %.1f um2, within %s um2" $die_area $::env(DIE_AREA_LIMIT)]
+}
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -31,6 +31,8 @@ set band_low $core_high
 set band_high $core_low
 set west_edge $core_left
 set east_edge $core_right
+set west_far $core_right
+set east_far $core_left
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
     continue
@@ -40,8 +42,10 @@ foreach inst [$block getInsts] {
   set band_high [expr {max($band_high, double([$box yMax]) / $dbu)}]
   if {[$box xMax] / $dbu < $core_middle} {
     set west_edge [expr {max($west_edge, double([$box xMax]) / $dbu)}]
+    set west_far [expr {min($west_far, double([$box xMin]) / $dbu)}]
   } else {
     set east_edge [expr {min($east_edge, double([$box xMin]) / $dbu)}]
+    set east_far [expr {max($east_far, double([$box xMax]) / $dbu)}]
   }
 }
 if {$band_low >= $band_high} {
@@ -62,17 +66,45 @@ add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch $sparse -
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch $dense -offset $band_offset -number_of_straps $across
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch $sparse -offset $above_offset -number_of_straps $above
 
-# Count the M7 pairs in the west strip, between the strips and in the east strip
-set west [expr {int(ceil(($west_edge - $core_left - 2.7) / $dense)) + 1}]
-set middle_offset [expr {2.7 + ($west - 1) * $dense + $sparse}]
-set middle [expr {int(floor(($east_edge - $core_left - $middle_offset) / $sparse))}]
-set east_offset [expr {$middle_offset + $middle * $sparse}]
-set east [expr {int(floor(($core_right - $core_left - $east_offset - 0.64) / $dense)) + 1}]
-puts [format "pdn: M7 pairs %d at %.2f um, %d at %.2f um from %.2f um, %d at %.2f um from %.2f um" \
-  $west $dense $middle $sparse [expr {$core_left + $middle_offset}] $east $dense [expr {$core_left + $east_offset}]]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $dense -offset 2.7 -number_of_straps $west
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $sparse -offset $middle_offset -number_of_straps $middle
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $dense -offset $east_offset -number_of_straps $east
+if {[info exists ::env(BUMP_PITCH)] && $::env(BUMP_PITCH) ne ""} {
+  # Count the M7 pairs from the core's edge to each block's nearer bump column, across the block out to its
+  # other column, between the blocks, and on to the other edge
+  # Where each block stands midway between a VDD and a VSS bump column, those columns feed it from a
+  # quarter pitch off its centre. Dense straps then span only the block and the reach out to its two
+  # columns, and the strips beside the die edges, which have columns of their own, keep the sparse pitch.
+  set reach [expr {$::env(BUMP_PITCH) / 4.0}]
+  set west_centre [expr {($west_far + $west_edge) / 2}]
+  set east_centre [expr {($east_edge + $east_far) / 2}]
+  set outer [expr {int(floor(($west_centre - $reach - $core_left - 2.7) / $sparse))}]
+  set west_offset [expr {2.7 + $outer * $sparse}]
+  set west [expr {int(ceil(($west_centre + $reach - $core_left - $west_offset) / $dense)) + 1}]
+  set middle_offset [expr {$west_offset + ($west - 1) * $dense + $sparse}]
+  set middle [expr {int(floor(($east_centre - $reach - $core_left - $middle_offset) / $sparse))}]
+  set east_offset [expr {$middle_offset + $middle * $sparse}]
+  set east [expr {int(ceil(($east_centre + $reach - $core_left - $east_offset) / $dense)) + 1}]
+  set far_offset [expr {$east_offset + ($east - 1) * $dense + $sparse}]
+  set far [expr {int(floor(($core_right - $core_left - $far_offset - 0.64) / $sparse)) + 1}]
+  puts [format "pdn: M7 pairs %d at %.2f um, %d at %.2f um from %.2f um, %d at %.2f um from %.2f um, %d at %.2f um from %.2f um, %d at %.2f um from %.2f um" \
+    $outer $sparse $west $dense [expr {$core_left + $west_offset}] $middle $sparse [expr {$core_left + $middle_offset}] \
+    $east $dense [expr {$core_left + $east_offset}] $far $sparse [expr {$core_left + $far_offset}]]
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $sparse -offset 2.7 -number_of_straps $outer
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $dense -offset $west_offset -number_of_straps $west
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $sparse -offset $middle_offset -number_of_straps $middle
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $dense -offset $east_offset -number_of_straps $east
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $sparse -offset $far_offset -number_of_straps $far
+} else {
+  # Count the M7 pairs in the west strip, between the strips and in the east strip
+  set west [expr {int(ceil(($west_edge - $core_left - 2.7) / $dense)) + 1}]
+  set middle_offset [expr {2.7 + ($west - 1) * $dense + $sparse}]
+  set middle [expr {int(floor(($east_edge - $core_left - $middle_offset) / $sparse))}]
+  set east_offset [expr {$middle_offset + $middle * $sparse}]
+  set east [expr {int(floor(($core_right - $core_left - $east_offset - 0.64) / $dense)) + 1}]
+  puts [format "pdn: M7 pairs %d at %.2f um, %d at %.2f um from %.2f um, %d at %.2f um from %.2f um" \
+    $west $dense $middle $sparse [expr {$core_left + $middle_offset}] $east $dense [expr {$core_left + $east_offset}]]
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $dense -offset 2.7 -number_of_straps $west
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $sparse -offset $middle_offset -number_of_straps $middle
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $dense -offset $east_offset -number_of_straps $east
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

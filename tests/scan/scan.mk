@@ -5,7 +5,7 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)/flow/flow.mk
 endif
 
 SCAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-SCAN_BUILD = $(SCAN_ROOT)/build/checks/scan
+SCAN_BUILD = $(SCAN_ROOT)/build/checks/scan$(LEVEL_SUFFIX)
 NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(RESULTS)/3_place.v)
 SCAN_CHAIN_FILE ?= $(RESULTS)/allier_ecm_scan_chains.txt
 SCAN_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
