@@ -156,13 +156,14 @@ proc macro_places {} {
 
     # Frame SRAM on the south edge, left of centre, pins facing east towards the allocator.
     # It keeps a row of full width from the west block, so no narrow rows are left between them. Where it
-    # can't do that and stay left of the centre, both blocks move north of it instead, clear of its rows.
+    # can't do that and stay left of the centre, both blocks move north of it instead, just clear of its halo.
+    # They stand no higher than that, because their north SRAMs then lie between two VSS bump rows.
     set pin_edge [expr {([$core xMin] + [$core xMax]) / 2 - $::env(FRAME_SRAM_OFFSET) * [$core dx]}]
     set clear [expr {$west_inner + $width + [dbu [expr {2 * $::env(MACRO_ROWS_HALO_X) + $::env(ROW_MIN_WIDTH)}]]}]
     set centre [expr {([$core xMin] + [$core xMax]) / 2}]
     if {$pin_edge - [$frame getWidth] < $clear && $clear + [$frame getWidth] > $centre} {
         set frame_x [snap [expr {$pin_edge - [$frame getWidth]}] [$core xMin] $site_width up]
-        set rise [expr {[snap [expr {[$core yMin] + [$frame getHeight] + [dbu [expr {2 * $::env(MACRO_ROWS_HALO_Y)}]]}] \
+        set rise [expr {[snap [expr {[$core yMin] + [$frame getHeight] + [dbu [expr {2 * $::env(MACRO_HALO)}]]}] \
             [$core yMin] $macro_pitch up] - $south_y}]
         if {$rise > 0} {
             incr north_y $rise
