@@ -602,6 +602,168 @@ DEF. The static IR analysis uses them, with 3 mW for each matcher SRAM and 5 mW 
 (29 mW of macro power in all) and the cell power of the workload. The static drop must be within
 3% on each rail.
 
+Compact derivative
+------------------
+
+The expander's cost-down asks the block to give back a fifth of its area. The compact derivative
+``allier_ecm_compact`` is the same RTL, netlist, testbench, pin order, macros, clocks, modes and
+targets as release 1.0, on a die of at most 28,000 um2 instead of 34,996 um2. It is built as the
+flow variant ``compact`` (``make ... FLOW_VARIANT=compact``), with its settings in
+``flow/compact.mk``, its results in a folder of their own and its sign-off configuration in
+``signoff/allier_ecm_compact.toml``. The base level and its layout stay as released.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+Release 1.0 filled 49.8% of its core beside the keep-out once placed, so the block has room to
+spare at 48%. The floorplan script sizes the derivative's die from the frozen netlist as it sized
+release 1.0's, at a target utilization of 62% instead of 48%. The area of the netlist counts every
+flip-flop at the size of its scan twin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - release 1.0
+     - compact
+   * - standard cells and macros of the netlist (um2)
+     - 14,404.9
+     - 14,404.9
+   * - target utilization
+     - 48% (outline frozen at RTL freeze)
+     - 62%
+   * - die (um)
+     - 221.184 x 158.220
+     - 195.372 x 139.590
+   * - die area (um2)
+     - 34,995.7
+     - 27,272.0
+   * - core (um), 2.16 um inside the die
+     - 216.864 x 153.900
+     - 191.052 x 135.270
+   * - core beside the keep-out (um2)
+     - 30,003.9
+     - 23,231.0
+   * - keep-out, 10% of the die, north centre (um)
+     - 66.420 x 52.920
+     - 58.644 x 46.710
+   * - utilization at the floorplan
+     - 48.0%
+     - 62.0%
+   * - utilization placed, with port and repair buffers
+     - 49.8% (run 11)
+     - 64.2% (run 14)
+
+A die of 28,000 um2 at 1.4:1 is at most 141.42 um high, which leaves room for a core of 507 rows.
+At 62% the script rounds the core up to 501 rows (0.27 um each) and 3,538 sites (0.054 um each),
+and the die keeps 728 um2 of the limit in hand. The script stops the floorplan if the die exceeds
+``DIE_AREA_LIMIT``. Placement takes a target density of 0.65, because the port, tree and hold
+buffers add about two points to the 62% of the floorplan.
+
+Compact macro placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros keep their arrangement: a block of two columns of two matcher SRAMs on each side,
+outer pins to the die edge and inner pins to the core, and the frame SRAM on the south edge left
+of centre with its pins facing east. What changes is where each block stands.
+
+The supply bumps of both nets stand every 25 um across the die, VDD and VSS alternating, with the
+pattern centred on the die. On the compact die the columns fall at x = 10.19, 60.19, 110.19 and
+160.19 um for VDD and 35.19, 85.19, 135.19 and 185.19 um for VSS. A block placed by its strip
+width alone, as in release 1.0, would have one net's column over it and the other's 22 to 28 um
+away (*allier-ecm design review*, C-1). The script therefore centres each block midway between a
+VDD and a VSS column, at the midpoint nearest the die edge that still leaves the outer strip as
+wide as its rate matchers need. That puts the blocks at x = 38.29 to 57.07 um and 138.29 to
+157.08 um, each with a column of each net 3.1 um beyond its two long edges, and leaves outer
+strips of 36.1 um.
+
+The west block then overlaps the frame SRAM in x. A row of full width between them, as in release
+1.0, would push the frame SRAM across the die's centre, so both blocks stand north of it instead,
+just clear of its halo (y = 51.84 to 120.00 um). They stand no higher, because the north SRAMs
+would then lie between two VSS bump rows (y = 82.30 and 132.30 um), where the drop on VSS was
+largest (run 14).
+
+Compact pin edges
+~~~~~~~~~~~~~~~~~
+
+The pins keep the order and layers of release 1.0 and spread over the shorter edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - pins
+     - count
+     - release 1.0
+     - compact
+   * - phys 0 to 7, west, M6
+     - 576
+     - 153.9 um, a pin every 0.267 um
+     - 135.3 um, a pin every 0.235 um (3.7 M6 tracks)
+   * - phys 8 to 15, east, M6
+     - 576
+     - 153.9 um, a pin every 0.267 um
+     - 135.3 um, a pin every 0.235 um (3.7 M6 tracks)
+   * - OPEN bus, south, M5, under the frame SRAM
+     - 75
+     - 33.25 um, a pin every 0.443 um
+     - 33.25 um, a pin every 0.443 um
+   * - response bus, south, M5
+     - 18
+     - 13.3 um, a pin every 0.737 um
+     - 11.7 um, a pin every 0.651 um
+   * - APB, south, M5
+     - 81
+     - 35.4 um, a pin every 0.437 um
+     - 31.3 um, a pin every 0.386 um
+
+Compact power grid
+~~~~~~~~~~~~~~~~~~
+
+M6 and M7 keep the strap width and the 8.64 and 5.76 um pitches of release 1.0, and M6 stays at
+5.76 um across the rows of the blocks, above the 5.04 um below which the crossing signals would
+not fit (*allier-ecm design review*, C-2). On the compact core the release 1.0 formulas give 20 M6
+pairs (19.7% of the M6 tracks) and 29 M7 pairs (20.4% of the M7 tracks, which the floorplan stage
+rejected in run 14). The dense M7 of release 1.0 ran from each die edge to the far side of its
+block, because that block's supply came from columns about 25 um off. On the compact die each block
+has a column of each net 3.1 um beyond its edges, and the outer strips have columns of their own.
+Dense M7 straps therefore span only each block and the reach to its two columns, a quarter bump
+pitch either side of its centre, and the outer strips keep the sparse pitch. That gives 26 M7 pairs,
+18.3% of the M7 tracks.
+
+The M6 band over each block holds 1,065 M6 tracks. The straps take 252 of them, which leaves 813.
+In the routed layout of run 14, 100 signal nets cross the west block and 191 the east block on one
+M6 wire (125 and 212 in release 1.0), so the band is far from full.
+
+The drop was estimated on the first compact layouts by sign-off's IR check alone, with the bump
+points of each layout (run 14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - layout
+     - VDD
+     - VSS
+   * - release 1.0 (run 11)
+     - 2.47%
+     - 1.81%
+   * - compact, blocks clear of the frame SRAM's rows (run 14, ``c1``)
+     - 1.91%
+     - 2.97%
+   * - compact, blocks clear of its halo (run 14, ``c2``)
+     - 1.88%
+     - 2.34%
+
+On both compact layouts the worst point was the north SRAM of the east block's outer column for VSS
+and the south SRAM of the west block's outer column for VDD.
+
+With its columns 3.1 um off both edges, neither block draws across the bump pitch sideways. What
+is left is the distance in y to the nearest bump row of each net. The north SRAMs of the two
+blocks sit 21 um from the nearest VSS row and 4 um from a VDD row, so VSS binds.
+
+
 Verification
 ------------
 

@@ -3,12 +3,15 @@ Runs
 
 Each run that decided something has a record beside this table. WNS and TNS are setup figures at
 SS in the functional mode, hold is the worst hold slack, overflow is global routing's and DRC the
-router's count. A dash means the stage was not reached.
+router's count. Overflow counts the gcell edges short of tracks, not those over the quarter of each
+layer that global routing holds back. The level is ``base`` (``allier_ecm``) or ``compact``
+(``allier_ecm_compact``). A dash means the stage was not reached.
 
 .. list-table::
    :header-rows: 1
 
    * - run
+     - level
      - RTL
      - stage reached
      - WNS (ps)
@@ -18,6 +21,7 @@ router's count. A dash means the stage was not reached.
      - DRC
      - area (um2)
    * - 1
+     - base
      - 16 slots
      - placement
      - +9.4
@@ -27,6 +31,7 @@ router's count. A dash means the stage was not reached.
      - -
      - 16,979
    * - 2
+     - base
      - 8 slots
      - placement
      - +62.3
@@ -37,6 +42,7 @@ router's count. A dash means the stage was not reached.
      - 14,940
 
    * - 3
+     - base
      - 8 slots, drain
      - finish (route, GDS)
      - +37.6
@@ -46,6 +52,7 @@ router's count. A dash means the stage was not reached.
      - 0
      - 15,446
    * - 4
+     - base
      - as run 3
      - finish (route, GDS)
      - +30.0
@@ -56,6 +63,7 @@ router's count. A dash means the stage was not reached.
      - 15,458
 
    * - 5
+     - base
      - as run 3
      - full sign-off of run 4
      - +36.2
@@ -66,6 +74,7 @@ router's count. A dash means the stage was not reached.
      - 15,458
 
    * - 6 (trial)
+     - base
      - as run 3
      - finish, power and IR only
      - +33.6
@@ -76,6 +85,7 @@ router's count. A dash means the stage was not reached.
      - 15,494
 
    * - 7
+     - base
      - review fixes and M3
      - sign-off of 22 layout and timing checks
      - +32.2
@@ -85,6 +95,7 @@ router's count. A dash means the stage was not reached.
      - 0
      - 15,521
    * - 8 (trials)
+     - base
      - as run 7
      - finish, power, IR, DRC and slack only
      - +39.5, +29.5
@@ -94,6 +105,7 @@ router's count. A dash means the stage was not reached.
      - 0
      - 15,555, 15,477
    * - 9
+     - base
      - as run 7
      - full sign-off, recorded
      - +33.6
@@ -103,6 +115,7 @@ router's count. A dash means the stage was not reached.
      - 0
      - 15,565
    * - 10
+     - base
      - M2 fix
      - full sign-off, recorded; failed exceptions
      - +44.6
@@ -112,6 +125,7 @@ router's count. A dash means the stage was not reached.
      - 0
      - 15,567
    * - 11
+     - base
      - M2 fix
      - full sign-off, recorded
      - +34.2
@@ -121,6 +135,7 @@ router's count. A dash means the stage was not reached.
      - 0
      - 15,543
    * - 12
+     - base
      - M2 fix, release 1.0
      - release run, fresh clone, and hand-off views
      - +34.2
@@ -130,6 +145,7 @@ router's count. A dash means the stage was not reached.
      - 0
      - 15,543
    * - 13
+     - base
      - M2 fix, release 1.0
      - equivalence of the two surviving forwarder mutants, no layout; undecided
      - -
@@ -138,6 +154,37 @@ router's count. A dash means the stage was not reached.
      - -
      - -
      - -
+
+   * - 14 (``c0``)
+     - compact
+     - M2 fix, release 1.0
+     - floorplan, stopped at 20.4% of the M7 tracks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 14 (``c1``)
+     - compact
+     - M2 fix, release 1.0
+     - finish, power and IR only
+     - +24.6
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 15,628
+   * - 14 (``c2``)
+     - compact
+     - M2 fix, release 1.0
+     - finish, power and IR only
+     - +35.2
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 15,660
 
 Area is standard cells, taps and macros as placed (runs 3 to 12: cells without fill, decap and
 taps, plus the macros). Hold in runs 1 and 2 is before the clock tree, with ideal clocks; from run
