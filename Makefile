@@ -24,12 +24,13 @@ include scripts/targets.mk
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test unit model-test bench-signoff early floorplan-check equivalence signoff clean
+.PHONY: all test unit model-test bench-signoff early compact-early floorplan-check equivalence signoff clean
 
 all: place
 
-# Continuous integration: every check of the README's test command
-test: unit model-test bench-signoff place early equivalence
+# Continuous integration: every check of the README's test command, with the compact derivative placed
+# and its constraints checked early
+test: unit model-test bench-signoff place early equivalence compact-early
 	@echo "test: all steps passed"
 
 unit: top-unit top-smoke queue-unit alloc-unit datapath-unit reset-check
@@ -43,7 +44,11 @@ bench-signoff:
 
 # Constraints and taps of the placed design
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def -j $(SIGNOFF_THREADS) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def -j $(SIGNOFF_THREADS) --out build/signoff/early$(LEVEL_SUFFIX)
+
+# The compact derivative's placement, floorplan check and early sign-off
+compact-early:
+	$(MAKE) --no-print-directory early FLOW_VARIANT=compact
 
 clean:
 	rm -rf build/*
