@@ -379,3 +379,68 @@ Write ``PHY_CONFIG`` again whenever a link comes up, goes down or changes rate, 
 ``CONFIG_BUSY`` before you rely on the new value. The status registers are snapshots taken in
 ``core`` and can be a few ``pclk`` cycles old. The addresses and fields are in
 *allier-ecm interface*, section APB registers.
+
+Compact derivative
+------------------
+
+Release 1.1 delivers ``allier_ecm_compact``, the same block on a smaller die, for the cost-down
+of the expander. It has the same module name, ports, pin order, layers, clocks, modes, scan chains
+and timing budgets as release 1.0, so only the floorplan of the chip changes. ``make handoff
+FLOW_VARIANT=compact`` writes its views, with the same file names, to ``build/handoff_compact``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 1.0
+     - release 1.1, compact
+   * - die (um)
+     - 221.184 x 158.220
+     - 195.372 x 139.590
+   * - die area (um2)
+     - 34,995.7
+     - 27,272.0
+   * - keep-out, x and y (um)
+     - 77.382 to 143.802, 105.300 to 158.220
+     - 68.364 to 127.008, 92.880 to 139.590
+   * - link pins, west and east edges, M6, 576 each (y, um)
+     - 2.320 to 155.920
+     - 2.256 to 137.296
+   * - OPEN bus, south edge, M5, 75 pins (x, um)
+     - 66.732 to 99.564
+     - 55.164 to 87.948
+   * - ``clk``, ``rst_n`` and test pins, south edge, M5, 20 pins (x, um)
+     - 102.204 to 119.004
+     - 90.252 to 105.132
+   * - response bus, south edge, M5, 18 pins (x, um)
+     - 124.236 to 136.764
+     - 109.740 to 120.828
+   * - APB, ``pclk`` and ``presetn``, south edge, M5, 83 pins (x, um)
+     - 141.756 to 176.748
+     - 125.244 to 156.108
+   * - VDD bump columns, x (um)
+     - 10.59, 60.59, 110.59, 160.59, 210.59
+     - 10.19, 60.19, 110.19, 160.19
+   * - VSS bump columns, x (um)
+     - 35.59, 85.59, 135.59, 185.59
+     - 35.19, 85.19, 135.19, 185.19
+   * - VDD bump rows, y (um)
+     - 4.11, 54.11, 104.11, 154.11
+     - 7.30, 57.30, 107.30
+   * - VSS bump rows, y (um)
+     - 29.11, 79.11, 129.11
+     - 32.30, 82.30, 132.30
+   * - bump points in the analysis
+     - ``signoff/allier_ecm.toml``
+     - ``signoff/allier_ecm_compact.toml``
+   * - block's share of the static IR budget
+     - 3% a rail
+     - 3% a rail
+
+The bump plan is the one of Power: 50 um for each net, the two nets half a pitch apart and the
+pattern centred on the block. The compact floorplan is built around it. Each matcher SRAM block
+stands midway between a VDD and a VSS column, so a bump plan of the chip that shifts the pattern
+by about a quarter pitch in x puts one net's column back over each block and the other's half a
+pitch away. That case was not analysed, so state any other offset before the chip's bumps are
+fixed. The measured drop and the rest of the figures are in the README's table of the derivative.

@@ -14,3 +14,18 @@ allier_ecm,setup_slack_ns,0.034243
 allier_ecm,synth_cells,70906
 allier_ecm,timed_endpoints,70973
 allier_ecm,wire_length_um,601991
+allier_ecm_compact,bench_open_accept_cycles,9
+allier_ecm_compact,bench_phy_dwords_per_kcycle,666
+allier_ecm_compact,cell_area_um2,11857.1
+allier_ecm_compact,core_area_um2,25843.6
+allier_ecm_compact,die_area_um2,27272
+allier_ecm_compact,excepted_endpoints,33580
+allier_ecm_compact,exceptions,23
+allier_ecm_compact,hold_slack_ns,0.007662
+allier_ecm_compact,max_delays_ns,11.111
+allier_ecm_compact,period_ns,1.111
+allier_ecm_compact,power_mw,91.8886
+allier_ecm_compact,setup_slack_ns,0.047529
+allier_ecm_compact,synth_cells,70906
+allier_ecm_compact,timed_endpoints,70973
+allier_ecm_compact,wire_length_um,586630
