@@ -198,7 +198,8 @@ carries the fixes.
        11.5, 61.5, 111.5 and 161.5 um and VSS columns near 36.5, 86.5, 136.5 and 186.5 um. With
        release 1.0's macro places, the west block has a VSS column over it and VDD 22 to 28 um
        away, and the east block the reverse. Release 1.0 read 2.47% where a block drew from
-       columns about 25 um away, so at the higher power density both rails come near 3.1%.
+       columns about 25 um away, so at the higher power density both rails come near 3.1%
+       (estimate).
      - major
      - each block is centred midway between a VDD and a VSS column, found by the floorplan script
        from the die and the bump pitch (x = 47.7 and 147.7 um on the 195.372 um die)
@@ -209,17 +210,19 @@ carries the fixes.
        19.4% of their tracks, so one more pair breaks 20%. A 4.32 um M6 pitch over the blocks
        leaves 548 crossing tracks for about 580 signals.
      - major
-     - M6 and M7 keep their pitches and width, and M6 stays at 5.76 um over the blocks. The
-       formulas gave 29 M7 pairs (20.4%) on the derived core, so dense M7 now spans only each
-       block and the reach to its two bump columns (26 pairs, 18.3%)
+     - M6 and M7 keep their pitches and width, and M6 stays at 5.76 um over the blocks, never
+       closer than 5.04 um. The formulas gave 29 M7 pairs (20.4%) on the derived core, so dense
+       M7 now spans only each block and the reach to its two bump columns (26 pairs, 18.3%)
      - the grid step's check, which stopped the first floorplan at 20.4% (run 14), and the
-       floorplan check's strap items (M6 19.7%, M7 18.3%, M6 pitch 5.76 um over the blocks);
-       global routing with no edge short of tracks (run 14)
+       floorplan check's strap items (M6 19.7%, M7 18.3%, M6 pitch 5.76 um over the blocks),
+       global routing with no edge short of tracks (run 14). The routed layout has 100 and 191
+       nets across the west and east blocks on M6, against the estimate of 580
    * - C-3
      - The plan divided the placed area by 90% of the die and left out the 2.16 um core margin.
        The compact core less the keep-out is about 23,872 um2, so 14,925 um2 is 62.5% at the
        floorplan and about 65% with the SRAM hold buffers. At the base's placement density of
-       0.60 global placement would stop, and a target of 0.59 would fail the floorplan check.
+       0.60 global placement would stop, and a target utilization of 0.59 would fail the
+       floorplan check, whose placed utilization may lie at most 3 points above the target.
      - minor
      - a target utilization of 0.62, from which the script derives the die, and a placement
        density of 0.65

@@ -384,8 +384,10 @@ Compact derivative
 ------------------
 
 Release 1.1 delivers ``allier_ecm_compact``, the same block on a smaller die, for the cost-down
-of the expander. It has the same module name, ports, pin order, layers, clocks, modes, scan chains
-and timing budgets as release 1.0, so only the floorplan of the chip changes. ``make handoff
+of the expander. It has the same module name, ports, pin order, layers, clocks, modes, scan ports,
+chain lengths and timing budgets as release 1.0. The order of the flip-flops along each chain
+follows each layout's placement, so take the chain order of the derivative from its own final
+netlist. ``make handoff
 FLOW_VARIANT=compact`` writes its views, with the same file names, to ``build/handoff_compact``.
 
 .. list-table::
@@ -443,4 +445,4 @@ pattern centred on the block. The compact floorplan is built around it. Each mat
 stands midway between a VDD and a VSS column, so a bump plan of the chip that shifts the pattern
 by about a quarter pitch in x puts one net's column back over each block and the other's half a
 pitch away. That case was not analysed, so state any other offset before the chip's bumps are
-fixed. The measured drop and the rest of the figures are in the README's table of the derivative.
+fixed. The record of run 15 under runs/ gives the measured drop.

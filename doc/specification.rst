@@ -605,18 +605,19 @@ DEF. The static IR analysis uses them, with 3 mW for each matcher SRAM and 5 mW 
 Compact derivative
 ------------------
 
-The expander's cost-down asks the block to give back a fifth of its area. The compact derivative
+The expander's cost-down asks for the block on a die of at most 80% of release 1.0's. The compact derivative
 ``allier_ecm_compact`` is the same RTL, netlist, testbench, pin order, macros, clocks, modes and
 targets as release 1.0, on a die of at most 28,000 um2 instead of 34,996 um2. It is built as the
-flow variant ``compact`` (``make ... FLOW_VARIANT=compact``), with its settings in
+flow variant ``compact`` (``make finish FLOW_VARIANT=compact``, and so on for ``signoff``,
+``targets`` and ``handoff``), with its settings in
 ``flow/compact.mk``, its results in a folder of their own and its sign-off configuration in
 ``signoff/allier_ecm_compact.toml``. The base level and its layout stay as released.
 
 Compact outline
 ~~~~~~~~~~~~~~~
 
-Release 1.0 filled 49.8% of its core beside the keep-out once placed, so the block has room to
-spare at 48%. The floorplan script sizes the derivative's die from the frozen netlist as it sized
+Release 1.0 filled 49.8% of its core beside the keep-out once placed, with no global-route edge
+short of tracks and 34 ps of setup slack at SS, so a higher utilization was expected to close. The floorplan script sizes the derivative's die from the frozen netlist as it sized
 release 1.0's, at a target utilization of 62% instead of 48%. The area of the netlist counts every
 flip-flop at the size of its scan twin.
 
@@ -658,8 +659,9 @@ flip-flop at the size of its scan twin.
 A die of 28,000 um2 at 1.4:1 is at most 141.42 um high, which leaves room for a core of 507 rows.
 At 62% the script rounds the core up to 501 rows (0.27 um each) and 3,538 sites (0.054 um each),
 and the die keeps 728 um2 of the limit in hand. The script stops the floorplan if the die exceeds
-``DIE_AREA_LIMIT``. Placement takes a target density of 0.65, because the port, tree and hold
-buffers add about two points to the 62% of the floorplan.
+``DIE_AREA_LIMIT``. Placement takes a target density of 0.65, because the placer needs at least
+0.616 in this core (its minimum feasible density), above the base's 0.60. The port buffers raise
+the 62% of the floorplan to 64.2% once placed, and the tree and repair to 67.4% once routed.
 
 Compact macro placement
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -680,9 +682,9 @@ strips of 36.1 um.
 
 The west block then overlaps the frame SRAM in x. A row of full width between them, as in release
 1.0, would push the frame SRAM across the die's centre, so both blocks stand north of it instead,
-just clear of its halo (y = 51.84 to 120.00 um). They stand no higher, because the north SRAMs
-would then lie between two VSS bump rows (y = 82.30 and 132.30 um), where the drop on VSS was
-largest (run 14).
+just clear of its halo (y = 51.84 to 120.00 um). They stand no higher, because each step up takes
+the north SRAMs further from the VSS bump row at y = 82.30 um, and the drop on VSS was largest
+there (run 14).
 
 Compact pin edges
 ~~~~~~~~~~~~~~~~~
@@ -713,17 +715,18 @@ The pins keep the order and layers of release 1.0 and spread over the shorter ed
      - 18
      - 13.3 um, a pin every 0.737 um
      - 11.7 um, a pin every 0.651 um
-   * - APB, south, M5
-     - 81
-     - 35.4 um, a pin every 0.437 um
-     - 31.3 um, a pin every 0.386 um
+   * - APB with ``pclk`` and ``presetn``, south, M5
+     - 83
+     - 35.4 um, a pin every 0.427 um
+     - 31.3 um, a pin every 0.377 um
 
 Compact power grid
 ~~~~~~~~~~~~~~~~~~
 
 M6 and M7 keep the strap width and the 8.64 and 5.76 um pitches of release 1.0, and M6 stays at
-5.76 um across the rows of the blocks, above the 5.04 um below which the crossing signals would
-not fit (*allier-ecm design review*, C-2). On the compact core the release 1.0 formulas give 20 M6
+5.76 um across the rows of the blocks. The fix of *allier-ecm design review*, C-2, allows no M6
+pitch closer than 5.04 um there, because a denser one leaves too few tracks for the estimated
+crossing signals, and the floorplan check holds it (``PDN_BLOCK_M6_PITCH_MIN``). On the compact core the release 1.0 formulas give 20 M6
 pairs (19.7% of the M6 tracks) and 29 M7 pairs (20.4% of the M7 tracks, which the floorplan stage
 rejected in run 14). The dense M7 of release 1.0 ran from each die edge to the far side of its
 block, because that block's supply came from columns about 25 um off. On the compact die each block
@@ -759,9 +762,8 @@ points of each layout (run 14).
 On both compact layouts the worst point was the north SRAM of the east block's outer column for VSS
 and the south SRAM of the west block's outer column for VDD.
 
-With its columns 3.1 um off both edges, neither block draws across the bump pitch sideways. What
-is left is the distance in y to the nearest bump row of each net. The north SRAMs of the two
-blocks sit 21 um from the nearest VSS row and 4 um from a VDD row, so VSS binds.
+The worst VSS point is the north SRAM of the east block's outer column, whose centre lies 21 um
+from the nearest VSS bump row and 4 um from a VDD row.
 
 
 Verification

@@ -13,5 +13,5 @@ export DIE_AREA_LIMIT = 28000
 export BUMP_PITCH = 50
 
 # Placement
-# Ports, the tree and hold buffers raise the 62% floorplan utilization by about three points.
+# The placer needs a density of at least 0.616 in this core, above the base's 0.60.
 export PLACE_DENSITY = 0.65

@@ -1,11 +1,11 @@
 Run 14: compact outline, first layouts and their IR drop
 ========================================================
 
-The first layouts of the compact derivative (``make finish FLOW_VARIANT=compact THREADS=8``), each
-taken from the floorplan to GDS in about 4 minutes, and sign-off's power and IR checks alone on
-the two that reached GDS (``signoff run signoff/allier_ecm_compact.toml --only power,ir -j 8``,
-about 16 minutes each, with the bump points written by ``make power-sources
-FLOW_VARIANT=compact``). The netlist is release 1.0's. The outline comes from the floorplan script
+The first layouts of the compact derivative were built with ``make finish FLOW_VARIANT=compact
+THREADS=8``, each from the floorplan to GDS in about 4 minutes. Sign-off's power and IR checks
+alone (``signoff run signoff/allier_ecm_compact.toml --only power,ir -j 8``) then ran on the two
+that reached GDS, in 16 and 12 minutes, with the bump points written by ``make power-sources
+FLOW_VARIANT=compact``. The netlist is release 1.0's. The outline comes from the floorplan script
 at 62%: a die of 195.372 x 139.590 um (27,272.0 um2), a core of 191.052 x 135.270 um and 23,231.0
 um2 beside the keep-out.
 
@@ -45,19 +45,19 @@ um2 beside the keep-out.
      - 2.34%
      - Blocks raised 17.28 um, just clear of the frame SRAM's halo. Adopted.
 
-Setup and hold are the flow's own figures after the ECO stage. M6 takes 19.7% and M7 18.3% of
+Setup and hold are the flow's own figures after the ECO stage, not sign-off's. M6 takes 19.7% and M7 18.3% of
 their tracks in ``c1`` and ``c2``. Neither global route left an edge short of tracks. Over the
-adjusted capacity (a quarter of each layer held back for detailed routing) ``c1`` ended with 101
-gcell edges over and ``c2`` with 158, against 18 in release 1.0, mostly on M6. The fullest area,
-just south of the east block's west edge, took 108% to 111% of what detailed routing can fill, and the
-router left no marker in either layout.
+adjusted capacity (a quarter of each layer held back for detailed routing), the final global route
+of ``c1`` left 101 gcell edges and that of ``c2`` 158, against 16 in release 1.0. The first routes
+left 124 and 197 such edges, 160 of the 197 on M6. The fullest gcell, about 20 um south of the east
+block's south-west corner, took 108% to 111% of what detailed routing can fill, and the router left
+no marker in either layout.
 
 The IR check of ``c1`` located the drop by 20 um tile. The north SRAMs of both blocks read 18 to
 21 mV of VSS drop and the south ones 7 to 14 mV, while VDD stayed at or under 13.3 mV everywhere.
-Each block has a column of each net 3.1 um beyond its long edges, so no current crosses the
-bump pitch sideways. What was left was the distance in y: the VSS bump rows stand at y = 32.3,
-82.3 and 132.3 um, and the raise put the north SRAMs (y = 88.6 to 122.2 um) midway between two of
-them. Lowering the blocks by the 2.16 um that the frame SRAM's rows had needed beyond its halo
+Each block has a column of each net 3.1 um beyond its long edges. The drop therefore followed the
+distance in y. The VSS bump rows stand at y = 32.3, 82.3 and 132.3 um, and the raise put the north
+SRAMs (y = 88.6 to 122.2 um) midway between two of them. Lowering the blocks by the 2.16 um that the frame SRAM's rows had needed beyond its halo
 took VSS from 2.97% (20.8 mV) to 2.34% (16.4 mV). The west block cannot stand lower without
 crossing the frame SRAM's halo.
 

@@ -1,10 +1,10 @@
 Run 15: full sign-off of the compact derivative, recorded
 =========================================================
 
-The full sign-off of the compact layout ``c2`` of run 14, commit 78231a2, with ``make signoff
-FLOW_VARIANT=compact THREADS=8 SIGNOFF_FLAGS=--record``: the flow found its stages up to date, then
-``signoff run signoff/allier_ecm_compact.toml -j 8 --record`` ran in 57 minutes and ``make
-targets`` on the same layout. Its verdict lines:
+This run signed off the compact layout ``c2`` of run 14, built from commit 78231a2. ``make signoff
+FLOW_VARIANT=compact THREADS=8 SIGNOFF_FLAGS=--record`` rebuilt no stage, since its log begins with
+the sign-off command. ``signoff run signoff/allier_ecm_compact.toml -j 8 --record`` then ran for 57
+minutes, and ``make targets`` ran on the same layout. The verdict lines were these.
 
 ::
 
@@ -142,10 +142,11 @@ side in run 15. Setup gained 13 ps, although the outer-column rate matchers now 
 from their link pins instead of 19 um. The paths were not compared stage by stage, so the gain is
 not explained here. Hold at FF lost 1.7 ps and is led by scan links inside the crossbar's output registers
 (``u_crossbar.out_flit_q[1][6]`` to ``[1][33]``, SI, +7.7 ps). The ECO stage repairs hold below
-8 ps by the flow's own extraction, which read +8.1 ps there, so it found nothing to repair; the
-+7.7 ps keeps the 6 ps that the chip's flat timing needs.
+8 ps by the flow's own extraction. That read +8.7 ps at this endpoint and +8.1 ps at its worst one
+(``u_apb.framing_errors_q[15]``, SI), so the stage found nothing to repair. The +7.7 ps of sign-off
+keeps the 6 ps that the chip's flat timing needs.
 
-The drop moved from VDD to VSS: each block now has a column of each net beside it, and the VSS
+The drop moved from VDD to VSS. Each block now has a column of each net beside it, and the VSS
 bump rows stand farther from the north SRAMs than the VDD rows (run 14). Power is that of the same
 workload on the same netlist, 0.2 mW above release 1.0.
 

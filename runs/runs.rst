@@ -2,7 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. WNS and TNS are setup figures at
-SS in the functional mode, hold is the worst hold slack, overflow is global routing's and DRC the
+SS in the functional mode, hold is the worst hold slack, both from sign-off where the run reached it
+and from the flow's own final report otherwise, overflow is global routing's and DRC the
 router's count. Overflow counts the gcell edges short of tracks, not those over the quarter of each
 layer that global routing holds back. The level is ``base`` (``allier_ecm``) or ``compact``
 (``allier_ecm_compact``). A dash means the stage was not reached.
