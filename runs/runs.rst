@@ -198,6 +198,17 @@ layer that global routing holds back. The level is ``base`` (``allier_ecm``) or 
      - 0
      - 15,660
 
+   * - 16
+     - compact
+     - M2 fix, release 1.1
+     - release run, fresh clone, and hand-off views
+     - +47.5
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 15,660
+
 Area is standard cells, taps and macros as placed (runs 3 to 12 and 14 on: cells without fill,
 decap and taps, plus the macros). Hold in runs 1 and 2 is before the clock tree, with ideal clocks; from run
 3 on it is at FF on extracted wires.
