@@ -74,6 +74,8 @@ The variant changed scripts that both levels use: the floorplan settings, the di
 place and grid hooks, and the stamps of the flow. The base level was built to GDS with the
 scripts of release 1.0 before the change and again after it, both with 8 threads. The two final
 DEFs are equal byte for byte (SHA-256 ``b5ff7695...``), as are the placed DEFs (``052c54a8...``).
+The base was built once more with the scripts of commit afc50f0, after the last change to the macro
+places of the derivative, and its final DEF was again ``b5ff7695...``.
 
 Floorplan check
 ---------------
