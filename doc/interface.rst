@@ -7,6 +7,10 @@ carries the dwords of every open connection between the link layers of its two p
 document gives what you see at the ports and registers, fully enough to verify the block from
 them. Sizes and the reasons for them are in the specification.
 
+Release 1.2 (functional ECO 1) adds one result code, a reject for a bad destination, and with it
+one arrival check. Everything else is the same in releases 1.0, 1.1 and 1.2. Where this document
+says "release 1.2", releases 1.0 and 1.1 behave as the text beside it states.
+
 Conventions
 -----------
 
@@ -200,22 +204,36 @@ Arrival checks
 
 An output port is the set of phys whose ``PORT`` field holds its number: a narrow port has one
 phy and a wide port several. The source phy never counts as a destination of its own OPEN. When
-the last beat of a frame has moved, the block checks it against the configuration in force:
+the last beat of a frame has moved, the block checks it against the configuration in force, in
+this order:
 
-#. If the source phy's link is down, the OPEN is answered with a retry reject, because that link
-   layer has lost its OPEN.
+#. If the source phy already has a pending OPEN, the new OPEN is answered with a retry reject
+   (see the OPEN bus above).
+#. Otherwise, if the source phy's link is down, the OPEN is answered with a retry reject, because
+   that link layer has lost its OPEN.
+#. Otherwise, in release 1.2, if the source phy's own ``PORT`` equals the OPEN's destination
+   port, the OPEN is answered with a reject for a bad destination, because the connection would
+   leave through the expander port that received it. Releases 1.0 and 1.1 have no such check: they
+   go on to the next one, which rejects a source that is the only phy of its port with its link
+   up for no destination, and accept an OPEN of a wide port that has another phy up.
 #. Otherwise, if no phy of the port, other than the source, has its link up, the OPEN is answered
-   with a reject for no destination. This covers an OPEN whose source is the only phy of its
-   destination port with its link up, as a routing loop can produce.
+   with a reject for no destination.
 #. Otherwise, if the requested rate is above the link rate of every such phy, it is answered
    with a reject for an unsupported rate.
 #. Otherwise it is accepted into the queue, and its source phy becomes a pending source until
    its response is queued.
 
-A configuration update runs the same checks again on every pending OPEN, and answers each that
-now fails with the matching reject. It also answers with a retry reject every pending OPEN whose
-source phy's link is down, because that link layer has lost its OPEN. No OPEN waits for a phy that
-has gone, and no OPEN is granted for a source whose link is down.
+A configuration update runs the same checks again on every pending OPEN, from the link check on
+(the first check belongs to arrival alone, since every pending OPEN is its source's own), both on
+the OPENs still in the queue and on those in the allocator's window, and answers each that now
+fails with the matching reject. No OPEN waits for a phy that has gone, and no OPEN is granted for
+a source whose link is down.
+
+The window's OPENs are checked between the update and the next allocation pass, so an OPEN of
+the window never takes part in a pass under a configuration that it fails. An OPEN still in the
+queue is checked while passes go on, and its source phy stays a pending source until its answer
+is queued. A claim in that time can take the source phy (see Allocation), and the OPEN is then
+answered with a retry instead, in every release.
 
 ``core`` sees a link that is written down and then up again as down in at least one update,
 however close together the two writes are. A pending OPEN of that source is therefore answered
@@ -317,7 +335,7 @@ The response FIFO holds 16 words, and ``resp_valid`` is low during a ``core`` re
      - field
    * - 3:0
      - result: 0 accept, 1 reject for no destination, 2 reject for an unsupported rate,
-       3 reject for retry
+       3 reject for retry, 4 reject for a bad destination (release 1.2)
    * - 7:4
      - source phy
    * - 11:8
@@ -395,8 +413,9 @@ domain enters its reset within 3 of its own clock cycles after the pin falls and
    * - ``apb`` reset alone
      - Returns every register to its reset value, so every link is down, and holds
        ``apb_pready`` low. ``core`` then applies the reset values as a configuration update:
-       every connection breaks, and every pending OPEN is answered with a reject for no
-       destination.
+       every connection breaks, and every pending OPEN is answered with a retry reject, because
+       every source link is then down. This holds in every release; the text of releases 1.0 and
+       1.1 gave a reject for no destination here, against their own arrival checks.
    * - access in the first cycle after a reset ends
      - An APB access completes normally. An OPEN offered on the first cycle after a ``core``
        reset waits for ``open_ready`` and is then handled with the restored configuration.
@@ -430,6 +449,17 @@ Order where requests meet
      - the frame is checked against the new configuration
    * - a claim and a window load of the claimed phy's own OPEN
      - the claim wins; the OPEN is answered with a retry wherever it is
+   * - (release 1.2) a configuration update that puts a pending OPEN's source phy into the OPEN's
+       destination port
+     - the OPEN is answered with a bad destination, in the window before the next pass and in
+       the queue when its recheck reaches it; a source whose link went down in the same update
+       gets a retry
+   * - (release 1.2) a configuration update that puts a queued OPEN's source phy into the OPEN's
+       destination port, and a claim of that phy by a higher-ranked OPEN of the port that is
+       starved
+     - the claim wins when its pass comes before the recheck reaches the OPEN; the moved OPEN
+       is then answered with a retry, not a bad destination, and the claimant is granted the
+       phy in a later pass
    * - a break and the forwarding of the connection's frame
      - the break wins and the rest of the frame is dropped; a granted phy whose link is still
        up gets a close dword after the frame dwords that have appeared on its ``tx``, and none

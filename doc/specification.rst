@@ -766,6 +766,170 @@ The worst VSS point is the north SRAM of the east block's outer column, whose ce
 from the nearest VSS bump row and 4 um from a VDD row.
 
 
+Functional ECO 1: bad destination
+---------------------------------
+
+The SAS standard's expander connection manager answers an OPEN that would leave through the
+expander port that received it with OPEN_REJECT (BAD DESTINATION). Releases 1.0 and 1.1 do not.
+Where the source phy is the only phy of its destination port with its link up they answer with a
+reject for no destination, and where the source belongs to a wide port with another phy up they
+grant a connection back into the same port. Release 1.2 adds the check as a functional ECO on the
+routed layouts of both levels, ``allier_ecm_eco1`` from release 1.0 and
+``allier_ecm_compact_eco1`` from release 1.1. *allier-ecm interface* gives the new result code 4,
+the order of the checks and the two new rows of the order table.
+
+The released RTL, testbench, models and flow scripts stay as they are, so that ``make`` still
+rebuilds both released databases unchanged. The change to the RTL, the testbench and the models
+is a set of patches in ``eco/eco1``, which ``make eco1-source`` applies to a copy in
+``build/eco1/source``. ``ECO=eco1`` selects the ECO level of either layout for ``signoff`` and the
+targets (``make signoff ECO=eco1``, with ``FLOW_VARIANT=compact`` for the compact level).
+
+Change
+~~~~~~
+
+The arrival check is made in the OPEN queue's shared checker, which the arrival and the recheck
+after an update both use. The checker already builds the in-port vector (``PORT`` of each phy
+equal to the OPEN's port) and the decoded source for its no-destination check. The new check
+takes the bit of the in-port vector that the decoded source selects, and a set bit answers with
+code 4 ahead of the no-destination and rate checks. The arrival's pending-source and link checks
+stay in front of it, and the recheck keeps the link check in front.
+
+The allocator checks its window after an update in a walk, one slot a cycle, and no pass runs
+until the walk has ended. The walk already builds the in-port vector of the walked slot's port
+under the new configuration and selects the slot's decoded source from it for the link check. The
+new check ANDs the two, so one check serves every slot, and a slot that fails it is answered with
+code 4 in the walk. Because the walk ends before the next pass, a window slot whose source has
+moved into its port never takes part in a pass, and no extra gating of the pass's rows is needed.
+A queued OPEN is rechecked while passes go on, and its source phy stays a pending source until
+then, so a claim can take it first (*allier-ecm design review*, E-2). The claim wins and the OPEN
+is answered with a retry.
+
+The result needs a third bit where the allocator holds its answer codes. The released netlist
+keeps registers whose value is constant, so the queue's decision and reject registers and the
+response FIFO's 16 words and output register already have a flip-flop for bit 2, with its input
+held at 0. Only the eight answer codes of the window (``RANK_SLOTS`` of 8) gain a flip-flop.
+
+Size estimate
+~~~~~~~~~~~~~
+
+The estimate counts functional cells (gates and flip-flops) of the patch, from the form above,
+and leaves out the buffers that timing repair adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15
+
+   * - part
+     - gates
+     - flip-flops
+   * - checker: source bit of the in-port vector, code 4 ahead of the other results
+     - 12 to 24
+     -
+   * - queue: decision and reject registers' bit 2, accept and recheck decisions
+     - 6 to 10
+     -
+   * - walk: the source's bit of the walked in-port vector, reject and answer code
+     - 14 to 24
+     -
+   * - answer codes: bit 2 of each of the 8 slots, with its next-state logic
+     - 8 to 16
+     - 8
+   * - drain lanes: bit 2 of the two lane words, selected from the 8 slots
+     - 12 to 22
+     -
+   * - response FIFO: bit 2 of each entry's input, and of the output register's read
+     - 21 to 40
+     -
+   * - total
+     - 73 to 136
+     - 8
+
+The patch also replaces released gates whose function changes (the old result encodings and the
+walk's code logic), which are removed. Their number is estimated at up to the number of gates
+added.
+
+ECO targets
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - target
+     - limit
+     - checked by
+   * - functional cells added (gates and flip-flops)
+     - at most 216 (1.5 times the estimate's 144)
+     - ECO run record
+   * - flip-flops added
+     - 8, each a scan flip-flop on a core chain
+     - ECO run record, scan check
+   * - functional cells removed
+     - at most 144
+     - ECO run record, sign-off frozen
+   * - start cells moved
+     - none
+     - sign-off frozen (placement)
+   * - nets rerouted
+     - at most 1,000
+     - ECO run record
+   * - setup and hold
+     - no negative slack at any corner, in both modes
+     - sign-off timing
+   * - hold at FF inside the block
+     - at least 6 ps, as for the released levels
+     - sign-off timing, ECO run record
+   * - released final DEFs
+     - byte-identical to releases 1.0 and 1.1
+     - SHA-256 of each rebuilt DEF
+
+Frozen layout
+~~~~~~~~~~~~~
+
+Each ECO level's sign-off configuration includes its level's limits unchanged and keeps, against
+the released final DEF, the ports, the pin shapes and their order on each edge, the die and core
+outline and the placement of every start cell. Two kinds of start cell are exceptions, and
+``scripts/eco_frozen.py`` lists them by name from the patch and the layout's record:
+
+* the released gates that the patch removes, because their function is replaced;
+* the filler and decap cells that the ECO removes under each new cell, because the final database is
+  filled (about a third of each core is filler and decap) and a new cell needs their sites. The
+  gaps left beside a new cell are filled again with new filler cells.
+
+The netlist, the logic and the clock tree are not kept, because a functional change and eight new
+flip-flops change all three. The equivalence check proves the final netlist equal to the netlist
+synthesized from the patched RTL.
+
+ECO flow
+~~~~~~~~
+
+``scripts/eco_patch.py`` compares the released level's routed netlist with the netlist synthesized
+from the patched RTL. Both are simulated on the same 8,192 random values of the ports, register
+states and macro outputs in the functional mode. A register, clock-gate enable or macro input
+whose input differs is a changed point. For each, the script replaces the released net closest to
+the change whose loads then all take the new values, and builds the new value from the synthesized
+gates back to nets whose values the released netlist already has. Released gates that drive
+nothing afterwards are removed. The simulation only proposes the patch; the equivalence check of
+the finished layout proves it.
+
+``flow/eco/functional_eco.tcl`` applies the patch to the released final database, as one script
+for both levels:
+
+#. It checks that the keep-out's routing blockages on M1 to M5 and V1 to V5 are present, and
+   creates any that are missing.
+#. It creates the new cells and nets, moves the changed inputs and removes the replaced gates.
+#. It places each new cell on the nearest row span, next to the cells it connects to, that holds
+   only filler and decap cells. It removes those cells, and moves no other cell.
+#. It makes each new flip-flop a scan flip-flop. The flip-flop takes the clock branch and scan
+   enable of the nearest released flip-flop on the same clock, and goes into that flip-flop's scan
+   chain just ahead of it.
+#. It routes the touched nets incrementally, globally and then in detail, after filling the gaps
+   again.
+
+The released timing ECO stage then extracts the routed design and repairs what misses its margins,
+and the released final steps write the DEF, netlist, parasitics and GDS.
+
+
 Verification
 ------------
 
