@@ -19,9 +19,12 @@ include tests/reset/reset.mk
 include tests/formal/formal.mk
 include tests/scan/scan.mk
 include scripts/targets.mk
+include eco/eco1.mk
 
-# Each level has its own configuration: make signoff FLOW_VARIANT=compact signs off the compact derivative
-SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+# Each level has its own configuration: make signoff FLOW_VARIANT=compact signs off the compact derivative,
+# and ECO=eco1 the functional ECO on either level
+ECO ?=
+SIGNOFF_CONFIG = signoff/$(LEVEL)$(if $(ECO),_$(ECO)).toml
 SIGNOFF_THREADS ?= 8
 
 .PHONY: all test unit model-test bench-signoff early compact-early floorplan-check equivalence signoff clean
@@ -29,8 +32,8 @@ SIGNOFF_THREADS ?= 8
 all: place
 
 # Continuous integration: every check of the README's test command, with the compact derivative placed
-# and its constraints checked early
-test: unit model-test bench-signoff place early equivalence compact-early
+# and its constraints checked early, and the functional ECO's patched sources checked
+test: unit model-test bench-signoff place early equivalence compact-early eco1-bench
 	@echo "test: all steps passed"
 
 unit: top-unit top-smoke queue-unit alloc-unit datapath-unit reset-check
@@ -58,6 +61,6 @@ clean:
 # written by a run of its own (SIGNOFF_FLAGS=--record).
 SIGNOFF_FLAGS ?=
 
-signoff: finish
+signoff: $(if $(ECO),$(ECO)-finish,finish)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) targets
+	$(MAKE) $(if $(ECO),$(ECO)-targets,targets)

@@ -165,9 +165,11 @@ def box_of(master, x, y, orient):
     return pya.Box(x, y, x + width, y + height)
 
 
-# Split the components into macros and standard cells
+# Split the components into macros and standard cells, and pick out the marked cells
+marked_pattern = re.compile(globals()["highlight"]) if globals().get("highlight") else None
 macros = []
 cells = []
+marked = []
 missing = set()
 for instance, master, location in plan["components"]:
     if location is None:
@@ -179,6 +181,10 @@ for instance, master, location in plan["components"]:
         macros.append((instance, master, box_of(master, *location)))
     elif not re.match(r"(FILLER|DECAP|TAPCELL)", master):
         cells.append(box_of(master, *location))
+        if marked_pattern and marked_pattern.search(instance):
+            marked.append(box_of(master, *location))
+if marked_pattern and not marked:
+    fail(f"no cell matches {marked_pattern.pattern}")
 signal_pins = [(name, location) for name, use, location in plan["pins"]
                if use not in ("POWER", "GROUND") and location is not None]
 progress(f"die {die_width / units:.3f} x {die_height / units:.3f} um, {len(macros)} macros, "
@@ -216,6 +222,7 @@ die_layer = add_layer("die", 0xFFFFFF, 0x333333, 1, 2)
 keepout_layer = add_layer("keep-out", 0xC0392B, 0xC0392B, 5, 2)
 macro_layer = add_layer("macro", 0xA9C4DE, 0x1F4E79, 0, 2)
 pin_layers = {group: add_layer(f"pins {group}", color, color) for group, color in pin_colors.items()}
+marked_layer = add_layer("marked cells", 0xD62728, 0xD62728, 0, 1)
 backing_layer = add_layer("label backing", 0xFFFFFF, 0xFFFFFF)
 label_layer = add_layer("label", 0x202020, 0x202020)
 
@@ -258,6 +265,12 @@ for row in range(rows):
         left, bottom = die_left + column * bin_size, die_bottom + row * bin_size
         right, top_edge = min(left + bin_size, die_right), min(bottom + bin_size, die_top)
         density_layers[level].insert(pya.Box(left, bottom, right, top_edge))
+
+# Draw the marked cells a little larger than they are, so that each one shows
+for box in marked:
+    marked_layer.insert(box.enlarged(round(0.5 * units), round(0.5 * units)))
+if marked:
+    progress(f"{len(marked)} marked cells")
 
 # Draw the die outline and the keep-out
 die_layer.insert(pya.Path([pya.Point(die_left, die_bottom), pya.Point(die_left, die_top), pya.Point(die_right, die_top),
@@ -326,6 +339,8 @@ legend_top = die_bottom - mark_length - margin
 y = legend_top - swatch
 pin_entries = [(group, pin_layers[group]) for group in pin_colors if group in groups_found]
 plan_entries = [("SRAM macro", macro_layer), ("keep-out", keepout_layer), ("standard-cell density", density_layers[2])]
+if marked:
+    plan_entries.append((globals().get("highlight_label", "marked cells"), marked_layer))
 for entries in ([("pins:", None)] + pin_entries, plan_entries):
     x = die_left
     for name, layer in entries:

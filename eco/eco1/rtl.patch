@@ -31,11 +31,22 @@ diff -ruN a/rtl/ecm_allocator.sv b/rtl/ecm_allocator.sv
  
    assign mask_port = walking_q ? slot_port[walk_index_q] : load_port;
    assign mask_rate = walking_q ? slot_rate[walk_index_q] : load_rate;
-@@ -334,13 +337,18 @@
+@@ -334,13 +337,29 @@
    end
  
    assign walk_others = live_link_up_q & ~slot_src_onehot[walk_index_q];
-+  assign walk_bad_destination = |(new_port_mask & slot_src_onehot[walk_index_q]);
++
++  // Compare each slot's port with its source's port in parallel and select the walked slot's
++  // result, because the walk's own in-port vector arrives too late for one more gate level
++  logic [SLOTS-1:0] slot_loopback;
++
++  always_comb begin
++    for (int slot = 0; slot < SLOTS; slot++) begin
++      slot_loopback[slot] = (live_port_q[slot_src[slot]] == slot_port[slot]);
++    end
++  end
++
++  assign walk_bad_destination = slot_loopback[walk_index_q];
    assign walk_no_destination = ~|(new_port_mask & walk_others);
    assign walk_bad_rate = ~|(new_serve_mask & walk_others);
  
@@ -51,7 +62,7 @@ diff -ruN a/rtl/ecm_allocator.sv b/rtl/ecm_allocator.sv
  
    // Load one OPEN into the lowest free slot in the first cycle of a pass
  
-@@ -611,20 +619,21 @@
+@@ -611,20 +630,21 @@
      end
    end
  
