@@ -31,22 +31,27 @@ diff -ruN a/rtl/ecm_allocator.sv b/rtl/ecm_allocator.sv
  
    assign mask_port = walking_q ? slot_port[walk_index_q] : load_port;
    assign mask_rate = walking_q ? slot_rate[walk_index_q] : load_rate;
-@@ -334,13 +337,29 @@
+@@ -334,13 +337,34 @@
    end
  
    assign walk_others = live_link_up_q & ~slot_src_onehot[walk_index_q];
 +
-+  // Compare each slot's port with its source's port in parallel and select the walked slot's
-+  // result, because the walk's own in-port vector arrives too late for one more gate level
-+  logic [SLOTS-1:0] slot_loopback;
++  // Check the next slot of the walk a cycle ahead and register the result, because the walk's own
++  // in-port vector arrives too late for one more gate level. The walk starts in the cycle after
++  // the update is applied, so the first slot is checked against the bank being applied. Loads
++  // and updates wait while the walk runs, so the slot and the configuration stay as checked.
++  logic [SLOT_W-1:0] loopback_index;
++  logic [15:0][3:0] loopback_ports;
++  logic walk_loopback_q;
 +
-+  always_comb begin
-+    for (int slot = 0; slot < SLOTS; slot++) begin
-+      slot_loopback[slot] = (live_port_q[slot_src[slot]] == slot_port[slot]);
-+    end
++  assign loopback_index = walking_q ? walk_index_q + 1'b1 : '0;
++  assign loopback_ports = apply_now ? cfg_port : live_port_q;
++
++  always_ff @(posedge clk) begin
++    walk_loopback_q <= (loopback_ports[slot_src[loopback_index]] == slot_port[loopback_index]);
 +  end
 +
-+  assign walk_bad_destination = slot_loopback[walk_index_q];
++  assign walk_bad_destination = walk_loopback_q;
    assign walk_no_destination = ~|(new_port_mask & walk_others);
    assign walk_bad_rate = ~|(new_serve_mask & walk_others);
  
@@ -62,7 +67,7 @@ diff -ruN a/rtl/ecm_allocator.sv b/rtl/ecm_allocator.sv
  
    // Load one OPEN into the lowest free slot in the first cycle of a pass
  
-@@ -611,20 +630,21 @@
+@@ -611,20 +635,21 @@
      end
    end
  
