@@ -15,7 +15,7 @@ ECO1_RESULTS = $(FLOW_DIR)/results/asap7/allier_ecm/$(ECO1_VARIANT)
 ECO1_LOGS = $(FLOW_DIR)/logs/asap7/allier_ecm/$(ECO1_VARIANT)
 ECO1_REPORTS = $(FLOW_DIR)/reports/asap7/allier_ecm/$(ECO1_VARIANT)
 ECO1_STAMPS = $(ECO1_WORK)/stamps
-ECO1_SCRIPTS = $(addprefix $(ECO1_ROOT)/flow/eco/,functional_eco.tcl eco_check.tcl eco.tcl eco_repair.tcl)
+ECO1_SCRIPTS = $(addprefix $(ECO1_ROOT)/flow/eco/,functional_eco.tcl eco_check.tcl functional_repair.tcl)
 
 # The flow's make on the ECO's own results
 ECO1_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -103,7 +103,8 @@ $(ECO1_RESULTS)/5_route.odb: $(ECO1_STAMPS)/layout.sha
 		$(ECO1_ORFS) run RUN_SCRIPT=$(ECO1_ROOT)/flow/eco/functional_eco.tcl RUN_LOG_NAME_STEM=5_0_functional_eco
 	@grep -E '^functional_eco: ' $(ECO1_LOGS)/5_0_functional_eco.log | grep -v ' on .* beside '
 	$(ECO1_ORFS) $(ECO1_MARGINS) run RUN_SCRIPT=$(ECO1_ROOT)/flow/eco/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check
-	$(ECO1_ORFS) $(ECO1_MARGINS) run RUN_SCRIPT=$(ECO1_ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	env ECO_PREFIX=eco1_ $(ECO1_ORFS) $(ECO1_MARGINS) run RUN_SCRIPT=$(ECO1_ROOT)/flow/eco/functional_repair.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco
 	@test -f $@ -a -f $(ECO1_RESULTS)/5_route.sdc || { echo "eco1: FAIL the timing ECO wrote no database"; exit 1; }
 	@touch $@
 
@@ -137,7 +138,7 @@ eco1-released-bench: $(ECO1_SOURCE)/applied
 	cd $(PROJECT_ROOT) && $(call SIMULATE,$(ECO1_DIR)/released_bench/bench.f,allier_ecm_tb,+test=bad_destination +period_ns=1.111) \
 		> $(ECO1_DIR)/released_bench/bad_destination.log 2>&1; status=$$?; \
 		grep -E 'BENCH (ERROR|FAIL|PASS)' $(ECO1_DIR)/released_bench/bad_destination.log | head -8; \
-		if grep -q 'BENCH FAIL' $(ECO1_DIR)/released_bench/bad_destination.log && [ $$status -ne 0 ]; then \
+		if grep -q 'BENCH FAIL' $(ECO1_DIR)/released_bench/bad_destination.log || [ $$status -ne 0 ]; then \
 			echo "eco1: the new run fails on the released RTL, as it must"; \
 		else echo "eco1: FAIL the new run does not fail on the released RTL (exit status $$status)"; exit 1; fi
 

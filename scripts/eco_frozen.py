@@ -3,9 +3,10 @@
 
 """Write the [frozen] exceptions of an ECO's sign-off configuration.
 
-The exceptions are the released gates that the patch removes (its "remove" records) and the filler and
-decap cells that the layout script removed under the new cells (its record's "fill_removed" lines). The
-configuration's except line is replaced, and nothing else in it changes.
+The exceptions are the released gates that the patch removes (its "remove" records). The filler and decap
+cells that the layout script removed under the new cells (its record's "fill_removed" lines) are counted
+and printed, but not listed, because the frozen placement check leaves fill out and fails on an exception
+that matches no change. The configuration's except line is replaced, and nothing else in it changes.
 """
 
 import argparse
@@ -42,11 +43,12 @@ def main():
     match = re.compile(r"^except = \[[^\]]*\]$", re.M).search(text, start)
     if not match:
         sys.exit(f"eco_frozen: FAIL the [frozen] table of {arguments.toml} has no except line")
-    quoted = ", ".join('"' + name.replace("\\", "\\\\") + '"' for name in names + fills)
+    quoted = ", ".join('"' + name.replace("\\", "\\\\") + '"' for name in names)
     text = text[:match.start()] + f"except = [{quoted}]" + text[match.end():]
     with open(arguments.toml, "w") as handle:
         handle.write(text)
-    print(f"eco_frozen: {len(names)} removed gates and {len(fills)} filler and decap cells in {arguments.toml}")
+    print(f"eco_frozen: {len(names)} removed gates listed in {arguments.toml}; "
+          f"{len(fills)} filler and decap cells removed under new cells, not listed")
 
 
 if __name__ == "__main__":

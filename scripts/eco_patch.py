@@ -425,7 +425,21 @@ class Design:
                 if indegree[user] == 0:
                     ready.append(user)
         if len(order) != len(pending):
-            raise RuntimeError(f"{self.label}: combinational loop through {len(pending) - len(order)} gates")
+            # Walk back from a gate of the loop until a gate repeats, and name the loop
+            left = {name for name, count in indegree.items() if count > 0}
+            name = min(left)
+            path = []
+            while name not in path:
+                path.append(name)
+                for pin in pending[name].inputs:
+                    net = self.pins(name).get(pin)
+                    source = self.driver.get(self.resolve(net)) if net else None
+                    if source and source[0] in left:
+                        name = source[0]
+                        break
+            loop = path[path.index(name):]
+            raise RuntimeError(f"{self.label}: combinational loop through {len(pending) - len(order)} gates, "
+                               f"such as {' <- '.join(loop[:12])}")
         return order
 
 
@@ -435,9 +449,19 @@ class FreeValues:
         self.cache = {}
 
     def value(self, key):
+        """Random values in four quarters: half ones, one in eight, seven in eight, and half again,
+        so that wide ANDs and ORs also meet their rare values."""
         if key not in self.cache:
             generator = random.Random(f"{self.seed}:{key}")
-            self.cache[key] = generator.getrandbits(PATTERNS)
+            quarter = PATTERNS // 4
+            words = [generator.getrandbits(quarter) for _ in range(7)]
+            mask = (1 << quarter) - 1
+            parts = [words[0], words[1] & words[2] & words[3], (words[4] | words[5] | words[6]) & mask,
+                     generator.getrandbits(quarter)]
+            value = 0
+            for index, part in enumerate(parts):
+                value |= part << (index * quarter)
+            self.cache[key] = value
         return self.cache[key]
 
 
@@ -555,11 +579,9 @@ class Patch:
                 continue
             output = self.fresh("net")
             self.nets.append(output)
-            self.built[self.synthesized.resolve(other_net)] = output
             self.connections.append((instance, other, output))
             pins[other] = output
             self.routed.driver[output] = (instance, other)
-            self.set_value(output, self.synthesized.values[self.synthesized.resolve(other_net)])
         level = 0
         for input_pin in cell.inputs:
             input_net = self.synthesized.pins(name).get(input_pin)
@@ -570,8 +592,12 @@ class Patch:
             pins[input_pin] = routed_net
             self.routed.loads[routed_net].append((instance, input_pin))
             level = max(level, self.routed.levels.get(routed_net, 0))
+        # Offer the outputs as twins only now, so that no input of the cell can take its own output
         for other in cell.outputs:
             if other in pins:
+                other_net = self.synthesized.resolve(self.synthesized.pins(name)[other])
+                self.built[other_net] = pins[other]
+                self.set_value(pins[other], self.synthesized.values[other_net])
                 self.routed.levels[pins[other]] = level + 1
         self.enter(instance, cell, pins)
         self.routed.netlist.instances[instance] = (master, pins)
@@ -689,6 +715,26 @@ class Patch:
             for (name, pin), net in saved.items():
                 self.routed.pins(name)[pin] = net
             del self.routed.loads[fake]
+
+    def depends_on(self, net, instances):
+        """Whether any of the instances lies in the fan-in of a routed net."""
+        seen = set()
+        stack = [net]
+        while stack:
+            item = stack.pop()
+            if item in seen:
+                continue
+            seen.add(item)
+            source = self.routed.driver.get(item)
+            if not source or source[0] not in self.routed.gates:
+                continue
+            if source[0] in instances:
+                return True
+            pins = self.routed.pins(source[0])
+            for pin in self.routed.gates[source[0]].inputs:
+                if pins.get(pin):
+                    stack.append(self.routed.resolve(pins[pin]))
+        return False
 
     def join(self, old_net, new_net, form):
         """A gate that joins the old net and a built net, in one of FORMS."""
@@ -904,6 +950,7 @@ def main():
     # Replace the routed net whose loads then all meet their targets, as far upstream as one is found
     open_points = set(changed)
     substitutions = 0
+    excluded = set()
     while open_points:
         point = max(open_points, key=lambda item: (item[0], item[1]))
         routed_net = routed.resolve(routed.pins(point[0])[point[1]])
@@ -939,6 +986,8 @@ def main():
                     if value in tried or (value ^ old_value) & sensitive != wrong & sensitive:
                         continue
                     tried.add(value)
+                    if (old_net, new_net, form) in excluded:
+                        continue
                     trials += 1
                     fixed, broken, gained = patch.trial(old_net, value)
                     if broken or gained <= 0:
@@ -972,6 +1021,12 @@ def main():
         cells_before = len(patch.cells)
         loads = list(routed.loads.get(old_net, ()))
         built = patch.build(new_net, places.get(point[0]))
+
+        # A new net that already depends on a load of the old one would close a loop
+        if patch.depends_on(built, set(name for name, _ in loads)):
+            excluded.add((old_net, new_net, form))
+            print(f"eco_patch: net {old_net} not replaced, the new logic depends on its loads", flush=True)
+            continue
         if form != "same":
             built = patch.join(old_net, built, form)
         grown = max(0, routed.levels.get(built, 0) - routed.levels.get(old_net, 0))
@@ -1020,6 +1075,24 @@ def main():
             routed.loads[net] = [load for load in routed.loads.get(net, []) if load[0] != name]
             if net in routed.driver:
                 candidates.add(routed.driver[net][0])
+
+    # Drop new cells that nothing reads, left by replacements that would have closed a loop
+    while True:
+        read = set(net for name, (master, pins) in routed.netlist.instances.items()
+                   for pin, net in pins.items() if net and pin in cells.get(master, Cell("")).inputs)
+        read |= set(net for _, _, _, net in patch.moves) | set(routed.resolve(port) for port in routed.netlist.outputs)
+        read |= set(net for instance, pin, net in patch.connections if instance in new_flops)
+        unused = [(instance, master, origin) for instance, master, origin in patch.cells
+                  if not any(net in read for pin, net in routed.pins(instance).items()
+                             if pin in cells[master].outputs)]
+        if not unused:
+            break
+        for instance, master, origin in unused:
+            patch.cells.remove((instance, master, origin))
+            del routed.netlist.instances[instance]
+            patch.connections = [c for c in patch.connections if c[0] != instance]
+        print(f"eco_patch: {len(unused)} unused new cells dropped", flush=True)
+    patch.nets = [net for net in patch.nets if any(c[2] == net for c in patch.connections)]
 
     # Simulate the patched netlist again from scratch, and check every point and new register
     flop_pins = defaultdict(dict)

@@ -186,7 +186,8 @@ proc free_span {index x width} {
         return ""
     }
     set here [expr {[dict exists $occupants $index] ? [dict get $occupants $index] : {}}]
-    foreach step {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16 24 -24 32 -32 48 -48 64 -64 96 -96 128 -128} {
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16 24 -24 32 -32 48 -48 64 -64 96 -96 128 -128
+                  192 -192 256 -256 384 -384 512 -512} {
         foreach segment [dict get $levels $y] {
             lassign $segment row_min row_max orient
             set base [expr {$row_min + (($x - $row_min) / $site_width) * $site_width}]
@@ -259,15 +260,25 @@ while {[llength $waiting] > 0} {
         set width [[$inst getMaster] getWidth]
         set home [expr {max(0, min($row_count - 1, ($y - $row_lowest) / $row_height))}]
         set placed ""
-        foreach offset {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 16 -16 20 -20} {
-            set index [expr {$home + $offset}]
-            if {$index < 0 || $index >= $row_count} {
-                continue
-            }
-            set span [free_span $index [expr {$x - $width / 2}] $width]
-            if {$span ne ""} {
-                set placed [list $index {*}$span]
+        set best_distance 0
+        for {set distance 0} {$distance <= 40} {incr distance} {
+            if {$placed ne "" && $distance * $row_height > $best_distance} {
                 break
+            }
+            foreach offset [lsort -unique [list $distance [expr {-$distance}]]] {
+                set index [expr {$home + $offset}]
+                if {$index < 0 || $index >= $row_count} {
+                    continue
+                }
+                set span [free_span $index [expr {$x - $width / 2}] $width]
+                if {$span eq ""} {
+                    continue
+                }
+                set cost [expr {abs([lindex $span 0] + $width / 2 - $x) + abs([lindex $span 3] - $y)}]
+                if {$placed eq "" || $cost < $best_distance} {
+                    set placed [list $index {*}$span]
+                    set best_distance $cost
+                }
             }
         }
         if {$placed eq ""} {
@@ -395,6 +406,16 @@ puts "functional_eco: $rerouted nets to route again"
 filler_placement -prefix ${prefix}FILLER_ $::env(FILL_CELLS)
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_0_functional_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Route again where violations are left, because the router's search starts afresh around them
+set report $::env(REPORTS_DIR)/5_0_functional_eco_drc.rpt
+for {set round 1} {$round <= 2 && [file size $report] > 0} {incr round} {
+    puts "functional_eco: violations left after routing, routing again ($round)"
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+}
+if {[file size $report] > 0} {
+    error "functional_eco: the router left violations, see $report"
+}
 global_connect
 check_placement
 
