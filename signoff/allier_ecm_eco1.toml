@@ -15,7 +15,7 @@ gds = "build/flow/results/asap7/allier_ecm/base_eco1/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/allier_ecm/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
+except = ["u_allocator._17018_", "u_allocator.u_response_fifo._1432_", "u_allocator._18399_", "u_allocator._16527_", "u_allocator._18412_", "u_allocator._17822_", "u_allocator._16584_", "u_allocator._17782_", "u_allocator._16694_", "u_allocator.u_response_fifo._1278_", "u_allocator._17842_", "u_allocator.u_response_fifo._1656_", "u_allocator._17804_", "u_allocator.u_response_fifo._1528_", "u_allocator._17853_", "u_allocator.u_response_fifo._1448_", "u_allocator._16452_", "u_allocator._18407_", "u_allocator._16682_", "u_allocator._16626_", "u_allocator._16454_", "u_allocator._17779_", "u_allocator._18398_", "u_allocator._18442_", "u_allocator._18441_", "u_allocator._16619_", "u_allocator._17797_", "remap8310", "u_allocator._17777_", "u_open_queue._08543_", "u_allocator._17826_", "u_allocator._17861_", "u_allocator.u_response_fifo._1608_", "u_allocator.u_response_fifo._1496_", "rebuffer4324", "u_allocator._18435_", "u_allocator._18401_", "u_allocator.u_response_fifo._1480_", "u_allocator._16434_", "u_allocator._16597_", "u_allocator.u_response_fifo._1592_", "u_allocator._18397_", "u_allocator._17860_", "u_allocator._18443_", "u_allocator.u_response_fifo._1512_", "u_allocator._17794_", "u_allocator._16676_", "u_allocator._16478_", "u_allocator._16457_", "u_allocator._17848_", "u_allocator.u_response_fifo._1464_", "u_allocator._17846_", "u_allocator._16438_", "u_allocator._18396_", "u_allocator._18395_", "u_allocator._16669_", "u_allocator._17770_", "u_allocator.u_response_fifo._1560_", "u_allocator._16428_", "u_allocator._12546_", "remap8347", "u_allocator.u_response_fifo._1640_", "u_allocator._17811_", "u_allocator._17832_", "u_allocator.u_response_fifo._1624_", "u_allocator._17841_", "u_allocator._17625_", "u_allocator._17838_", "u_open_queue._08533_", "remap13893", "u_allocator._16637_", "u_allocator.u_response_fifo._1576_", "u_allocator._18400_", "u_allocator._16420_", "u_allocator._18404_", "u_allocator._16574_", "u_allocator._18408_", "u_allocator.u_response_fifo._1544_", "u_allocator._16662_", "u_allocator._17776_", "u_allocator._17781_", "u_allocator._17780_", "u_allocator._17614_", "u_allocator._17785_", "u_allocator._17859_", "u_allocator._17818_", "u_allocator._17773_", "u_allocator._17793_", "u_allocator._17624_", "u_allocator._17778_", "u_allocator._17845_", "u_allocator._17792_", "u_allocator._17791_", "u_allocator._17839_", "u_allocator._17623_", "u_allocator._17622_", "u_allocator._16427_", "u_allocator._17817_", "rebuffer1380", "u_allocator._17621_", "u_allocator._17840_", "u_allocator._17613_", "u_allocator._17790_", "u_allocator._17816_", "u_allocator._17775_", "u_allocator._17844_", "u_allocator._17149_", "u_allocator._16661_", "u_allocator._17620_"]
 reason = "the functional ECO removes the released gates whose function the patch replaces, and the filler and decap cells under each new cell, whose gaps are filled again with new filler cells"
 
 # Seven-metal platform, derived at build time from the installed one
