@@ -228,3 +228,68 @@ carries the fixes.
        density of 0.65
      - the floorplan check on the placed DEF (62% target, 64.2% placed, run 14) and on the final
        DEF (run 15)
+
+Review of functional ECO 1
+--------------------------
+
+The plan of functional ECO 1 (bad destination) was read against the hand-off sheet, the plan and
+the released interface specification and specification by a reader who had no part in it. One
+major and three minor faults were found, each with a failing case, and the plan was fixed before
+the ECO was written. *allier-ecm specification*, section Functional ECO 1, carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - The start is each level's final database, in which filler and decap cells take the third
+       of the core that the logic leaves (about 7,600 um2 on the compact level). The new cells
+       find no free site, fillers removed to make room are start cells that the frozen placement
+       check reports as removed, the final fill adds new instances, and the final database lacks
+       the keep-out's routing blockages, so nothing keeps the incremental router off M1 to M5
+       there.
+     - major
+     - the layout script removes only the filler and decap cells under each new cell's
+       footprint, found by their masters, and fills the gaps again at the end; the frozen table
+       lists them as one exception with that reason; the ECO's targets count functional cells
+       only; the script checks the keep-out's routing blockages and recreates any that are
+       missing before it routes
+     - frozen placement in the recorded sign-off of each ECO level, and the floorplan check on
+       the ECO's final DEF, keep-out wiring included (run 18)
+   * - E-2
+     - Port 5 is phys 6 and 7, both connected; phy 2 is in port 1. B (source 9, port 5) ranks
+       first and A (source 2, port 5) third. An update sets ``PORT`` of phy 2 to 5. Phy 2 is an
+       idle, live pending source of port 5, so a starved B claims it: A gets a retry, not the
+       bad destination that the plan predicted, and the planned run never meets the case.
+     - minor
+     - the claim wins and the moved OPEN is answered with a retry; a row of the interface's
+       order table. In this design the window's walk ends before the next pass, so the case
+       arises for a queued OPEN, whose recheck runs while passes go on
+     - case (e) of the testbench run ``bad_destination``, and the reference model's test of the
+       claim
+   * - E-3
+     - Applied at an update, the order starts with the pending-source check, which every
+       pending OPEN meets, since its own OPEN is the pending one. The released Resets row gives a
+       reject for no destination after an ``apb`` reset, where the arrival checks (and the
+       design) give a retry, since every source link is then down.
+     - minor
+     - at an update the order starts at the link check; the pending-source check belongs to
+       arrival alone; the Resets row gives a retry, in every release
+     - the ``reset_apb`` run, which checks the code of every answer, and cases (c) to (e) of the
+       run ``bad_destination``, which move a live source
+   * - E-4
+     - Selecting each slot's source ``PORT`` out of 16 and comparing it takes about 30 gates a
+       slot, about 240 for eight slots, so with the queue's check, the FIFO bits and the encoding
+       at least about 320 gates against the plan's 100 to 200.
+     - minor
+     - the size is estimated from the form chosen. The queue's checker takes the decoded
+       source's bit of its in-port vector. The allocator first did the same in its walk; that
+       form put the check behind the walk's source select and in-port compare, and the first
+       layouts missed setup by about 400 ps at SS, so each slot now compares its source's port in
+       parallel (the form that this finding sized)
+     - the ECO's cell counts in the records of runs 17 and 18 against the estimate

@@ -168,7 +168,8 @@ least 4 cycles of its clock. You can assert either one alone.
        from software. ``open_ready`` rises once they are applied.
    * - ``presetn``
      - Returns every register to its reset value, with every link down. Every connection breaks
-       and every pending OPEN is rejected, so software must write the configuration again.
+       and every pending OPEN is answered with a retry reject, because every source link is then
+       down, so software must write the configuration again.
 
 The effects at each port are listed in *allier-ecm interface*, section Resets.
 
@@ -446,3 +447,26 @@ stands midway between a VDD and a VSS column, so a bump plan of the chip that sh
 by about a quarter pitch in x puts one net's column back over each block and the other's half a
 pitch away. That case was not analysed, so state any other offset before the chip's bumps are
 fixed. The record of run 15 under runs/ gives the measured drop.
+
+Functional ECO 1 (release 1.2)
+------------------------------
+
+Release 1.2 is functional ECO 1 on both released layouts: ``allier_ecm_eco1`` from release 1.0 and
+``allier_ecm_compact_eco1`` from release 1.1. It adds result code 4, a reject for a bad
+destination, to the response bus. The block answers with it an OPEN whose source phy's ``PORT``
+equals the OPEN's destination port, at arrival and after a configuration update that moves a
+pending OPEN's source into its destination port (*allier-ecm interface*, Arrival checks).
+
+On code 4 the function block must answer the OPEN on the source phy with OPEN_REJECT (BAD
+DESTINATION). The OPEN is not pending any more, as after any other reject, and a retry of the same
+OPEN gets the same answer until the routing or the port map changes. Codes 0 to 3 keep their
+meaning. A function block that reads only bits 1:0 of the result would take code 4 for an accept,
+so decode all four bits of bits 3:0.
+
+Each ECO level has the module name, ports, pins and pin order, outline, keep-out, layers, clocks,
+modes and timing budgets of its released level, and the same bump plan and IR share. It has nine
+flip-flops more, each a scan flip-flop in one of the core chains 0 to 6, so some core chains are
+longer by one to three flip-flops than in the released level. Take the chain order and lengths
+from the ECO level's own final netlist and its ``allier_ecm_scan_chains.txt``. ``make
+eco1-handoff`` (with ``FLOW_VARIANT=compact`` for the compact level) writes its views, with the same
+file names, to ``build/handoff_eco1`` and ``build/handoff_compact_eco1``.

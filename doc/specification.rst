@@ -795,25 +795,37 @@ code 4 ahead of the no-destination and rate checks. The arrival's pending-source
 stay in front of it, and the recheck keeps the link check in front.
 
 The allocator checks its window after an update in a walk, one slot a cycle, and no pass runs
-until the walk has ended. The walk already builds the in-port vector of the walked slot's port
-under the new configuration and selects the slot's decoded source from it for the link check. The
-new check ANDs the two, so one check serves every slot, and a slot that fails it is answered with
-code 4 in the walk. Because the walk ends before the next pass, a window slot whose source has
-moved into its port never takes part in a pass, and no extra gating of the pass's rows is needed.
-A queued OPEN is rechecked while passes go on, and its source phy stays a pending source until
-then, so a claim can take it first (*allier-ecm design review*, E-2). The claim wins and the OPEN
-is answered with a retry.
+until the walk has ended. The walk builds the in-port vector of the walked slot's port under the
+new configuration for its no-destination check, and the first form of the ECO took the decoded
+source's bit of that vector. That vector arrives late in the cycle, and the first layouts missed
+setup by about 400 ps at SS behind it (run 17). The walk therefore checks the next slot a cycle
+ahead: it selects the next slot's source and port, looks up the source's ``PORT`` and compares,
+and registers the result for the walk's next cycle. The first slot is checked in the cycle in
+which the update is applied, against the bank being applied, because the walk starts in the cycle
+after. No slot is loaded and no update is applied while the walk runs, so the slot and the
+configuration stay as they were checked. A slot that fails the check is answered with code 4 in
+the walk.
+
+Because the walk ends before the next pass, a window slot whose source has moved into its port
+never takes part in a pass, and no extra gating of the pass's rows is needed. A queued OPEN is
+rechecked while passes go on, and its source phy stays a pending source until then, so a claim can
+take it first (*allier-ecm design review*, E-2). The claim wins and the OPEN is answered with a
+retry.
 
 The result needs a third bit where the allocator holds its answer codes. The released netlist
 keeps registers whose value is constant, so the queue's decision and reject registers and the
 response FIFO's 16 words and output register already have a flip-flop for bit 2, with its input
-held at 0. Only the eight answer codes of the window (``RANK_SLOTS`` of 8) gain a flip-flop.
+held at 0. Only the eight answer codes of the window (``RANK_SLOTS`` of 8) gain a flip-flop, and
+the walk's registered check a ninth.
 
 Size estimate
 ~~~~~~~~~~~~~
 
-The estimate counts functional cells (gates and flip-flops) of the patch, from the form above,
-and leaves out the buffers that timing repair adds.
+The estimate counts functional cells (gates and flip-flops) of the patch, from the first form,
+in which the walk took the source's bit of its own in-port vector, and leaves out the buffers that
+timing repair adds. The targets below were derived from it before the patch was written, and stay.
+The walk's registered check of the final form adds a select of the next slot's source and port, a
+16-to-1 lookup of a 4-bit ``PORT`` and a compare, about 60 to 90 gates and one flip-flop more.
 
 .. list-table::
    :header-rows: 1
@@ -888,13 +900,13 @@ Frozen layout
 
 Each ECO level's sign-off configuration includes its level's limits unchanged and keeps, against
 the released final DEF, the ports, the pin shapes and their order on each edge, the die and core
-outline and the placement of every start cell. Two kinds of start cell are exceptions, and
-``scripts/eco_frozen.py`` lists them by name from the patch and the layout's record:
-
-* the released gates that the patch removes, because their function is replaced;
-* the filler and decap cells that the ECO removes under each new cell, because the final database is
-  filled (about a third of each core is filler and decap) and a new cell needs their sites. The
-  gaps left beside a new cell are filled again with new filler cells.
+outline and the placement of every start cell. The released gates that the patch removes are
+exceptions, because their function is replaced, and ``scripts/eco_frozen.py`` lists them by name
+from the patch. The ECO also removes the filler and decap cells under each new cell, because the
+final database is filled (about a third of each core is filler and decap) and a new cell needs
+their sites, and fills the gaps again with new filler cells. The frozen check leaves fill out of
+its placement item and fails on an exception that matches no change, so these cells are counted
+in the ECO's record and not listed.
 
 The netlist, the logic and the clock tree are not kept, because a functional change and eight new
 flip-flops change all three. The equivalence check proves the final netlist equal to the netlist
@@ -926,8 +938,11 @@ for both levels:
 #. It routes the touched nets incrementally, globally and then in detail, after filling the gaps
    again.
 
-The released timing ECO stage then extracts the routed design and repairs what misses its margins,
-and the released final steps write the DEF, netlist, parasitics and GDS.
+The released timing ECO check then extracts the routed design, and ``flow/eco/functional_repair.tcl``
+repairs setup and then hold. It locks every released cell and keeps each size change within the
+cell's footprint, so that no start cell moves, and aims hold at the 6 ps that chip integration
+needs instead of the flow's 10 ps. The released final steps then write the DEF, netlist,
+parasitics and GDS.
 
 
 Verification
