@@ -867,7 +867,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the released layout, for places")
     parser.add_argument("--synthesized", required=True, help="netlist synthesized from the changed RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--hold", nargs="*", default=["scan_en=0", "test_mode=0"], help="ports held in the functional mode")
+    # Hold only what the equivalence check holds. With test_mode held too, a reset synchronizer's output
+    # and the reset that it selects look alike, and the patch may take one for the other.
+    parser.add_argument("--hold", nargs="*", default=["scan_en=0"], help="ports held in the functional mode")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--seed", default="1")
     parser.add_argument("--depth", type=int, default=8, help="levels searched behind a changed point")
@@ -881,7 +883,7 @@ def main():
     routed = Design(Netlist(arguments.routed), cells, "routed")
     synthesized = Design(Netlist(arguments.synthesized), cells, "synthesized")
     for design in (routed, synthesized):
-        unknown = sorted(m for m in design.unknown if not m.startswith(("fakeram", "fakeregfile")))
+        unknown = sorted(m for m in design.unknown if not m.startswith(("fakeram", "fakeregfile", "FILLER", "DECAP", "TAPCELL")))
         if unknown:
             sys.exit(f"eco_patch: FAIL the {design.label} netlist uses cells without Liberty: {unknown[:5]}")
     mask = (1 << PATTERNS) - 1
