@@ -56,13 +56,26 @@ Sign-off (``build/signoff/allier_ecm_eco1/report.json``):
          routing, drc, lvs, corners, parasitics, electrical, size, lock
 
 The two registers are the cause of the testbench's failures on the final netlist: it passes on
-the synthesized netlist. The patch script chose released nets as stand-ins for synthesized ones
-by their values on 8,192 random patterns, and accepted its own result on the same kind of patterns.
-Two of those stand-ins differ from the synthesized function only on input combinations that the
-patterns never met. The patterns were drawn at one density, so a wide AND or OR met its rare value
-in few patterns. The script now draws a quarter of its patterns with one bit in eight set and a
-quarter with seven in eight, and a layout of that patch is being tried (run 19). The script's own
-check cannot prove a patch; the sign-off's ``rtl`` and ``equiv`` checks can.
+the synthesized netlist. The ``equiv`` check, which compares the final netlist with the synthesized
+one register by register, found 57 registers whose next state differs. The patch script chose
+released nets as stand-ins for synthesized ones by their values on 8,192 random patterns, and
+accepted its own result on the same kind of patterns, so it cannot prove a patch. Two causes were
+found after the run:
+
+* The script held ``test_mode`` at 0, where the equivalence check leaves it free. A reset
+  synchronizer's output and the reset that it selects then have the same values, and the patch
+  took one for the other. With ``test_mode`` free, the script's own simulation of the final
+  netlist found 15 register inputs that differ from the synthesized netlist.
+* Its patterns were drawn at one density. The script now draws a quarter of them with one bit in
+  eight set and a quarter with seven in eight.
+
+A trial layout of the base level with both changes (``base_eco1try``, outside the table) meets the
+synthesized netlist on every register input in the script's simulation, but sign-off's ``equiv``
+still finds 99 registers that differ. Among them are 48 registers of the pass (``claim_victims_q``,
+``row_request_q``, ``claimant_q``) that the change does not touch. The stand-ins chosen in the pass's
+wide AND and OR logic agree on every pattern drawn and still differ on rare input combinations. A
+stand-in chosen by simulation must therefore be proved equal before it is used, or the patch must
+copy the synthesized logic back to registers, ports and macro outputs. Neither was done here.
 
 Setup misses by 249 ps. The worst paths run through the slot answers' logic that the patch rebuilt
 at the synthesized netlist's drive strengths, and the repair could only swap cells within their
@@ -77,5 +90,6 @@ Releases 1.0 and 1.1 were rebuilt during the run, after the compact and base res
 cleared by a make call with another thread count, and both final DEFs came out unchanged
 (``b5ff7695...`` and ``587da915...``).
 
-Not run: the hand-off views of the ECO levels, ``make eco1-targets``, and any sign-off of the
-compact ECO level.
+Not run: the hand-off views of the ECO levels, ``make eco1-targets``, any sign-off of the compact
+ECO level, and a full sign-off of the trial layout (only ``equiv`` and ``rtl`` were started on it,
+and ``equiv`` failed).

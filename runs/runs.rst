@@ -6,7 +6,7 @@ SS in the functional mode, hold is the worst hold slack, both from sign-off wher
 and from the flow's own final report otherwise, overflow is global routing's and DRC the
 router's count. Overflow counts the gcell edges short of tracks, not those over the quarter of each
 layer that global routing holds back. The level is ``base`` (``allier_ecm``) or ``compact``
-(``allier_ecm_compact``). A dash means the stage was not reached.
+(``allier_ecm_compact``), and ``ECO 1`` marks a layout of functional ECO 1 on that level. A dash means the stage was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +208,28 @@ layer that global routing holds back. The level is ``base`` (``allier_ecm``) or 
      - 0
      - 0
      - 15,660
+   * - 17
+     - base, ECO 1
+     - ECO 1, attempts a1 to a7
+     - ECO layouts routed; timing before repair
+     - -893 to -403
+     - -
+     - +8.1 (FF)
+     - 0
+     - 0 (a6: 288)
+     - -
+
+   * - 18
+     - base, ECO 1
+     - ECO 1, walk's check registered
+     - full sign-off, failed (rtl, gatesim, slack)
+     - -248.8
+     - -17,150
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 15,668
+
 
 Area is standard cells, taps and macros as placed (runs 3 to 12 and 14 on: cells without fill,
 decap and taps, plus the macros). Hold in runs 1 and 2 is before the clock tree, with ideal clocks; from run
