@@ -27,19 +27,23 @@ ECO ?=
 SIGNOFF_CONFIG = signoff/$(LEVEL)$(if $(ECO),_$(ECO)).toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test unit model-test bench-signoff early compact-early floorplan-check equivalence signoff clean
+.PHONY: all test unit model-test eco-proof-test bench-signoff early compact-early floorplan-check equivalence signoff clean
 
 all: place
 
 # Continuous integration: every check of the README's test command, with the compact derivative placed
 # and its constraints checked early, and the functional ECO's patched sources checked
-test: unit model-test bench-signoff place early equivalence compact-early eco1-bench
+test: unit model-test eco-proof-test bench-signoff place early equivalence compact-early eco1-bench
 	@echo "test: all steps passed"
 
 unit: top-unit top-smoke queue-unit alloc-unit datapath-unit reset-check
 
 model-test:
 	python3 tests/test_model.py
+
+# The ECO patch's simulation and proofs on small netlists, with a bad input that they must refute
+eco-proof-test:
+	python3 tests/eco/test_eco_proof.py
 
 # Sign-off's checks of the sources and the testbench
 bench-signoff:

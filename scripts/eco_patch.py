@@ -12,12 +12,18 @@ back to the nearest nets whose signature the routed netlist already has, so that
 the routed logic wherever it computes the same function. Registers that only the new netlist
 has become new flip-flops. Routed gates that no longer drive anything are removed.
 
-The signatures only propose the patch. The equivalence check of the finished layout against the
-synthesized netlist is what proves it.
+The signatures only propose. A SAT solver proves each routed net before the patch takes it as a
+stand-in for a synthesized one, and at the end proves every point of the patched netlist equal to
+the synthesized netlist, with registers, macro outputs and ports as shared free variables and
+scan_en held at 0, as sign-off's equivalence check does. Points that the simulation saw unchanged
+but the solver refutes give their counterexamples to the simulation as patterns, before the patch
+is searched. A point that still differs at the end is rebuilt from the synthesized gates and proved
+again, and the script fails if any point stays unproved.
 """
 
 import argparse
 import gzip
+import time
 import heapq
 import random
 import re
@@ -26,6 +32,12 @@ from collections import defaultdict
 
 PATTERNS = 8192
 TRUST = 24
+# Conflicts that the solver may spend on one proof; an undecided proof counts as a difference
+CONFLICTS = 20000
+CONFLICTS_AGAIN = 2000000
+# Stand-ins tried for one synthesized net, in order of rank, and counterexamples kept as patterns
+CANDIDATES = 8
+COUNTEREXAMPLES = 1024
 TRIAL_BUDGET = 30000
 LEVEL_SLACK = 1
 
@@ -230,6 +242,16 @@ class Netlist:
             pins = {}
             for pin in re.finditer(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()]*?)\s*\)", body):
                 net = pin.group(2).strip()
+                if net.startswith("{"):
+                    # A bus: its bits, most significant first, each on a pin of its own
+                    if not net.endswith("}"):
+                        raise ValueError(f"cannot read the bus {net[:80]!r}")
+                    bits = re.findall(r"\\\S+|[^,\s{}]+", net[1:-1])
+                    if any("'" in bit and bit not in ("1'b0", "1'h0", "1'b1", "1'h1") for bit in bits):
+                        raise ValueError(f"cannot read a constant of several bits in {net[:80]!r}")
+                    for position, bit in enumerate(bits):
+                        pins[f"{pin.group(1)}[{len(bits) - 1 - position}]"] = self.net_of(bit)
+                    continue
                 pins[pin.group(1)] = self.net_of(net) if net else None
             self.instances[self.name_of(name)] = (master, pins)
 
@@ -294,7 +316,7 @@ class Design:
                 if net is None:
                     continue
                 net = self.resolve(net)
-                if pin in cell.outputs:
+                if pin in cell.outputs or pin.split("[")[0] in cell.bus_outputs:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
@@ -447,6 +469,13 @@ class FreeValues:
     def __init__(self, seed):
         self.seed = seed
         self.cache = {}
+        self.overrides = []
+
+    def use_counterexamples(self, examples):
+        """Put the solver's counterexamples into the first patterns; a free value that a
+        counterexample leaves open keeps its random bit."""
+        self.overrides = examples[:PATTERNS // 8]
+        self.cache = {}
 
     def value(self, key):
         """Random values in four quarters: half ones, one in eight, seven in eight, and half again,
@@ -461,8 +490,224 @@ class FreeValues:
             value = 0
             for index, part in enumerate(parts):
                 value |= part << (index * quarter)
+            for index, example in enumerate(self.overrides):
+                if key in example:
+                    value = value | (1 << index) if example[key] else value & ~(1 << index)
             self.cache[key] = value
         return self.cache[key]
+
+
+# Proofs
+
+def isop(lower, upper, variables, full):
+    """An irredundant sum of products between two truth tables (Minato and Morreale)."""
+    if lower == 0:
+        return [], 0
+    if upper == full:
+        return [()], full
+    for x in variables:
+        step = 1 << x
+        ones = 0
+        for row in range(full.bit_length()):
+            if row >> x & 1:
+                ones |= 1 << row
+        low0 = lower & ~ones
+        low0 |= low0 << step
+        low1 = lower & ones
+        low1 |= low1 >> step
+        up0 = upper & ~ones & full
+        up0 |= up0 << step
+        up1 = upper & ones
+        up1 |= up1 >> step
+        if low0 != low1 or up0 != up1:
+            break
+    else:
+        return [()], full
+    rest = [v for v in variables if v != x]
+    cubes0, cover0 = isop(low0 & ~up1 & full, up0, rest, full)
+    cubes1, cover1 = isop(low1 & ~up0 & full, up1, rest, full)
+    both = (low0 & ~cover0 & full) | (low1 & ~cover1 & full)
+    cubes2, cover2 = isop(both, up0 & up1, rest, full)
+    cubes = [c + ((x, 0),) for c in cubes0] + [c + ((x, 1),) for c in cubes1] + cubes2
+    return cubes, (cover0 & ~ones & full) | (cover1 & ones) | cover2
+
+
+class Prover:
+    """Combinational equivalence of nets of two designs by SAT. Register states, macro outputs and
+    input ports are free variables shared by name; held ports are constants. A clock gate's output
+    is a variable of its own design, so nothing behind one is ever proved equal."""
+
+    def __init__(self, held):
+        try:
+            from pysat.solvers import Solver
+        except ImportError:
+            sys.exit("eco_patch: FAIL the SAT solver is missing: install python-sat (scripts/requirements.txt)")
+        self.solver = Solver(name="cadical153")
+        self.count = 1
+        self.solver.add_clause([1])
+        self.free = {}
+        self.encoded = {}
+        self.tables = {}
+        self.held = held
+        self.stats = defaultdict(int)
+        self.example = None
+
+    def new(self):
+        self.count += 1
+        return self.count
+
+    def free_variable(self, key):
+        if key not in self.free:
+            self.free[key] = self.new()
+        return self.free[key]
+
+    def table(self, cell, pin):
+        key = (cell.name, pin)
+        if key not in self.tables:
+            expression = Expression(cell.outputs[pin])
+            names = expression.inputs
+            rows = 1 << len(names)
+            full = (1 << rows) - 1
+            values = {}
+            for index, name in enumerate(names):
+                values[name] = sum(1 << row for row in range(rows) if row >> index & 1)
+            on = expression.function(values, full) & full
+            on_cubes, _ = isop(on, on, list(range(len(names))), full)
+            off_cubes, _ = isop(~on & full, ~on & full, list(range(len(names))), full)
+            self.tables[key] = (names, on_cubes, off_cubes)
+        return self.tables[key]
+
+    def forget(self, label, nets):
+        """Drop the encodings of nets whose logic has changed; they are encoded afresh when asked."""
+        for net in nets:
+            self.encoded.pop((label, net), None)
+
+    def fanin(self, design, net):
+        if net in ("<0>", "<1>"):
+            return []
+        source = design.driver.get(net)
+        if source is None:
+            return []
+        name, pin = source
+        master, pins = design.netlist.instances[name]
+        cell = design.cells[master]
+        if cell.sequential or cell.clock_gate or cell.macro or cell.outputs.get(pin) is None:
+            return []
+        names = self.table(cell, pin)[0]
+        return [design.resolve(pins[p]) if pins.get(p) else "<0>" for p in names]
+
+    def literal(self, design, net):
+        """The solver's literal for a net, its cone encoded on first use."""
+        net = design.resolve(net)
+        top = (design.label, net)
+        stack = [net]
+        while top not in self.encoded:
+            item = stack[-1]
+            if (design.label, item) in self.encoded:
+                stack.pop()
+                continue
+            missing = [n for n in self.fanin(design, item) if (design.label, n) not in self.encoded]
+            if missing:
+                stack.extend(missing)
+                continue
+            stack.pop()
+            self.encoded[(design.label, item)] = self.encode(design, item)
+        return self.encoded[top]
+
+    def encode(self, design, net):
+        if net in ("<0>", "<1>"):
+            return 1 if net == "<1>" else -1
+        source = design.driver.get(net)
+        if source is None:
+            if net in design.netlist.inputs:
+                if net in self.held:
+                    return 1 if self.held[net] else -1
+                return self.free_variable(("port", net))
+            return -1
+        name, pin = source
+        master, pins = design.netlist.instances[name]
+        cell = design.cells[master]
+        if cell.sequential:
+            # The output as a function of the state captured from D, as in the simulation
+            state = self.free_variable(("state", name))
+            results = []
+            for captured in (0, 1):
+                variables = {p: 0 for p in cell.inputs}
+                variables["D"] = captured
+                first = Expression(cell.state[2]).function(variables, 1) & 1
+                variables = {cell.state[0]: first, cell.state[1]: 1 - first}
+                results.append(Expression(cell.outputs[pin]).function(variables, 1) & 1)
+            if results == [0, 1]:
+                return state
+            if results == [1, 0]:
+                return -state
+            return 1 if results[0] else -1
+        if cell.clock_gate or cell.outputs.get(pin) is None and not cell.macro:
+            return self.free_variable(("net", design.label, net))
+        if cell.macro:
+            return self.free_variable(("macro", name, pin))
+        names, on_cubes, off_cubes = self.table(cell, pin)
+        literals = [self.encoded[(design.label, n)] for n in self.fanin(design, net)]
+        out = self.new()
+        for cubes, sign in ((on_cubes, out), (off_cubes, -out)):
+            for cube in cubes:
+                self.solver.add_clause([sign] + [-literals[i] if value else literals[i] for i, value in cube])
+        return out
+
+    def equal(self, first, first_net, second, second_net, example=False):
+        """Whether two nets are equal for every value of the free variables. With example, a
+        refuted proof leaves its counterexample in self.example."""
+        self.example = None
+        a = self.literal(first, first_net)
+        b = self.literal(second, second_net)
+        if a == b:
+            self.stats["proved"] += 1
+            return True
+        if a == -b:
+            self.stats["refuted"] += 1
+            return False
+        selector = self.new()
+        self.solver.add_clause([-selector, a, b])
+        self.solver.add_clause([-selector, -a, -b])
+        self.solver.conf_budget(CONFLICTS)
+        result = self.solver.solve_limited(assumptions=[selector])
+        if result is None:
+            # Undecided: once more with a hundred times the budget
+            self.stats["long"] += 1
+            self.solver.conf_budget(CONFLICTS_AGAIN)
+            result = self.solver.solve_limited(assumptions=[selector])
+        if result is True and example:
+            model = set(literal for literal in self.solver.get_model() if literal > 0)
+            self.example = {key: int(variable in model) for key, variable in self.free.items()
+                            if key[0] != "net"}
+        self.solver.add_clause([-selector])
+        if result is False:
+            # Proved equal: tell the solver, which shortens later proofs through these nets
+            self.solver.add_clause([-a, b])
+            self.solver.add_clause([a, -b])
+            self.stats["proved"] += 1
+            return True
+        self.stats["refuted" if result else "undecided"] += 1
+        return False
+
+
+def compared_points(first, second, cells):
+    """Data inputs of the registers, clock gates and macros that both designs name, with nets."""
+    points = []
+    for name, (master, pins) in second.netlist.instances.items():
+        cell = cells.get(master)
+        if cell is None or cell.kind == "logic" and not cell.macro or name not in first.netlist.instances:
+            continue
+        first_pins = first.pins(name)
+        for pin in pins:
+            if pin in ("CLK", "clk") or not (pin in cell.inputs or pin.split("[")[0] in cell.bus_inputs):
+                continue
+            if pins.get(pin) is None or first_pins.get(pin) is None:
+                continue
+            if second.resolve(pins[pin]) in second.clock_nets:
+                continue
+            points.append((name, pin))
+    return points
 
 
 def information(value):
@@ -495,8 +740,9 @@ def read_places(path):
 class Patch:
     """The edits to the routed design, kept in step with its signatures."""
 
-    def __init__(self, routed, synthesized, places, prefix, targets):
+    def __init__(self, routed, synthesized, places, prefix, targets, prover):
         self.routed = routed
+        self.prover = prover
         self.synthesized = synthesized
         self.places = places
         self.prefix = prefix
@@ -509,11 +755,15 @@ class Patch:
         self.built = {}
         self.count = 0
         self.new_flop_outputs = {}
+        self.index()
+        self.synthesized_values = set(v for v in synthesized.values.values())
+
+    def index(self):
+        """Routed nets by signature, the stand-ins' candidates."""
         self.by_value = defaultdict(set)
-        for net, value in routed.values.items():
+        for net, value in self.routed.values.items():
             if not net.startswith("<") and information(value) >= TRUST:
                 self.by_value[value].add(net)
-        self.synthesized_values = set(v for v in synthesized.values.values())
 
     def fresh(self, kind):
         self.count += 1
@@ -527,7 +777,9 @@ class Patch:
         if information(value) >= TRUST:
             self.by_value[value].add(net)
 
-    def candidate(self, value, near):
+    def candidate(self, value, near, synthesized_net=None):
+        """The routed net that stands in for a synthesized one: with synthesized_net, the best-ranked
+        candidate that the solver proves equal to it, or None."""
         nets = self.by_value.get(value)
         if not nets:
             return None
@@ -543,7 +795,12 @@ class Patch:
                 distance = abs(x - near[0]) + abs(y - near[1])
             return (self.routed.levels.get(net, 0), delay, distance, net)
 
-        return min(nets, key=rank)
+        if synthesized_net is None:
+            return min(nets, key=rank)
+        for net in sorted(nets, key=rank)[:CANDIDATES]:
+            if self.prover.equal(self.routed, net, self.synthesized, synthesized_net):
+                return net
+        return None
 
     def build(self, net, near):
         """The routed net that carries the synthesized net's function, built where it is missing."""
@@ -559,7 +816,7 @@ class Patch:
         if source and source[0] in self.new_flop_outputs:
             self.built[net] = self.new_flop_outputs[source[0]]
             return self.built[net]
-        found = self.candidate(value, near)
+        found = self.candidate(value, near, net)
         if found is not None:
             self.built[net] = found
             return found
@@ -793,10 +1050,55 @@ class Patch:
             self.set_value(net, value)
             self.routed.levels[net] = self.routed.levels.get(net, 0) + grown
 
-        # Forget the twins whose function the move has changed
+        # Every net behind the moved loads may have a new function: forget its encoding, and the
+        # stand-ins among those nets, which are proved again when next asked for
+        changed = self.fanout(name for name, _ in loads)
+        self.prover.forget(self.routed.label, changed)
         for net, twin in list(self.built.items()):
-            if twin in overlay and overlay[twin] != self.synthesized.values.get(net):
+            if twin in changed:
                 del self.built[net]
+
+    def proves(self, new_net, loads, still_open, synthesized_nets):
+        """Whether moving loads to new_net leaves every point behind them, except those still open,
+        proved equal to the synthesized netlist. The design is left as it was."""
+        saved = {}
+        for name, pin in loads:
+            saved[(name, pin)] = self.routed.pins(name)[pin]
+            self.routed.pins(name)[pin] = new_net
+        changed = self.fanout(name for name, _ in loads)
+        points = set(load for load in loads if load in self.targets)
+        for net in changed:
+            points.update(load for load in self.routed.loads.get(net, ()) if load in self.targets)
+        self.prover.forget(self.routed.label, changed)
+        try:
+            for point in sorted(points - still_open):
+                if not self.prover.equal(self.routed, self.routed.pins(point[0])[point[1]],
+                                         self.synthesized, synthesized_nets[point]):
+                    return point
+            return None
+        finally:
+            for (name, pin), net in saved.items():
+                self.routed.pins(name)[pin] = net
+            self.prover.forget(self.routed.label, changed)
+
+    def fanout(self, instances):
+        """The nets that gates downstream of the instances drive, up to registers and macros."""
+        nets = set()
+        stack = list(instances)
+        seen = set()
+        while stack:
+            name = stack.pop()
+            if name in seen or name not in self.routed.gates:
+                continue
+            seen.add(name)
+            for pin in self.routed.gates[name].outputs:
+                net = self.routed.pins(name).get(pin)
+                if net is None:
+                    continue
+                net = self.routed.resolve(net)
+                nets.add(net)
+                stack.extend(load[0] for load in self.routed.loads.get(net, ()))
+        return nets
 
     def level_of(self, net, seen):
         """Gate levels behind a synthesized net once it is built in the routed design, roughly."""
@@ -888,14 +1190,40 @@ def main():
             sys.exit(f"eco_patch: FAIL the {design.label} netlist uses cells without Liberty: {unknown[:5]}")
     mask = (1 << PATTERNS) - 1
     held = {}
+    held_levels = {}
     for item in arguments.hold:
         port, level = item.split("=")
         held[port] = mask if level == "1" else 0
+        held_levels[port] = 1 if level == "1" else 0
     free = FreeValues(arguments.seed)
     print("eco_patch: simulating both netlists", flush=True)
     routed.simulate(free, held)
     synthesized.simulate(free, held)
     places = read_places(arguments.def_file)
+
+    # Points that the patterns see unchanged are proved unchanged; the counterexamples of those
+    # that the solver refutes become patterns, so that the search below sees them changed
+    started = time.time()
+    prover = Prover(held_levels)
+    examples = []
+    unproved = []
+    for name, pin in compared_points(routed, synthesized, cells):
+        new_net = synthesized.resolve(synthesized.pins(name)[pin])
+        old_net = routed.resolve(routed.pins(name)[pin])
+        if synthesized.values.get(new_net) != routed.values.get(old_net):
+            continue
+        if not prover.equal(routed, old_net, synthesized, new_net, example=True):
+            if prover.example is None:
+                unproved.append((name, pin))
+            elif len(examples) < COUNTEREXAMPLES:
+                examples.append(prover.example)
+    print(f"eco_patch: {len(examples)} points unchanged on the patterns differ in a proof, "
+          f"{len(unproved)} undecided ({time.time() - started:.0f} s)", flush=True)
+    if examples:
+        free.use_counterexamples(examples)
+        print(f"eco_patch: simulating both netlists again with {len(free.overrides)} counterexamples", flush=True)
+        routed.simulate(free, held)
+        synthesized.simulate(free, held)
 
     # Compare every point that both netlists name
     targets = {}
@@ -939,7 +1267,7 @@ def main():
         sys.exit(f"eco_patch: FAIL {len(missing)} registers of the layout are gone from the new netlist, such as {missing[:3]}")
     print(f"eco_patch: {len(targets)} points compared, {len(changed)} changed, {len(new_flops)} new registers", flush=True)
 
-    patch = Patch(routed, synthesized, places, arguments.prefix, targets)
+    patch = Patch(routed, synthesized, places, arguments.prefix, targets, prover)
     for name in new_flops:
         master, pins = synthesized.netlist.instances[name]
         output_pin = list(synthesized.cells[master].outputs)[0]
@@ -948,11 +1276,15 @@ def main():
         patch.new_flop_outputs[name] = net
         value = synthesized.values[synthesized.resolve(pins[output_pin])]
         routed.values[net] = value
+        # The new register drives its net from now on, so that proofs read its state
+        routed.netlist.instances[name] = (master, {output_pin: net})
+        routed.driver[net] = (name, output_pin)
 
     # Replace the routed net whose loads then all meet their targets, as far upstream as one is found
     open_points = set(changed)
     substitutions = 0
     excluded = set()
+    refusals = defaultdict(int)
     while open_points:
         point = max(open_points, key=lambda item: (item[0], item[1]))
         routed_net = routed.resolve(routed.pins(point[0])[point[1]])
@@ -1008,6 +1340,9 @@ def main():
                     if best is None or score > best[0]:
                         best = (score, old_net, new_net, form, fixed)
         print(f"eco_patch: {point[0]}/{point[1]}: {len(old_nets)} old and {len(new_nets)} new nets, {trials} trials", flush=True)
+        # A point whose replacements the solver has refused three times is rebuilt
+        if refusals[point] >= 3:
+            best = None
         if best is None:
             cells_before = len(patch.cells)
             new_net = patch.build(synthesized_net, places.get(point[0]))
@@ -1031,6 +1366,15 @@ def main():
             continue
         if form != "same":
             built = patch.join(old_net, built, form)
+
+        # The patterns chose the replacement; the solver must prove every point behind it that it
+        # claims to meet or that was met before
+        failed = patch.proves(built, loads, open_points - fixed, synthesized_nets)
+        if failed is not None:
+            excluded.add((old_net, new_net, form))
+            refusals[point] += 1
+            print(f"eco_patch: net {old_net} not replaced, the solver refutes {failed[0]}/{failed[1]} behind it", flush=True)
+            continue
         grown = max(0, routed.levels.get(built, 0) - routed.levels.get(old_net, 0))
         patch.substitute(old_net, built, loads, grown)
         substitutions += 1
@@ -1055,6 +1399,47 @@ def main():
     wrong = [p for p in targets if patch.point_value(p, {}) != targets[p]]
     if wrong:
         sys.exit(f"eco_patch: FAIL {len(wrong)} points still differ, such as {wrong[:3]}")
+
+    # Prove every point and new register input with a fresh solver, and rebuild each refuted one
+    # from the synthesized gates, with stand-ins proved against the patched design as it now is
+    def flop_inputs():
+        inputs = []
+        for name in new_flops:
+            cell = synthesized.cells[synthesized.master(name)]
+            for index, (instance, pin, net) in enumerate(patch.connections):
+                if instance == name and pin in cell.inputs and pin != "CLK":
+                    inputs.append((index, name, pin, net))
+        return inputs
+
+    for attempt in range(1, 4):
+        started = time.time()
+        patch.prover = Prover(held_levels)
+        patch.built = {}
+        refuted = [point for point in targets
+                   if not patch.prover.equal(routed, routed.pins(point[0])[point[1]], synthesized, synthesized_nets[point])]
+        refuted_flops = [(index, name, pin) for index, name, pin, net in flop_inputs()
+                         if not patch.prover.equal(routed, net, synthesized, synthesized.pins(name)[pin])]
+        for name, pin in refuted[:10]:
+            print(f"eco_patch: proof {attempt}: {name}/{pin} not proved", flush=True)
+        print(f"eco_patch: proof {attempt}: {len(targets) - len(refuted)} of {len(targets)} points and "
+              f"{len(flop_inputs()) - len(refuted_flops)} new register inputs proved, "
+              f"{dict(patch.prover.stats)} ({time.time() - started:.0f} s)", flush=True)
+        if not refuted and not refuted_flops:
+            break
+        cells_before = len(patch.cells)
+        for point in refuted:
+            new_net = patch.build(synthesized_nets[point], places.get(point[0]))
+            old = routed.resolve(routed.pins(point[0])[point[1]])
+            patch.moves.append((point[0], point[1], old, new_net))
+            routed.loads[old] = [load for load in routed.loads[old] if load != point]
+            routed.pins(point[0])[point[1]] = new_net
+            routed.loads[new_net].append(point)
+        for index, name, pin in refuted_flops:
+            patch.connections[index] = (name, pin, patch.build(synthesized.pins(name)[pin], None))
+        print(f"eco_patch: proof {attempt}: {len(refuted)} points and {len(refuted_flops)} new register inputs "
+              f"rebuilt ({len(patch.cells) - cells_before} new gates)", flush=True)
+    else:
+        sys.exit("eco_patch: FAIL points still differ from the synthesized netlist after three rebuilds")
 
     # Remove the routed gates that drive nothing once their loads have moved
     used = set(net for _, _, net in patch.connections)
@@ -1122,6 +1507,20 @@ def main():
         sys.exit(f"eco_patch: FAIL {len(differ)} points of the patched netlist differ, such as {differ[:3]}")
     print(f"eco_patch: every point of the patched netlist meets the new netlist on {PATTERNS} patterns", flush=True)
 
+    # The written patch, proved as a whole: every point and new register input of the patched netlist
+    started = time.time()
+    final = Prover(held_levels)
+    points = compared_points(patched, synthesized, cells)
+    refuted = [(name, pin) for name, pin in points
+               if not final.equal(patched, patched.pins(name)[pin], synthesized, synthesized.pins(name)[pin])]
+    print(f"eco_patch: final proof: {len(points) - len(refuted)} of {len(points)} points of the patched netlist "
+          f"proved equal to the new netlist, {dict(final.stats)} ({time.time() - started:.0f} s)", flush=True)
+    expected = set(targets) | set((name, pin) for name in new_flops for pin in flop_pins[name]
+                                  if pin in synthesized.cells[synthesized.master(name)].inputs and pin != "CLK")
+    if refuted or set(points) != expected:
+        sys.exit(f"eco_patch: FAIL {len(refuted)} points unproved, such as {refuted[:3]}; "
+                 f"{len(set(points) ^ expected)} points are not those of the search")
+
     # Write the patch for the layout script, one Tcl list a line
     def quote(word):
         return "{" + word + "}"
@@ -1143,8 +1542,15 @@ def main():
             handle.write(f"flop {quote(name)} {master} {quote(clock)} {{{' '.join(quote(o) for o in siblings)}}}\n")
         for instance, pin, net in patch.connections:
             handle.write(f"connect {quote(instance)} {pin} {quote(net)}\n")
+        # An input moved more than once goes straight from its released net to its last one
+        first = {}
+        last = {}
         for name, pin, old_net, net in patch.moves:
-            handle.write(f"move {quote(name)} {pin} {quote(old_net)} {quote(net)}\n")
+            first.setdefault((name, pin), old_net)
+            last[(name, pin)] = net
+        for (name, pin), old_net in first.items():
+            if last[(name, pin)] != old_net:
+                handle.write(f"move {quote(name)} {pin} {quote(old_net)} {quote(last[(name, pin)])}\n")
         for name in removed:
             handle.write(f"remove {quote(name)} {removed_masters[name]}\n")
 
