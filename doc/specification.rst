@@ -917,12 +917,30 @@ ECO flow
 
 ``scripts/eco_patch.py`` compares the released level's routed netlist with the netlist synthesized
 from the patched RTL. Both are simulated on the same 8,192 random values of the ports, register
-states and macro outputs in the functional mode. A register, clock-gate enable or macro input
-whose input differs is a changed point. For each, the script replaces the released net closest to
-the change whose loads then all take the new values, and builds the new value from the synthesized
-gates back to nets whose values the released netlist already has. Released gates that drive
-nothing afterwards are removed. The simulation only proposes the patch; the equivalence check of
-the finished layout proves it.
+states and macro outputs, with ``scan_en`` held at 0 and ``test_mode`` free, as the equivalence
+check has them. A register, clock-gate enable or macro input whose input differs is a changed
+point. For each, the script replaces the released net closest to the change whose loads then all
+take the new values, and builds the new value from the synthesized gates back to nets that the
+released netlist already has. Released gates that drive nothing afterwards are removed.
+
+The simulation only proposes. A SAT solver proves each step, with register states, macro outputs
+and ports as free variables shared by name between the two netlists:
+
+#. Before the search, every point that the patterns show unchanged is proved unchanged. The
+   counterexample of each one that the solver refutes becomes a pattern, so that the search sees
+   the point as changed. (Rare differences exist: the change reaches the pass through wide ANDs of
+   slot requests that random patterns almost never set.)
+#. A released net stands in for a synthesized one only once the solver proves them equal, and
+   a replacement is kept only if every point behind it that it claims to meet, or that was met
+   before, is proved equal to the synthesized netlist.
+#. At the end every point and every new register input is proved again with a fresh solver. A
+   point that is refuted or undecided is rebuilt from the synthesized gates and proved once more,
+   and the script fails if any point is left unproved.
+
+``tests/eco/test_eco_proof.py`` checks the simulation and the proofs on small netlists, among them
+a difference that no random pattern shows and one behind a macro's bus output, which the proofs
+must refute. Sign-off's ``equiv`` and ``rtl`` checks of the finished layout remain the proof that
+counts.
 
 ``flow/eco/functional_eco.tcl`` applies the patch to the released final database, as one script
 for both levels:
@@ -939,10 +957,13 @@ for both levels:
    again.
 
 The released timing ECO check then extracts the routed design, and ``flow/eco/functional_repair.tcl``
-repairs setup and then hold. It locks every released cell and keeps each size change within the
-cell's footprint, so that no start cell moves, and aims hold at the 6 ps that chip integration
-needs instead of the flow's 10 ps. The released final steps then write the DEF, netlist,
-parasitics and GDS.
+repairs setup and then hold, with every released cell locked in place so that no start cell
+moves. It first sizes and buffers the ECO's own cells at any size, with the released cells marked
+untouchable, because the patch takes its gates at the synthesized netlist's sizes, which are too
+weak for the loads and wires of the released layout. It then repairs every cell within its
+footprint (threshold voltage only), so that no released cell grows, and aims hold at the 6 ps
+that chip integration needs instead of the flow's 10 ps. The released final steps then write the
+DEF, netlist, parasitics and GDS.
 
 
 Verification

@@ -113,9 +113,19 @@ foreach record [dict get $patch connects] {
     dict set touched $net_name 1
 }
 
-# Move the changed inputs of released cells to their new nets
+# Move the changed inputs to their new nets. The patch also records moves on inputs of its own
+# cells that it dropped later, unread; those cells are not among its cell records and are skipped.
+set patch_cells {}
+foreach record [concat [dict get $patch cells] [dict get $patch flops]] {
+    dict set patch_cells [lindex $record 0] 1
+}
+set skipped 0
 foreach record [dict get $patch moves] {
     lassign $record inst_name pin old_name net_name
+    if {[string match "${prefix}*" $inst_name] && ![dict exists $patch_cells $inst_name]} {
+        incr skipped
+        continue
+    }
     set iterm [[inst_named $inst_name] findITerm $pin]
     if {[[$iterm getNet] getName] ne $old_name} {
         error "functional_eco: $inst_name/$pin is on [[$iterm getNet] getName], not on $old_name"
@@ -125,6 +135,7 @@ foreach record [dict get $patch moves] {
     dict set touched $old_name 1
     dict set touched $net_name 1
 }
+puts "functional_eco: $skipped moves on inputs of dropped patch cells skipped"
 
 # Remove the released gates that drive nothing now
 foreach record [dict get $patch removes] {

@@ -31,14 +31,44 @@ foreach inst [$block getInsts] {
 }
 puts "functional_repair: [llength $locked] released cells locked"
 
-# Repair setup, then hold to the ECO's margin, on free sites
+proc released_masters_changed {block before locked} {
+    set count 0
+    foreach inst $locked {
+        if {[lindex [dict get $before [$inst getName]] 2] ne [[$inst getMaster] getName]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# First the ECO's own cells and buffers, at any size, with the released cells left untouched: the
+# patch takes its gates at the synthesized netlist's sizes, which are too weak for the loads and
+# wires that they meet in the released layout
 remove_fillers
 global_route -start_incremental
-repair_design -match_cell_footprint
 set setup_margin [expr {max($::env(SETUP_SLACK_MARGIN), $::env(ECO_SETUP_MARGIN))}]
+foreach inst $locked {
+    $inst setDoNotTouch 1
+}
+repair_design
+repair_timing -setup -setup_margin $setup_margin -verbose
+foreach inst $locked {
+    $inst setDoNotTouch 0
+}
+puts "functional_repair: [released_masters_changed $block $before $locked] released cells resized by the ECO cells' repair"
+
+# Then every cell within its footprint (threshold voltage), so that no released cell grows, and
+# hold to the ECO's margin
+repair_design -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -verbose
-repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_margin -match_cell_footprint -verbose
+# Hold is repaired only where an end misses the margin: the repair otherwise also pads ends that meet
+# it, which added about 1,200 buffers and rerouted about 2,600 nets on the compact level (run 19)
+set hold_worst [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {worst_slack -min -corner $corner}]]
+if {$hold_worst < $::env(ECO_HOLD_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_margin -match_cell_footprint -verbose
+} else {
+    puts [format "functional_repair: hold %.1f ps meets the margin of %s ps, no hold repair" $hold_worst $::env(ECO_HOLD_MARGIN)]
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
