@@ -5,6 +5,7 @@
 # changed by flow/eco/functional_eco.tcl. ECO=eco1 selects it for sign-off and the targets.
 
 ECO1_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(ECO1_ROOT)/tools/eco.mk
 ECO1_PATCHES = $(addprefix $(ECO1_ROOT)/eco/eco1/,rtl.patch tb.patch model.patch)
 ECO1_DIR = $(BUILD_DIR)/eco1
 ECO1_SOURCE = $(ECO1_DIR)/source
@@ -15,7 +16,8 @@ ECO1_RESULTS = $(FLOW_DIR)/results/asap7/allier_ecm/$(ECO1_VARIANT)
 ECO1_LOGS = $(FLOW_DIR)/logs/asap7/allier_ecm/$(ECO1_VARIANT)
 ECO1_REPORTS = $(FLOW_DIR)/reports/asap7/allier_ecm/$(ECO1_VARIANT)
 ECO1_STAMPS = $(ECO1_WORK)/stamps
-ECO1_SCRIPTS = $(addprefix $(ECO1_ROOT)/flow/eco/,functional_eco.tcl eco_check.tcl functional_repair.tcl)
+ECO1_SCRIPTS = $(addprefix $(ECO1_ROOT)/flow/eco/,functional_eco.tcl eco_check.tcl functional_repair.tcl) \
+	$(ECO1_ROOT)/tools/eco.mk
 
 # The flow's make on the ECO's own results
 ECO1_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -103,7 +105,7 @@ $(ECO1_RESULTS)/5_route.odb: $(ECO1_STAMPS)/layout.sha
 		$(ECO1_ORFS) run RUN_SCRIPT=$(ECO1_ROOT)/flow/eco/functional_eco.tcl RUN_LOG_NAME_STEM=5_0_functional_eco
 	@grep -E '^functional_eco: ' $(ECO1_LOGS)/5_0_functional_eco.log | grep -v ' on .* beside '
 	$(ECO1_ORFS) $(ECO1_MARGINS) run RUN_SCRIPT=$(ECO1_ROOT)/flow/eco/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check
-	env ECO_PREFIX=eco1_ $(ECO1_ORFS) $(ECO1_MARGINS) run RUN_SCRIPT=$(ECO1_ROOT)/flow/eco/functional_repair.tcl \
+	env ECO_PREFIX=eco1_ $(ECO_REPAIR_ENV) $(ECO1_ORFS) $(ECO1_MARGINS) run RUN_SCRIPT=$(ECO1_ROOT)/flow/eco/functional_repair.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco
 	@test -f $@ -a -f $(ECO1_RESULTS)/5_route.sdc || { echo "eco1: FAIL the timing ECO wrote no database"; exit 1; }
 	@touch $@
