@@ -17,7 +17,7 @@ ECO1_LOGS = $(FLOW_DIR)/logs/asap7/allier_ecm/$(ECO1_VARIANT)
 ECO1_REPORTS = $(FLOW_DIR)/reports/asap7/allier_ecm/$(ECO1_VARIANT)
 ECO1_STAMPS = $(ECO1_WORK)/stamps
 ECO1_SCRIPTS = $(addprefix $(ECO1_ROOT)/flow/eco/,functional_eco.tcl eco_check.tcl functional_repair.tcl) \
-	$(ECO1_ROOT)/tools/eco.mk
+	$(ECO_REPAIR_FILES)
 
 # The flow's make on the ECO's own results
 ECO1_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

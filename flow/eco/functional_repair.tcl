@@ -41,6 +41,11 @@ proc released_masters_changed {block before locked} {
     return $count
 }
 
+# The layout tool's own settings for this repair, where the tool set gives any
+if {[info exists ::env(ECO_REPAIR_TCL)] && $::env(ECO_REPAIR_TCL) ne ""} {
+    source $::env(ECO_REPAIR_TCL)
+}
+
 # First the ECO's own cells and buffers, at any size, with the released cells left untouched: the
 # patch takes its gates at the synthesized netlist's sizes, which are too weak for the loads and
 # wires that they meet in the released layout
