@@ -46,6 +46,28 @@ if {[info exists ::env(ECO_REPAIR_TCL)] && $::env(ECO_REPAIR_TCL) ne ""} {
     source $::env(ECO_REPAIR_TCL)
 }
 
+# The repair may buffer only nets that the ECO routes again anyway, those with a pin on one of its
+# cells: buffers on other released nets would reroute nets that the change never touched, and
+# crowded the rows beside the released logic until the router failed (run 19, trial)
+set closed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set ours 0
+    foreach iterm [$net getITerms] {
+        if {[string match "$::env(ECO_PREFIX)*" [[$iterm getInst] getName]]} {
+            set ours 1
+            break
+        }
+    }
+    if {!$ours} {
+        $net setDoNotTouch 1
+        incr closed
+    }
+}
+puts "functional_repair: $closed released nets closed to the repair"
+
 # First the ECO's own cells and buffers, at any size, with the released cells left untouched: the
 # patch takes its gates at the synthesized netlist's sizes, which are too weak for the loads and
 # wires that they meet in the released layout
@@ -70,9 +92,16 @@ repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -verbose
 # it, which added about 1,200 buffers and rerouted about 2,600 nets on the compact level (run 19)
 set hold_worst [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {worst_slack -min -corner $corner}]]
 if {$hold_worst < $::env(ECO_HOLD_MARGIN)} {
+    # Hold comes first: every net is open to its buffers
+    foreach net [$block getNets] {
+        $net setDoNotTouch 0
+    }
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_margin -match_cell_footprint -verbose
 } else {
     puts [format "functional_repair: hold %.1f ps meets the margin of %s ps, no hold repair" $hold_worst $::env(ECO_HOLD_MARGIN)]
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
 }
 detailed_placement
 foreach inst $locked {
@@ -107,9 +136,17 @@ dict for {name net} $touched {
 }
 puts "functional_repair: [dict size $touched] nets to route again"
 
-# Route the touched nets
+# Route the touched nets, again where violations are left, and stop if any remain
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+for {set round 1} {$round <= 2 && [file size $report] > 0} {incr round} {
+    puts "functional_repair: violations left after routing, routing again ($round)"
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+}
+if {[file size $report] > 0} {
+    error "functional_repair: the router left violations, see $report"
+}
 global_connect
 check_placement
 
