@@ -131,6 +131,7 @@ $(ECO1_WORK)/allier_ecm_eco1_route.png: $(ECO1_RESULTS)/6_final.gds $(PROJECT_RO
 # Targets of the ECO layout: the level's checks on its results, with the patched RTL for the reset check
 eco1-targets: $(ECO1_SOURCE)/applied
 	$(MAKE) --no-print-directory targets RESULTS=$(ECO1_RESULTS) LEVEL_SUFFIX=$(LEVEL_SUFFIX)_eco1 \
+		FLOORPLAN_CHAINS=$(RESULTS)/allier_ecm_scan_chains.txt \
 		RESET_FILES='$(ECO1_RTL) $(addprefix $(ECO1_SOURCE)/,rtl/macros/fakeram7_64x256.sv rtl/macros/fakeregfile_128x64.sv tests/models/ICGx1_ASAP7_75t_R.v) tests/reset/allier_ecm_reset_tb.sv'
 
 # The ECO's new testbench run on the released RTL, where it must fail

@@ -28,11 +28,13 @@ GDS_FIGURE = sed -nE 's/^check_gds_layers: (PASS|FAIL) //p' $$log | tail -n 1
 # Floorplan and scan targets, on the placed and on the final DEF
 # On the final DEF the utilization may have grown by the tree and repair buffers, and the keep-out's
 # routing blockages are gone, so the wiring inside it is checked in their place.
+# An ECO's placed DEF is its released level's, whose chains are the released ones (FLOORPLAN_CHAINS).
 FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
 FLOORPLAN_FINAL_DEF ?= $(RESULTS)/6_final.def
+FLOORPLAN_CHAINS ?= $(RESULTS)/allier_ecm_scan_chains.txt
 floorplan_command = python3 $(TARGETS_ROOT)/scripts/check_floorplan.py --stage $(1) --def $(2) \
   --config $(CONFIG_FILES) --platform $(PLATFORM_DIR) \
-  --pins $(RESULTS)/allier_ecm_pins.csv --chains $(RESULTS)/allier_ecm_scan_chains.txt
+  --pins $(RESULTS)/allier_ecm_pins.csv --chains $(3)
 floorplan_figure = grep -q '^check_floorplan: \(PASS\|FAIL\)' $$log && \
   echo "$$(grep -c '^check_floorplan: PASS .*:' $$log) items passed, $$(grep -c '^check_floorplan: FAIL .*:' $$log) failed," \
   "$$(grep -c '^check_floorplan: NOT CHECKED .*:' $$log) not checked," \
@@ -64,8 +66,8 @@ targets:
 	@rm -f $(TARGETS_BUILD)/*.log $(TARGETS_BUILD)/*.status $(TARGETS_BUILD)/summary.txt
 	$(call target_check,vt-share,$(VT_COMMAND),$(VT_FIGURE))
 	$(call target_check,gds-layers,$(GDS_COMMAND),$(GDS_FIGURE))
-	$(call target_check,floorplan,$(call floorplan_command,placed,$(FLOORPLAN_DEF)),$(call floorplan_figure,$(FLOORPLAN_DEF)))
-	$(call target_check,floorplan-final,$(call floorplan_command,final,$(FLOORPLAN_FINAL_DEF)),$(call floorplan_figure,$(FLOORPLAN_FINAL_DEF)))
+	$(call target_check,floorplan,$(call floorplan_command,placed,$(FLOORPLAN_DEF),$(FLOORPLAN_CHAINS)),$(call floorplan_figure,$(FLOORPLAN_DEF)))
+	$(call target_check,floorplan-final,$(call floorplan_command,final,$(FLOORPLAN_FINAL_DEF),$(RESULTS)/allier_ecm_scan_chains.txt),$(call floorplan_figure,$(FLOORPLAN_FINAL_DEF)))
 	$(call target_check,scan-check,$(SCAN_COMMAND),$(SCAN_FIGURE))
 	$(call target_check,reset-check,$(RESET_COMMAND),$(RESET_FIGURE))
 	@echo "targets: summary"

@@ -326,15 +326,39 @@ while {[gets $channel line] >= 0} {
     lappend chains $line
 }
 close $channel
+# Each new flip-flop joins the shortest of the chains that hold a flip-flop of its clock, so that
+# the core chains stay within one flip-flop of each other, and there the nearest such flip-flop
+proc chain_lengths {chains} {
+    set of {}
+    set lengths {}
+    foreach line $chains {
+        dict set of [lindex $line 2] [lindex $line 0]
+        dict incr lengths [lindex $line 0]
+    }
+    return [list $of $lengths]
+}
 foreach record [dict get $patch flops] {
     lassign $record name master_name clock siblings
     set inst [inst_named $name]
     set box [$inst getBBox]
+    lassign [chain_lengths $chains] chain_of lengths
+    set shortest ""
+    foreach sibling_name $siblings {
+        set plain [string map {\\ {}} $sibling_name]
+        if {[dict exists $chain_of $plain]} {
+            set length [dict get $lengths [dict get $chain_of $plain]]
+            if {$shortest eq "" || $length < $shortest} {
+                set shortest $length
+            }
+        }
+    }
     set best ""
     set best_distance 0
     foreach sibling_name $siblings {
         set sibling [$block findInst $sibling_name]
-        if {$sibling eq "NULL"} {
+        set plain [string map {\\ {}} $sibling_name]
+        if {$sibling eq "NULL" || ![dict exists $chain_of $plain]
+            || [dict get $lengths [dict get $chain_of $plain]] != $shortest} {
             continue
         }
         set other [$sibling getBBox]
