@@ -352,28 +352,38 @@ foreach record [dict get $patch flops] {
             }
         }
     }
+    # The clock branch and scan enable of the nearest flip-flop of the clock; the scan chain of the
+    # nearest one on a shortest chain
+    set nearest ""
+    set nearest_distance 0
     set best ""
     set best_distance 0
     foreach sibling_name $siblings {
         set sibling [$block findInst $sibling_name]
-        set plain [string map {\\ {}} $sibling_name]
-        if {$sibling eq "NULL" || ![dict exists $chain_of $plain]
-            || [dict get $lengths [dict get $chain_of $plain]] != $shortest} {
+        if {$sibling eq "NULL"} {
             continue
         }
         set other [$sibling getBBox]
         set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $sibling
+            set nearest_distance $distance
+        }
+        set plain [string map {\\ {}} $sibling_name]
+        if {![dict exists $chain_of $plain] || [dict get $lengths [dict get $chain_of $plain]] != $shortest} {
+            continue
+        }
         if {$best eq "" || $distance < $best_distance} {
             set best $sibling
             set best_distance $distance
         }
     }
-    if {$best eq ""} {
+    if {$best eq "" || $nearest eq ""} {
         error "functional_eco: no flip-flop of clock $clock for $name"
     }
-    set clock_net [[$best findITerm CLK] getNet]
+    set clock_net [[$nearest findITerm CLK] getNet]
     [$inst findITerm CLK] connect $clock_net
-    [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+    [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
 
     # Take the scan input of the sibling, and feed the sibling from the new flip-flop
     set scan_net [[$best findITerm SI] getNet]
@@ -384,7 +394,7 @@ foreach record [dict get $patch flops] {
         set output [[$inst findITerm QN] getNet]
     }
     [$best findITerm SI] connect $output
-    foreach net [list $clock_net $scan_net $output [[$best findITerm SE] getNet]] {
+    foreach net [list $clock_net $scan_net $output [[$nearest findITerm SE] getNet]] {
         dict set touched [$net getName] 1
     }
     set sibling_name [string map {\\ {}} [$best getName]]
@@ -397,8 +407,9 @@ foreach record [dict get $patch flops] {
         lappend updated $line
     }
     set chains $updated
-    puts [format "functional_eco: %s on %s beside %s, %.1f um away" $name [$clock_net getName] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    puts [format "functional_eco: %s on %s beside %s, %.1f um away, in the chain ahead of %s, %.1f um away" $name \
+        [$clock_net getName] [$nearest getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}] \
+        [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Number the chains again
