@@ -12,6 +12,9 @@ ECO1_SOURCE = $(ECO1_DIR)/source
 ECO1_SYNTH = $(ECO1_DIR)/synth
 ECO1_VARIANT = $(FLOW_VARIANT)_eco1
 ECO1_WORK = $(ECO1_DIR)/$(FLOW_VARIANT)
+# The released level's results, named here rather than through RESULTS, which the targets and
+# hand-off steps below set to the ECO's own results in their sub-make
+ECO1_START = $(FLOW_DIR)/results/asap7/allier_ecm/$(FLOW_VARIANT)
 ECO1_RESULTS = $(FLOW_DIR)/results/asap7/allier_ecm/$(ECO1_VARIANT)
 ECO1_LOGS = $(FLOW_DIR)/logs/asap7/allier_ecm/$(ECO1_VARIANT)
 ECO1_REPORTS = $(FLOW_DIR)/reports/asap7/allier_ecm/$(ECO1_VARIANT)
@@ -77,12 +80,12 @@ $(ECO1_SYNTH)/allier_ecm.v: $(ECO1_SYNTH)/synth.sha $(PLATFORM_DIR)/config.mk
 	@grep -E '$(SYNTH_SUMMARY_MESSAGES)' $(ECO1_SYNTH)/synth.log || true
 
 # The patch: the gates that the changed RTL needs in the released level's netlist
-$(ECO1_STAMPS)/patch.sha: $(ECO1_SYNTH)/allier_ecm.v $(RESULTS)/6_final.gds FORCE
-	$(call stamp,$@,$(ECO1_SYNTH)/allier_ecm.v $(RESULTS)/6_final.v $(RESULTS)/6_final.def \
+$(ECO1_STAMPS)/patch.sha: $(ECO1_SYNTH)/allier_ecm.v $(ECO1_START)/6_final.gds FORCE
+	$(call stamp,$@,$(ECO1_SYNTH)/allier_ecm.v $(ECO1_START)/6_final.v $(ECO1_START)/6_final.def \
 		$(PROJECT_ROOT)/scripts/eco_patch.py,eco1)
 
 $(ECO1_WORK)/patch.txt: $(ECO1_STAMPS)/patch.sha
-	python3 -u $(PROJECT_ROOT)/scripts/eco_patch.py --routed $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def \
+	python3 -u $(PROJECT_ROOT)/scripts/eco_patch.py --routed $(ECO1_START)/6_final.v --def $(ECO1_START)/6_final.def \
 		--synthesized $(ECO1_SYNTH)/allier_ecm.v --liberty $(ECO1_LIBERTY) --prefix eco1_ \
 		--out $@.new --report $(ECO1_WORK)/patch.rpt > $(ECO1_WORK)/patch.log 2>&1 \
 		|| { grep -v 'eco_patch: changed' $(ECO1_WORK)/patch.log | tail -20; exit 1; }
@@ -91,17 +94,17 @@ $(ECO1_WORK)/patch.txt: $(ECO1_STAMPS)/patch.sha
 
 # The layout: the released final database with the patch, placed, scanned and routed, then the timing ECO
 $(ECO1_STAMPS)/layout.sha: $(ECO1_WORK)/patch.txt FORCE
-	$(call stamp,$@,$(ECO1_WORK)/patch.txt $(RESULTS)/6_final.odb $(CONFIG_FILES) $(ECO1_SCRIPTS),$(THREADS) eco1 $(ECO1_MARGINS))
+	$(call stamp,$@,$(ECO1_WORK)/patch.txt $(ECO1_START)/6_final.odb $(CONFIG_FILES) $(ECO1_SCRIPTS),$(THREADS) eco1 $(ECO1_MARGINS))
 
 $(ECO1_RESULTS)/5_route.odb: $(ECO1_STAMPS)/layout.sha
 	rm -rf $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_REPORTS)
 	mkdir -p $(ECO1_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/5_0_released.odb
-	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_0_released.sdc
-	cp $(RESULTS)/3_place.def $(RESULTS)/allier_ecm_pins.csv $(ECO1_RESULTS)/
+	cp $(ECO1_START)/6_final.odb $(ECO1_RESULTS)/5_0_released.odb
+	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/5_0_released.sdc
+	cp $(ECO1_START)/3_place.def $(ECO1_START)/allier_ecm_pins.csv $(ECO1_RESULTS)/
 	cp $(ECO1_SYNTH)/allier_ecm.v $(ECO1_RESULTS)/1_2_yosys.v
 	env ECO_PATCH=$(ECO1_WORK)/patch.txt ECO_PREFIX=eco1_ \
-		ECO_CHAINS_IN=$(RESULTS)/allier_ecm_scan_chains.txt ECO_CHAINS_OUT=$(ECO1_RESULTS)/allier_ecm_scan_chains.txt \
+		ECO_CHAINS_IN=$(ECO1_START)/allier_ecm_scan_chains.txt ECO_CHAINS_OUT=$(ECO1_RESULTS)/allier_ecm_scan_chains.txt \
 		$(ECO1_ORFS) run RUN_SCRIPT=$(ECO1_ROOT)/flow/eco/functional_eco.tcl RUN_LOG_NAME_STEM=5_0_functional_eco
 	@grep -E '^functional_eco: ' $(ECO1_LOGS)/5_0_functional_eco.log | grep -v ' on .* beside '
 	$(ECO1_ORFS) $(ECO1_MARGINS) run RUN_SCRIPT=$(ECO1_ROOT)/flow/eco/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check
@@ -131,7 +134,7 @@ $(ECO1_WORK)/allier_ecm_eco1_route.png: $(ECO1_RESULTS)/6_final.gds $(PROJECT_RO
 # Targets of the ECO layout: the level's checks on its results, with the patched RTL for the reset check
 eco1-targets: $(ECO1_SOURCE)/applied
 	$(MAKE) --no-print-directory targets RESULTS=$(ECO1_RESULTS) LEVEL_SUFFIX=$(LEVEL_SUFFIX)_eco1 \
-		FLOORPLAN_CHAINS=$(RESULTS)/allier_ecm_scan_chains.txt \
+		FLOORPLAN_CHAINS=$(ECO1_START)/allier_ecm_scan_chains.txt \
 		RESET_FILES='$(ECO1_RTL) $(addprefix $(ECO1_SOURCE)/,rtl/macros/fakeram7_64x256.sv rtl/macros/fakeregfile_128x64.sv tests/models/ICGx1_ASAP7_75t_R.v) tests/reset/allier_ecm_reset_tb.sv'
 
 # The ECO's new testbench run on the released RTL, where it must fail
@@ -156,4 +159,4 @@ eco1-bench: $(ECO1_SOURCE)/applied
 
 # Hand-off views of the ECO layout, written and read back as for the released levels
 eco1-handoff: $(ECO1_WORK)/allier_ecm_eco1_route.png
-	$(MAKE) --no-print-directory handoff RESULTS=$(ECO1_RESULTS) LEVEL=$(LEVEL)_eco1 LEVEL_SUFFIX=$(LEVEL_SUFFIX)_eco1
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO1_RESULTS) LEVEL=$(LEVEL)_eco1 LEVEL_SUFFIX=$(LEVEL_SUFFIX)_eco1
