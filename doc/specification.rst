@@ -928,8 +928,8 @@ and ports as free variables shared by name between the two netlists:
 
 #. Before the search, every point that the patterns show unchanged is proved unchanged. The
    counterexample of each one that the solver refutes becomes a pattern, so that the search sees
-   the point as changed. (Rare differences exist: the change reaches the pass through wide ANDs of
-   slot requests that random patterns almost never set.)
+   the point as changed. (For this change, 64 of the 198 changed points showed no difference on
+   the random patterns.)
 #. A released net stands in for a synthesized one only once the solver proves them equal, and
    a replacement is kept only if every point behind it that it claims to meet, or that was met
    before, is proved equal to the synthesized netlist.

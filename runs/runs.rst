@@ -229,6 +229,26 @@ layer that global routing holds back. The level is ``base`` (``allier_ecm``) or 
      - 0
      - 0
      - 15,668
+   * - 19
+     - compact, ECO 1
+     - ECO 1, proved patch
+     - full sign-off, failed (slack only)
+     - -37.2
+     - -505
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 15,863
+   * - 19
+     - base, ECO 1
+     - ECO 1, proved patch
+     - routed and targets passed; flow's figures (sign-off not run)
+     - -76.8
+     - -1,428
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 15,718
 
 
 Area is standard cells, taps and macros as placed (runs 3 to 12 and 14 on: cells without fill,

@@ -15,7 +15,7 @@ gds = "build/flow/results/asap7/allier_ecm/base_eco1/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/allier_ecm/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_allocator._17018_", "u_allocator.u_response_fifo._1432_", "u_allocator._18399_", "u_allocator._16527_", "u_allocator._18412_", "u_allocator._17822_", "u_allocator._16584_", "u_allocator._17782_", "u_allocator._16694_", "u_allocator.u_response_fifo._1278_", "u_allocator._17842_", "u_allocator.u_response_fifo._1656_", "u_allocator._17804_", "u_allocator.u_response_fifo._1528_", "u_allocator._17853_", "u_allocator.u_response_fifo._1448_", "u_allocator._16452_", "u_allocator._18407_", "u_allocator._16682_", "u_allocator._16626_", "u_allocator._16454_", "u_allocator._17779_", "u_allocator._18398_", "u_allocator._18442_", "u_allocator._18441_", "u_allocator._16619_", "u_allocator._17797_", "remap8310", "u_allocator._17777_", "u_open_queue._08543_", "u_allocator._17826_", "u_allocator._17861_", "u_allocator.u_response_fifo._1608_", "u_allocator.u_response_fifo._1496_", "rebuffer4324", "u_allocator._18435_", "u_allocator._18401_", "u_allocator.u_response_fifo._1480_", "u_allocator._16434_", "u_allocator._16597_", "u_allocator.u_response_fifo._1592_", "u_allocator._18397_", "u_allocator._17860_", "u_allocator._18443_", "u_allocator.u_response_fifo._1512_", "u_allocator._17794_", "u_allocator._16676_", "u_allocator._16478_", "u_allocator._16457_", "u_allocator._17848_", "u_allocator.u_response_fifo._1464_", "u_allocator._17846_", "u_allocator._16438_", "u_allocator._18396_", "u_allocator._18395_", "u_allocator._16669_", "u_allocator._17770_", "u_allocator.u_response_fifo._1560_", "u_allocator._16428_", "u_allocator._12546_", "remap8347", "u_allocator.u_response_fifo._1640_", "u_allocator._17811_", "u_allocator._17832_", "u_allocator.u_response_fifo._1624_", "u_allocator._17841_", "u_allocator._17625_", "u_allocator._17838_", "u_open_queue._08533_", "remap13893", "u_allocator._16637_", "u_allocator.u_response_fifo._1576_", "u_allocator._18400_", "u_allocator._16420_", "u_allocator._18404_", "u_allocator._16574_", "u_allocator._18408_", "u_allocator.u_response_fifo._1544_", "u_allocator._16662_", "u_allocator._17776_", "u_allocator._17781_", "u_allocator._17780_", "u_allocator._17614_", "u_allocator._17785_", "u_allocator._17859_", "u_allocator._17818_", "u_allocator._17773_", "u_allocator._17793_", "u_allocator._17624_", "u_allocator._17778_", "u_allocator._17845_", "u_allocator._17792_", "u_allocator._17791_", "u_allocator._17839_", "u_allocator._17623_", "u_allocator._17622_", "u_allocator._16427_", "u_allocator._17817_", "rebuffer1380", "u_allocator._17621_", "u_allocator._17840_", "u_allocator._17613_", "u_allocator._17790_", "u_allocator._17816_", "u_allocator._17775_", "u_allocator._17844_", "u_allocator._17149_", "u_allocator._16661_", "u_allocator._17620_"]
+except = ["u_allocator._17669_", "u_open_queue._08444_", "u_allocator._16619_", "u_open_queue._09393_", "u_open_queue._06968_", "u_allocator._18397_", "u_allocator.u_response_fifo._1480_", "u_open_queue._08440_", "u_allocator._17625_", "remap8310", "u_allocator._18408_", "u_allocator._17923_", "u_open_queue._08475_", "u_open_queue._06584_", "u_allocator._17830_", "u_allocator._18400_", "u_allocator._16626_", "u_open_queue._07032_", "u_allocator.u_response_fifo._1464_", "u_allocator.u_response_fifo._1608_", "u_allocator._17668_", "u_open_queue._06999_", "u_allocator._18404_", "u_allocator._17917_", "u_allocator._16584_", "u_open_queue._08450_", "u_allocator._16637_", "u_open_queue._06021_", "u_allocator._17931_", "u_allocator._17672_", "u_allocator._17624_", "u_allocator._18399_", "u_open_queue._09392_", "u_open_queue._08474_", "u_open_queue._08533_", "u_allocator._16452_", "u_allocator._17915_", "u_allocator._17911_", "u_open_queue._08541_", "u_allocator._17623_", "u_open_queue._06988_", "u_allocator.u_response_fifo._1656_", "u_allocator.u_response_fifo._1592_", "u_allocator._18438_", "u_allocator._17707_", "u_allocator._16591_", "u_open_queue._08598_", "u_allocator._17667_", "u_open_queue._08622_", "u_allocator.u_response_fifo._1512_", "u_open_queue._06572_", "u_allocator._17789_", "u_allocator._16527_", "u_open_queue._06585_", "u_allocator._17852_", "u_allocator._17614_", "u_open_queue._08436_", "u_allocator._17819_", "u_allocator.u_response_fifo._1624_", "u_allocator._18407_", "u_allocator._16406_", "u_allocator._18401_", "u_allocator._17910_", "u_open_queue._06982_", "u_allocator._18442_", "u_open_queue._08615_", "u_allocator._16420_", "u_allocator._18396_", "u_open_queue._06995_", "u_allocator._18441_", "u_open_queue._06569_", "u_open_queue._08537_", "u_allocator._16597_", "u_allocator.u_response_fifo._1544_", "u_allocator._17700_", "u_allocator._17921_", "u_allocator._16478_", "u_allocator._17706_", "u_allocator.u_response_fifo._1448_", "u_allocator.u_response_fifo._1528_", "u_allocator.u_response_fifo._1432_", "u_open_queue._09401_", "u_open_queue._06940_", "u_allocator._17824_", "u_allocator._16676_", "remap8325", "u_allocator._18395_", "u_open_queue._06981_", "u_allocator._17788_", "u_allocator._17670_", "u_open_queue._07011_", "u_allocator._17777_", "u_allocator._17818_", "u_open_queue._06961_", "u_allocator._17665_", "u_open_queue._08454_", "u_open_queue._06587_", "rebuffer4324", "u_open_queue._08540_", "u_allocator._17857_", "u_allocator._17916_", "u_open_queue._08532_", "u_open_queue._09414_", "u_allocator._18398_", "u_allocator._17639_", "u_allocator._17776_", "u_open_queue._06571_", "u_allocator._17842_", "u_open_queue._06976_", "u_open_queue._08605_", "u_open_queue._06947_", "u_allocator._17773_", "u_allocator._17838_", "u_allocator._17787_", "u_allocator.u_response_fifo._1560_", "rebuffer4316", "u_allocator._17801_", "u_open_queue._08536_", "u_open_queue._09385_", "u_allocator.u_response_fifo._1496_", "u_allocator._16438_", "u_allocator._17679_", "u_open_queue._08473_", "u_open_queue._06568_", "u_open_queue._07040_", "u_allocator.u_response_fifo._1576_", "u_open_queue._07026_", "u_open_queue._06948_", "u_allocator._17713_", "rebuffer2145", "u_open_queue._07006_", "u_allocator._17619_", "u_open_queue._08449_", "u_allocator._17775_", "u_open_queue._08435_", "u_open_queue._09400_", "u_allocator._17620_", "u_allocator._17698_", "u_open_queue._09413_", "u_open_queue._07005_", "u_allocator._18443_", "u_allocator._17933_", "u_allocator._17847_", "u_allocator._17815_", "u_allocator._16618_", "u_allocator._16457_", "u_open_queue._09384_", "u_open_queue._09383_", "u_allocator.u_response_fifo._1278_", "u_open_queue._06975_", "u_allocator._17851_", "u_allocator._17856_", "u_open_queue._08529_", "u_open_queue._09412_", "u_open_queue._09406_", "u_allocator._17694_", "u_open_queue._08534_", "u_open_queue._07033_", "u_allocator._17782_", "u_allocator._17638_", "u_open_queue._09418_", "u_allocator._17613_", "u_open_queue._08433_", "u_open_queue._08423_", "u_open_queue._06570_", "u_allocator._17862_", "u_allocator._16454_", "rebuffer2525", "u_open_queue._08443_", "u_allocator._17848_", "u_allocator._17703_", "u_open_queue._09381_", "u_open_queue._06586_", "u_allocator._17922_", "u_allocator._17637_", "u_open_queue._06960_", "u_allocator._18437_", "u_allocator._17843_", "u_allocator._17786_", "u_open_queue._06994_", "u_allocator._16669_", "u_open_queue._08543_", "u_allocator._17632_", "u_allocator._17687_", "u_allocator._16694_", "u_open_queue._09410_", "u_allocator._17646_", "u_open_queue._08531_", "u_allocator._16574_", "u_allocator._16682_", "u_open_queue._09405_", "u_allocator._17712_", "u_open_queue._08487_", "u_allocator._17813_", "u_allocator._17622_", "u_allocator._16662_", "u_allocator.u_response_fifo._1640_", "u_allocator._17653_", "u_allocator._18412_", "u_allocator._17841_", "remap13750", "u_allocator._17816_", "u_open_queue._07020_", "u_open_queue._08480_", "u_allocator._17710_", "u_allocator._16434_", "u_open_queue._09408_", "u_allocator._12546_", "u_allocator._18435_", "u_allocator._17826_", "u_open_queue._09377_", "u_open_queue._09411_", "u_open_queue._08432_", "u_allocator._17858_", "remap8347", "u_open_queue._07027_", "u_allocator._17794_", "u_allocator._17658_", "u_allocator._17850_", "u_open_queue._08538_", "u_open_queue._08614_", "u_allocator._17836_", "u_allocator._17671_", "u_allocator._17807_", "u_allocator._16428_", "u_allocator._17664_", "u_open_queue._08539_", "u_allocator._17829_", "u_allocator._17666_", "u_allocator._17629_", "u_allocator._17800_", "u_allocator._17785_", "u_open_queue._07000_", "u_allocator._17817_", "u_allocator._17636_", "u_allocator._17835_", "u_open_queue._06939_", "u_open_queue._06955_", "u_allocator._17037_", "u_allocator._17770_", "u_open_queue._08528_", "u_allocator._17827_", "u_allocator._17823_", "u_allocator._17853_", "u_open_queue._09407_", "u_allocator._17861_", "u_allocator._17797_", "u_allocator._17662_", "u_open_queue._08442_", "u_allocator._17793_", "rebuffer4318", "u_allocator._17690_", "u_allocator._17781_", "u_allocator._17855_", "u_allocator._16427_", "u_open_queue._06567_", "u_allocator._17711_", "u_open_queue._06605_", "u_open_queue._09409_", "rebuffer1380", "u_open_queue._08448_", "u_allocator._17846_", "u_allocator._17701_", "u_allocator._17048_", "u_allocator._17779_", "u_allocator._17778_", "u_allocator._16572_", "u_allocator._17854_", "u_allocator._17812_", "u_allocator._17804_", "u_allocator._17657_", "u_allocator._17840_", "u_open_queue._09382_", "u_allocator._17839_", "u_allocator._17780_", "u_allocator._17844_", "u_allocator._17849_", "u_allocator._17831_", "u_open_queue._08430_", "u_allocator._17611_", "u_allocator._17628_", "u_allocator._17631_", "u_open_queue._06969_", "u_allocator._17811_", "u_allocator._17627_", "u_allocator._16661_", "remap13756", "u_allocator._17702_", "u_allocator._17621_", "u_allocator._17036_", "u_allocator._17630_", "u_allocator._17656_", "u_allocator._17645_", "u_allocator._17149_", "u_open_queue._08486_", "u_open_queue._08479_", "u_allocator._17708_", "remap13749", "u_allocator._17029_", "u_allocator._17860_", "u_allocator._17642_", "u_allocator._17709_", "u_allocator._17834_", "u_open_queue._08530_", "u_allocator._17798_", "u_allocator._17644_", "u_allocator._17022_", "u_allocator._17822_", "u_allocator._17090_", "u_allocator._17640_", "u_allocator._17792_", "u_allocator._17821_", "u_allocator._17799_", "u_allocator._17809_", "u_allocator._17714_", "u_allocator._17845_", "u_allocator._17688_", "u_allocator._17828_", "u_allocator._17652_", "u_allocator._16648_", "u_allocator._17612_", "u_allocator._17806_", "u_open_queue._06566_", "u_allocator._17832_", "u_allocator._17791_", "u_allocator._17689_", "u_allocator._17810_", "u_allocator._17715_", "u_allocator._17651_", "u_allocator._17654_", "u_allocator._17859_", "u_allocator._17650_", "u_allocator._17649_", "u_allocator._16632_", "u_open_queue._08527_", "u_allocator._17626_", "u_allocator._17661_", "u_allocator._17805_", "u_open_queue._08429_", "u_allocator._17089_", "u_allocator._17659_", "u_allocator._17647_", "u_allocator._17641_", "u_open_queue._08078_", "u_allocator._17790_", "u_open_queue._08476_", "u_allocator._17655_", "u_allocator._17660_", "u_allocator._16476_", "u_allocator._16456_", "u_allocator._17648_", "u_allocator._17772_", "u_allocator._17803_", "u_allocator._16716_", "u_allocator._17771_", "u_allocator._17774_", "rebuffer4315"]
 reason = "the functional ECO removes the released gates whose function the patch replaces, and the filler and decap cells under each new cell, whose gaps are filled again with new filler cells"
 
 # Seven-metal platform, derived at build time from the installed one
