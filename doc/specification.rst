@@ -818,6 +818,21 @@ response FIFO's 16 words and output register already have a flip-flop for bit 2,
 held at 0. Only the eight answer codes of the window (``RANK_SLOTS`` of 8) gain a flip-flop, and
 the walk's registered check a ninth.
 
+Gate-level form
+~~~~~~~~~~~~~~~
+
+The patched RTL keeps each released function that the change extends on a net of its own, marked
+to be kept by synthesis and named ``*_released``: the walk's reject and its 2-bit answer code in
+the allocator, and the checker's result and the recheck's failure in the OPEN queue. The checker
+gives its new loopback bit on a port of its own, and the queue puts code 4 ahead of the released
+result. Synthesis of the patched RTL then has a net for each released function beside the new
+term, and the patch can join the new term behind the released net instead of rebuilding the
+logic in front of it. This is the form in which the change is cheapest and adds the least delay:
+the walk's reject, for example, gains one gate behind its released net, and every register that it
+reaches (slot states, reservations, answers) follows from that one join. The form changes no
+function: the netlist synthesized from it was proved equal, point for point, to the one
+synthesized from the patch without the kept nets (run 20).
+
 Size estimate
 ~~~~~~~~~~~~~
 
@@ -933,14 +948,19 @@ and ports as free variables shared by name between the two netlists:
 #. A released net stands in for a synthesized one only once the solver proves them equal, and
    a replacement is kept only if every point behind it that it claims to meet, or that was met
    before, is proved equal to the synthesized netlist.
+#. Joins come first: for each synthesized net named ``*_released``, the released net with the
+   same or the inverted signature is replaced, for all its loads at once, by the synthesized gate
+   that joins the new term to it, or by that gate's other input joined to it with one gate. The
+   replacement is kept only if the solver proves every point behind it, as in the step before.
 #. At the end every point and every new register input is proved again with a fresh solver. A
    point that is refuted or undecided is rebuilt from the synthesized gates and proved once more,
    and the script fails if any point is left unproved.
 
 ``tests/eco/test_eco_proof.py`` checks the simulation and the proofs on small netlists, among them
 a difference that no random pattern shows and one behind a macro's bus output, which the proofs
-must refute. Sign-off's ``equiv`` and ``rtl`` checks of the finished layout remain the proof that
-counts.
+must refute, and runs the whole script on a change kept apart on a ``*_released`` net, which it
+must join with two gates. Sign-off's ``equiv`` and ``rtl`` checks of the finished layout remain the
+proof that counts.
 
 ``flow/eco/functional_eco.tcl`` applies the patch to the released final database, as one script
 for both levels:
@@ -951,8 +971,8 @@ for both levels:
 #. It places each new cell on the nearest row span, next to the cells it connects to, that holds
    only filler and decap cells. It removes those cells, and moves no other cell.
 #. It makes each new flip-flop a scan flip-flop. The flip-flop takes the clock branch and scan
-   enable of the nearest released flip-flop on the same clock, and goes into that flip-flop's scan
-   chain just ahead of it.
+   enable of the nearest released flip-flop on the same clock, and joins the shortest core chain
+   just ahead of that chain's flip-flop nearest to it, so that the chains stay balanced.
 #. It routes the touched nets incrementally, globally and then in detail, after filling the gaps
    again.
 

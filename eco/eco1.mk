@@ -80,13 +80,17 @@ $(ECO1_SYNTH)/allier_ecm.v: $(ECO1_SYNTH)/synth.sha $(PLATFORM_DIR)/config.mk
 	@grep -E '$(SYNTH_SUMMARY_MESSAGES)' $(ECO1_SYNTH)/synth.log || true
 
 # The patch: the gates that the changed RTL needs in the released level's netlist
+# The patched RTL keeps each released function that the change extends on a net of its own, named
+# *_released, so that the patch joins the new term behind the released logic
+ECO1_JOIN_AT = _released(\\?\[[0-9]+\\?\])?$$
+
 $(ECO1_STAMPS)/patch.sha: $(ECO1_SYNTH)/allier_ecm.v $(ECO1_START)/6_final.gds FORCE
 	$(call stamp,$@,$(ECO1_SYNTH)/allier_ecm.v $(ECO1_START)/6_final.v $(ECO1_START)/6_final.def \
-		$(PROJECT_ROOT)/scripts/eco_patch.py,eco1)
+		$(PROJECT_ROOT)/scripts/eco_patch.py,eco1 $(ECO1_JOIN_AT))
 
 $(ECO1_WORK)/patch.txt: $(ECO1_STAMPS)/patch.sha
 	python3 -u $(PROJECT_ROOT)/scripts/eco_patch.py --routed $(ECO1_START)/6_final.v --def $(ECO1_START)/6_final.def \
-		--synthesized $(ECO1_SYNTH)/allier_ecm.v --liberty $(ECO1_LIBERTY) --prefix eco1_ \
+		--synthesized $(ECO1_SYNTH)/allier_ecm.v --liberty $(ECO1_LIBERTY) --prefix eco1_ --join-at '$(ECO1_JOIN_AT)' \
 		--out $@.new --report $(ECO1_WORK)/patch.rpt > $(ECO1_WORK)/patch.log 2>&1 \
 		|| { grep -v 'eco_patch: changed' $(ECO1_WORK)/patch.log | tail -20; exit 1; }
 	grep -E '^eco_patch: [0-9]+ (points|new gates)' $(ECO1_WORK)/patch.log

@@ -1175,6 +1175,8 @@ def main():
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--seed", default="1")
     parser.add_argument("--depth", type=int, default=8, help="levels searched behind a changed point")
+    parser.add_argument("--join-at", default=None,
+                        help="regular expression for the synthesized nets that keep a released function apart")
     parser.add_argument("--out", required=True, help="patch for the layout script")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -1285,6 +1287,74 @@ def main():
     substitutions = 0
     excluded = set()
     refusals = defaultdict(int)
+
+    # Joins first: where the changed RTL keeps a released function apart on a net of its own (named
+    # by --join-at), the gate that joins it to the new logic, or one of that gate's other inputs
+    # joined to the routed twin by one gate, replaces the twin for all its loads at once. One join
+    # there can meet every point behind it, with the new logic entering behind the released cone.
+    if arguments.join_at:
+        pattern = re.compile(arguments.join_at)
+        kept_nets = sorted(net for net in synthesized.values if pattern.search(net))
+        print(f"eco_patch: {len(kept_nets)} synthesized nets to join at", flush=True)
+        for kept in kept_nets:
+            kept_value = synthesized.values[kept]
+            twins = sorted(patch.by_value.get(kept_value, set()) | patch.by_value.get(~kept_value & mask, set()))
+            new_nets = set()
+            for name, pin in synthesized.loads.get(kept, ()):
+                if name not in synthesized.netlist.instances:
+                    continue
+                cell = synthesized.cells.get(synthesized.master(name))
+                if cell is None or cell.kind != "logic" or cell.macro:
+                    continue
+                for other_pin, net in synthesized.pins(name).items():
+                    if net is None:
+                        continue
+                    net = synthesized.resolve(net)
+                    if net != kept and net in synthesized.values:
+                        new_nets.add(net)
+            best = None
+            for old_net in twins:
+                if not routed.loads.get(old_net):
+                    continue
+                old_value = routed.values.get(old_net, 0)
+                tried = set()
+                for new_net in sorted(new_nets):
+                    other = synthesized.values[new_net]
+                    for form in FORMS:
+                        value = FORMS[form](old_value, other, mask)
+                        if value == old_value or value in tried or (old_net, new_net, form) in excluded:
+                            continue
+                        tried.add(value)
+                        fixed, broken, gained = patch.trial(old_net, value)
+                        if broken or gained <= 0:
+                            continue
+                        score = (gained, len(fixed & open_points), -patch.cost(new_net, {}))
+                        if best is None or score > best[0]:
+                            best = (score, old_net, new_net, form, fixed)
+            if best is None:
+                print(f"eco_patch: join at {kept}: no replacement of its {len(twins)} routed twins meets a point", flush=True)
+                continue
+            _, old_net, new_net, form, fixed = best
+            cells_before = len(patch.cells)
+            loads = list(routed.loads.get(old_net, ()))
+            built = patch.build(new_net, None)
+            if patch.depends_on(built, set(name for name, _ in loads)):
+                print(f"eco_patch: join at {kept}: the new logic depends on the loads of {old_net}", flush=True)
+                continue
+            if form != "same":
+                built = patch.join(old_net, built, form)
+            failed = patch.proves(built, loads, open_points - fixed, synthesized_nets)
+            if failed is not None:
+                excluded.add((old_net, new_net, form))
+                print(f"eco_patch: join at {kept}: the solver refutes {failed[0]}/{failed[1]} behind {old_net}", flush=True)
+                continue
+            grown = max(0, routed.levels.get(built, 0) - routed.levels.get(old_net, 0))
+            patch.substitute(old_net, built, loads, grown)
+            substitutions += 1
+            still = [p for p in open_points if patch.point_value(p, {}) != targets[p]]
+            print(f"eco_patch: join at {kept}: net {old_net} replaced ({form}, {len(patch.cells) - cells_before} new gates), "
+                  f"{len(open_points) - len(still)} points met, {len(still)} open", flush=True)
+            open_points = set(still)
     while open_points:
         point = max(open_points, key=lambda item: (item[0], item[1]))
         routed_net = routed.resolve(routed.pins(point[0])[point[1]])

@@ -31,7 +31,7 @@ diff -ruN a/rtl/ecm_allocator.sv b/rtl/ecm_allocator.sv
  
    assign mask_port = walking_q ? slot_port[walk_index_q] : load_port;
    assign mask_rate = walking_q ? slot_rate[walk_index_q] : load_rate;
-@@ -334,13 +337,34 @@
+@@ -334,13 +337,43 @@
    end
  
    assign walk_others = live_link_up_q & ~slot_src_onehot[walk_index_q];
@@ -59,15 +59,24 @@ diff -ruN a/rtl/ecm_allocator.sv b/rtl/ecm_allocator.sv
    // its link layer has been reset and no longer waits for an answer
    assign walk_source_down = ~|(live_link_up_q & slot_src_onehot[walk_index_q]);
 -  assign walk_reject = walking_q & slot_valid_q[walk_index_q] & (walk_no_destination | walk_bad_rate | walk_source_down);
-+  assign walk_reject = walking_q & slot_valid_q[walk_index_q]
-+                     & (walk_bad_destination | walk_no_destination | walk_bad_rate | walk_source_down);
-+  assign walk_code = walk_source_down ? RESULT_RETRY[2:0]
-+                   : walk_bad_destination ? RESULT_BAD_DESTINATION[2:0]
-+                   : walk_no_destination ? RESULT_NO_DESTINATION[2:0] : RESULT_BAD_RATE[2:0];
++  // The released reject and code stay apart from the new reason, so that the change joins the
++  // released logic behind its last gate rather than rebuilding its cone
++  (* keep *) logic walk_reject_released;
++  (* keep *) logic walk_reject_loopback;
++  (* keep *) logic [1:0] walk_code_released;
++
++  assign walk_reject_released = walking_q & slot_valid_q[walk_index_q]
++                              & (walk_no_destination | walk_bad_rate | walk_source_down);
++  assign walk_reject_loopback = walking_q & slot_valid_q[walk_index_q] & walk_bad_destination;
++  assign walk_reject = walk_reject_released | walk_reject_loopback;
++  assign walk_code_released = walk_source_down ? RESULT_RETRY[1:0]
++                            : walk_no_destination ? RESULT_NO_DESTINATION[1:0] : RESULT_BAD_RATE[1:0];
++  assign walk_code = (walk_bad_destination & ~walk_source_down) ? RESULT_BAD_DESTINATION[2:0]
++                   : {1'b0, walk_code_released};
  
    // Load one OPEN into the lowest free slot in the first cycle of a pass
  
-@@ -611,20 +635,21 @@
+@@ -611,20 +644,21 @@
      end
    end
  
@@ -93,6 +102,47 @@ diff -ruN a/rtl/ecm_allocator.sv b/rtl/ecm_allocator.sv
          answer_dst_q[slot] <= '0;
        end
      end
+diff -ruN a/rtl/ecm_open_queue.sv b/rtl/ecm_open_queue.sv
+--- a/rtl/ecm_open_queue.sv
++++ b/rtl/ecm_open_queue.sv
+@@ -151,6 +151,10 @@
+   logic [PORT_W-1:0] recheck_port_q;
+   logic [RATE_W-1:0] recheck_rate_q;
+   logic [3:0] check_result;
++  // The checker's released result and the new loopback stay apart, so that the change joins the
++  // released logic behind its last gate
++  (* keep *) logic [3:0] check_result_released;
++  (* keep *) logic check_loopback;
+ 
+   ecm_queue_checker u_checker (
+     .src       (frame_done ? frame_src : recheck_src_q),
+@@ -159,9 +163,12 @@
+     .link_up   (live_link_up),
+     .link_rate (live_link_rate),
+     .port_map  (live_port),
+-    .result    (check_result)
++    .result    (check_result_released),
++    .loopback  (check_loopback)
+   );
+ 
++  assign check_result = check_loopback ? RESULT_BAD_DESTINATION : check_result_released;
++
+   // Decision register
+ 
+   logic decision_valid_q;
+@@ -400,7 +407,11 @@
+   // Retry the OPEN of a source whose own link went down, because its link
+   // layer has been reset and no longer waits for an answer
+   assign recheck_source_down = ~live_link_up[recheck_src_q];
+-  assign recheck_fails = recheck_source_down | (check_result != RESULT_ACCEPT);
++  // The released reasons to fail a recheck stay apart from the new one, as the checker's result does
++  (* keep *) logic recheck_fails_released;
++
++  assign recheck_fails_released = recheck_source_down | (check_result_released != RESULT_ACCEPT);
++  assign recheck_fails = recheck_fails_released | check_loopback;
+   assign recheck_reject = recheck_turn & recheck_live & recheck_fails & qrej_free & ~arrival_reject;
+   assign recheck_done = recheck_turn & (~recheck_live | ~recheck_fails | recheck_reject);
+   assign recheck_start = (recheck_q != '0) & (~recheck_valid_q | recheck_done);
 diff -ruN a/rtl/ecm_pkg.sv b/rtl/ecm_pkg.sv
 --- a/rtl/ecm_pkg.sv
 +++ b/rtl/ecm_pkg.sv
@@ -106,14 +156,18 @@ diff -ruN a/rtl/ecm_pkg.sv b/rtl/ecm_pkg.sv
 diff -ruN a/rtl/ecm_queue_checker.sv b/rtl/ecm_queue_checker.sv
 --- a/rtl/ecm_queue_checker.sv
 +++ b/rtl/ecm_queue_checker.sv
-@@ -12,18 +12,25 @@
-   output logic [3:0]                result
+@@ -9,20 +9,27 @@
+   input  logic [NUM_PHYS-1:0]       link_up,
+   input  logic [NUM_PHYS*4-1:0]     link_rate,
+   input  logic [NUM_PHYS*4-1:0]     port_map,
+-  output logic [3:0]                result
++  output logic [3:0]                result,
++  output logic                      loopback
  );
  
 +  logic [NUM_PHYS-1:0] in_port;
    logic [NUM_PHYS-1:0] member;
    logic [NUM_PHYS-1:0] fast_enough;
-+  logic loopback;
  
    // Find the phys of the port that could serve, leaving out the source
    always_comb begin
@@ -125,12 +179,10 @@ diff -ruN a/rtl/ecm_queue_checker.sv b/rtl/ecm_queue_checker.sv
      end
    end
  
--  assign result = (member == '0) ? RESULT_NO_DESTINATION
 +  // Reject an OPEN that would leave through the port that received it
 +  assign loopback = in_port[src];
 +
-+  assign result = loopback ? RESULT_BAD_DESTINATION
-+                : (member == '0) ? RESULT_NO_DESTINATION
++  // The released reasons; the OPEN queue puts a bad destination ahead of them
+   assign result = (member == '0) ? RESULT_NO_DESTINATION
                  : ((member & fast_enough) == '0) ? RESULT_BAD_RATE
                  : RESULT_ACCEPT;
- 

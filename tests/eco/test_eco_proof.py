@@ -6,10 +6,13 @@
 Each case pairs a netlist with a changed copy. The proof must refute a difference that no random
 pattern shows (a 128-input AND against a constant), refute a difference that lies behind a macro's
 bus output (which the netlists write as a concatenation), and prove a restructured but equal
-netlist. A bad input is thus seen to fail, and a good one to pass.
+netlist. A bad input is thus seen to fail, and a good one to pass. A last case runs the whole script
+on a change that the new netlist keeps apart on a net named *_released: the patch must join the
+new term at the routed twin of that net, with two gates, and prove both changed points.
 """
 
 import os
+import subprocess
 import sys
 import tempfile
 
@@ -25,6 +28,11 @@ library (tiny) {
   cell (OR2) { pin (A) { direction : input; } pin (B) { direction : input; }
     pin (Y) { direction : output; function : "(A + B)"; } }
   cell (INV) { pin (A) { direction : input; } pin (Y) { direction : output; function : "(!A)"; } }
+  cell (AND2x2_ASAP7_75t_R) { pin (A) { direction : input; } pin (B) { direction : input; }
+    pin (Y) { direction : output; function : "(A * B)"; } }
+  cell (OR2x2_ASAP7_75t_R) { pin (A) { direction : input; } pin (B) { direction : input; }
+    pin (Y) { direction : output; function : "(A + B)"; } }
+  cell (INVx1_ASAP7_75t_R) { pin (A) { direction : input; } pin (Y) { direction : output; function : "(!A)"; } }
   cell (TIELO) { pin (L) { direction : output; function : "0"; } }
   cell (DFF) { ff (IQ, IQN) { next_state : "D"; clocked_on : "CLK"; }
     pin (CLK) { direction : input; } pin (D) { direction : input; }
@@ -54,8 +62,9 @@ def and_tree(width, prefix):
     return lines
 
 
-def netlist(body, width):
-    registers = [f"DFF q{i} (.CLK(clk), .D(d{i}), .Q(r{i}));" for i in range(width)]
+def netlist(body, width, data=None):
+    """The registers r0 to r(width-1), each loaded from its own undriven net or from the net data."""
+    registers = [f"DFF q{i} (.CLK(clk), .D({data or f'd{i}'}), .Q(r{i}));" for i in range(width)]
     return "\n".join(["module top (clk, d_in);", "input clk;", "input d_in;"] + registers + body + ["endmodule", ""])
 
 
@@ -119,6 +128,29 @@ def main():
         routed, _ = designs(folder, first, second, cells)
         if routed.pins("mem").get("addr[3]") != "r3" or routed.driver.get("m0") != ("mem", "rd[0]"):
             failures.append("a concatenation must give each bus bit its own pin, most significant first")
+
+        # A join at a kept net: x stays the released AND, and the new netlist ORs a new term behind it
+        body = ["AND2 gx (.A(r0), .B(r1), .Y(x));", "OR2 g1 (.A(x), .B(r4), .Y(y1));", "AND2 g2 (.A(x), .B(r5), .Y(y2));",
+                "DFF a (.CLK(clk), .D(y1), .Q(oa));", "DFF b (.CLK(clk), .D(y2), .Q(ob));"]
+        first = netlist(body, 8, "d_in")
+        body = ["AND2 gx (.A(r0), .B(r1), .Y(x_released));", "AND2 gl (.A(r2), .B(r3), .Y(l));",
+                "OR2 gj (.A(x_released), .B(l), .Y(x));"] + body[1:]
+        second = netlist(body, 8, "d_in")
+        paths = {}
+        for label, text in (("routed", first), ("synthesized", second), ("def", "COMPONENTS 0 ;\nEND COMPONENTS\n")):
+            paths[label] = os.path.join(folder, f"join_{label}")
+            with open(paths[label], "w") as handle:
+                handle.write(text)
+        result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "eco_patch.py"), "--routed", paths["routed"],
+                                 "--def", paths["def"], "--synthesized", paths["synthesized"], "--liberty", liberty,
+                                 "--join-at", "_released$", "--out", os.path.join(folder, "join.patch"),
+                                 "--report", os.path.join(folder, "join.rpt")], capture_output=True, text=True)
+        joins = [line for line in result.stdout.splitlines() if line.startswith("eco_patch: join at")]
+        print(f"join at a kept net: exit {result.returncode}, {joins}")
+        if result.returncode != 0 or len(joins) != 1 or "net x replaced" not in joins[0] or "2 new gates" not in joins[0] \
+                or "2 points met, 0 open" not in joins[0]:
+            failures.append("the change must join at the routed twin of x_released with two gates and meet both points")
+            print(result.stdout[-2000:] + result.stderr[-2000:])
 
     for failure in failures:
         print(f"test_eco_proof: FAIL {failure}")
