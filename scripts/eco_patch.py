@@ -1312,49 +1312,53 @@ def main():
                     net = synthesized.resolve(net)
                     if net != kept and net in synthesized.values:
                         new_nets.add(net)
-            best = None
+            # Every form is scored, cheapest join first among equal gains, since two forms can give the
+            # same value with one gate or with three; the best few are proved in turn
+            scored = []
             for old_net in twins:
                 if not routed.loads.get(old_net):
                     continue
                 old_value = routed.values.get(old_net, 0)
-                tried = set()
                 for new_net in sorted(new_nets):
                     other = synthesized.values[new_net]
                     for form in FORMS:
                         value = FORMS[form](old_value, other, mask)
-                        if value == old_value or value in tried or (old_net, new_net, form) in excluded:
+                        if value == old_value or (old_net, new_net, form) in excluded:
                             continue
-                        tried.add(value)
                         fixed, broken, gained = patch.trial(old_net, value)
                         if broken or gained <= 0:
                             continue
-                        score = (gained, len(fixed & open_points), -patch.cost(new_net, {}))
-                        if best is None or score > best[0]:
-                            best = (score, old_net, new_net, form, fixed)
-            if best is None:
+                        extra = {"same": 0, "or": 1, "and": 1, "or_not": 2, "and_not": 2}[form]
+                        scored.append(((gained, len(fixed & open_points), -patch.cost(new_net, {}) - extra, old_net, new_net, form),
+                                       old_net, new_net, form, fixed))
+            scored.sort(key=lambda item: item[0], reverse=True)
+            if not scored:
                 print(f"eco_patch: join at {kept}: no replacement of its {len(twins)} routed twins meets a point", flush=True)
                 continue
-            _, old_net, new_net, form, fixed = best
-            cells_before = len(patch.cells)
-            loads = list(routed.loads.get(old_net, ()))
-            built = patch.build(new_net, None)
-            if patch.depends_on(built, set(name for name, _ in loads)):
-                print(f"eco_patch: join at {kept}: the new logic depends on the loads of {old_net}", flush=True)
-                continue
-            if form != "same":
-                built = patch.join(old_net, built, form)
-            failed = patch.proves(built, loads, open_points - fixed, synthesized_nets)
-            if failed is not None:
-                excluded.add((old_net, new_net, form))
-                print(f"eco_patch: join at {kept}: the solver refutes {failed[0]}/{failed[1]} behind {old_net}", flush=True)
-                continue
-            grown = max(0, routed.levels.get(built, 0) - routed.levels.get(old_net, 0))
-            patch.substitute(old_net, built, loads, grown)
-            substitutions += 1
-            still = [p for p in open_points if patch.point_value(p, {}) != targets[p]]
-            print(f"eco_patch: join at {kept}: net {old_net} replaced ({form}, {len(patch.cells) - cells_before} new gates), "
-                  f"{len(open_points) - len(still)} points met, {len(still)} open", flush=True)
-            open_points = set(still)
+            for _, old_net, new_net, form, fixed in scored[:CANDIDATES]:
+                cells_before = len(patch.cells)
+                loads = list(routed.loads.get(old_net, ()))
+                built = patch.build(new_net, None)
+                if patch.depends_on(built, set(name for name, _ in loads)):
+                    print(f"eco_patch: join at {kept}: the new logic depends on the loads of {old_net}", flush=True)
+                    continue
+                if form != "same":
+                    built = patch.join(old_net, built, form)
+                failed = patch.proves(built, loads, open_points - fixed, synthesized_nets)
+                if failed is not None:
+                    excluded.add((old_net, new_net, form))
+                    print(f"eco_patch: join at {kept}: {form} with {new_net} refuted at {failed[0]}/{failed[1]} "
+                          f"behind {old_net}", flush=True)
+                    continue
+                grown = max(0, routed.levels.get(built, 0) - routed.levels.get(old_net, 0))
+                patch.substitute(old_net, built, loads, grown)
+                substitutions += 1
+                still = [p for p in open_points if patch.point_value(p, {}) != targets[p]]
+                print(f"eco_patch: join at {kept}: net {old_net} replaced ({form} with {new_net}, "
+                      f"{len(patch.cells) - cells_before} new gates), {len(open_points) - len(still)} points met, "
+                      f"{len(still)} open", flush=True)
+                open_points = set(still)
+                break
     while open_points:
         point = max(open_points, key=lambda item: (item[0], item[1]))
         routed_net = routed.resolve(routed.pins(point[0])[point[1]])

@@ -26,8 +26,9 @@ diff -ruN a/rtl/ecm_allocator.sv b/rtl/ecm_allocator.sv
    logic walk_no_destination;
    logic walk_bad_rate;
    logic walk_source_down;
-   logic walk_reject;
-+  logic [2:0] walk_code;
+-  logic walk_reject;
++  (* keep *) logic walk_reject;
++  (* keep *) logic [2:0] walk_code;
  
    assign mask_port = walking_q ? slot_port[walk_index_q] : load_port;
    assign mask_rate = walking_q ? slot_rate[walk_index_q] : load_rate;
@@ -105,10 +106,12 @@ diff -ruN a/rtl/ecm_allocator.sv b/rtl/ecm_allocator.sv
 diff -ruN a/rtl/ecm_open_queue.sv b/rtl/ecm_open_queue.sv
 --- a/rtl/ecm_open_queue.sv
 +++ b/rtl/ecm_open_queue.sv
-@@ -151,6 +151,10 @@
+@@ -150,7 +150,11 @@
+   logic [PHY_W-1:0] recheck_src_q;
    logic [PORT_W-1:0] recheck_port_q;
    logic [RATE_W-1:0] recheck_rate_q;
-   logic [3:0] check_result;
+-  logic [3:0] check_result;
++  (* keep *) logic [3:0] check_result;
 +  // The checker's released result and the new loopback stay apart, so that the change joins the
 +  // released logic behind its last gate
 +  (* keep *) logic [3:0] check_result_released;
@@ -130,6 +133,15 @@ diff -ruN a/rtl/ecm_open_queue.sv b/rtl/ecm_open_queue.sv
    // Decision register
  
    logic decision_valid_q;
+@@ -388,7 +395,7 @@
+   logic recheck_live;
+   logic recheck_turn;
+   logic recheck_source_down;
+-  logic recheck_fails;
++  (* keep *) logic recheck_fails;
+   logic recheck_reject;
+   logic recheck_done;
+ 
 @@ -400,7 +407,11 @@
    // Retry the OPEN of a source whose own link went down, because its link
    // layer has been reset and no longer waits for an answer
