@@ -112,7 +112,7 @@ $(ECO1_RESULTS)/5_route.odb: $(ECO1_STAMPS)/layout.sha
 		$(ECO1_ORFS) run RUN_SCRIPT=$(ECO1_ROOT)/flow/eco/functional_eco.tcl RUN_LOG_NAME_STEM=5_0_functional_eco
 	@grep -E '^functional_eco: ' $(ECO1_LOGS)/5_0_functional_eco.log | grep -v ' on .* beside '
 	$(ECO1_ORFS) $(ECO1_MARGINS) run RUN_SCRIPT=$(ECO1_ROOT)/flow/eco/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check
-	env ECO_PREFIX=eco1_ $(ECO_REPAIR_ENV) $(ECO1_ORFS) $(ECO1_MARGINS) run RUN_SCRIPT=$(ECO1_ROOT)/flow/eco/functional_repair.tcl \
+	env ECO_PREFIX=eco1_ ECO_PATCH=$(ECO1_WORK)/patch.txt $(ECO_REPAIR_ENV) $(ECO1_ORFS) $(ECO1_MARGINS) run RUN_SCRIPT=$(ECO1_ROOT)/flow/eco/functional_repair.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco
 	@test -f $@ -a -f $(ECO1_RESULTS)/5_route.sdc || { echo "eco1: FAIL the timing ECO wrote no database"; exit 1; }
 	@touch $@

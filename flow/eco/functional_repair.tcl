@@ -16,11 +16,29 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# The ECO's cells: its gates, named with the prefix, and its new flip-flops, which keep their RTL
+# names and are listed in the patch. A new flip-flop's scan link can run far, to the shortest chain.
+set ::eco_flops {}
+if {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""} {
+    set handle [open $::env(ECO_PATCH)]
+    while {[gets $handle line] >= 0} {
+        if {[string index $line 0] ne "#" && [lindex $line 0] eq "flop"} {
+            dict set ::eco_flops [lindex $line 1] 1
+        }
+    }
+    close $handle
+}
+puts "functional_repair: [dict size $::eco_flops] new flip-flops from the patch"
+
+proc eco_cell {name} {
+    return [expr {[string match "$::env(ECO_PREFIX)*" $name] || [dict exists $::eco_flops $name]}]
+}
+
 # Lock the released cells, so that only the ECO's cells and the repair's buffers move. Sizes keep
 # their footprint for the same reason.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[string match "$::env(ECO_PREFIX)*" [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    if {[eco_cell [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
         continue
     }
     if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
@@ -56,7 +74,7 @@ foreach net [$block getNets] {
     }
     set ours 0
     foreach iterm [$net getITerms] {
-        if {[string match "$::env(ECO_PREFIX)*" [[$iterm getInst] getName]]} {
+        if {[eco_cell [[$iterm getInst] getName]]} {
             set ours 1
             break
         }
