@@ -1325,8 +1325,9 @@ def main():
                         value = FORMS[form](old_value, other, mask)
                         if value == old_value or (old_net, new_net, form) in excluded:
                             continue
+                        # A point that is still open may lose patterns here, since it is searched later
                         fixed, broken, gained = patch.trial(old_net, value)
-                        if broken or gained <= 0:
+                        if broken - open_points or gained <= 0:
                             continue
                         extra = {"same": 0, "or": 1, "and": 1, "or_not": 2, "and_not": 2}[form]
                         scored.append(((gained, len(fixed & open_points), -patch.cost(new_net, {}) - extra, old_net, new_net, form),
