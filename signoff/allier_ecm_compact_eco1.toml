@@ -15,7 +15,7 @@ gds = "build/flow/results/asap7/allier_ecm/compact_eco1/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/allier_ecm/compact/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_open_queue._08433_", "u_open_queue._08543_", "u_open_queue._08475_", "u_allocator._18404_", "u_allocator._17632_", "u_allocator._17911_", "u_allocator._17707_", "u_allocator._18443_", "u_allocator._17614_", "u_open_queue._06587_", "u_allocator._16682_", "u_allocator._17631_", "u_open_queue._08487_", "u_allocator.u_response_fifo._1528_", "u_allocator._18399_", "u_allocator._16676_", "u_allocator._16455_", "u_open_queue._08605_", "u_allocator.u_response_fifo._1432_", "u_open_queue._08622_", "u_open_queue._09400_", "u_allocator._17910_", "u_open_queue._09414_", "u_allocator._17630_", "u_allocator._17653_", "u_allocator._17804_", "u_open_queue._08436_", "u_open_queue._08423_", "u_open_queue._06585_", "u_open_queue._06975_", "u_allocator._16619_", "u_allocator._17777_", "u_allocator._17672_", "u_allocator._17853_", "u_open_queue._06586_", "u_allocator._17848_", "u_open_queue._06568_", "u_open_queue._08435_", "u_allocator.u_response_fifo._1608_", "u_allocator._17899_", "u_allocator._17664_", "u_allocator._16454_", "u_allocator._17920_", "u_allocator._17086_", "u_open_queue._06569_", "u_allocator._18398_", "u_allocator.u_response_fifo._1448_", "u_open_queue._08598_", "u_open_queue._08534_", "u_allocator._17917_", "u_open_queue._06968_", "u_open_queue._06572_", "u_allocator.u_response_fifo._1624_", "u_open_queue._08474_", "u_allocator._17931_", "u_allocator._17794_", "u_allocator._17915_", "u_open_queue._06571_", "u_allocator._17713_", "u_allocator._16453_", "u_open_queue._07011_", "u_allocator._17914_", "u_allocator._17918_", "u_allocator._17843_", "u_allocator._17669_", "u_allocator._17793_", "u_allocator._16457_", "u_allocator._18397_", "u_allocator.u_response_fifo._1512_", "u_open_queue._06969_", "u_allocator._16626_", "u_allocator._16451_", "u_open_queue._09392_", "rebuffer14959", "u_allocator._17705_", "u_allocator.u_response_fifo._1592_", "u_open_queue._08432_", "u_allocator._16527_", "u_allocator._16419_", "u_allocator._17625_", "u_allocator._17719_", "u_allocator._17811_", "u_allocator._17706_", "u_allocator.u_response_fifo._1464_", "u_open_queue._07026_", "u_open_queue._06960_", "u_open_queue._06981_", "u_open_queue._06940_", "u_open_queue._08422_", "u_allocator._17671_", "u_open_queue._08473_", "u_allocator.u_response_fifo._1480_", "u_allocator._17679_", "rebuffer14973", "u_open_queue._06939_", "u_allocator._17658_", "u_open_queue._07040_", "u_allocator._17818_", "u_allocator._17913_", "u_allocator._16637_", "u_allocator._17657_", "rebuffer4282", "u_allocator._17623_", "u_open_queue._09418_", "u_allocator._18395_", "u_allocator._17919_", "u_allocator.u_response_fifo._1278_", "u_open_queue._06954_", "u_allocator._17861_", "u_allocator._17933_", "u_open_queue._07000_", "u_allocator._17687_", "u_open_queue._06999_", "u_allocator._17782_", "u_allocator._17797_", "u_allocator._16449_", "u_allocator.u_response_fifo._1656_", "rebuffer4288", "u_allocator._16591_", "remap15123", "u_allocator.u_response_fifo._1496_", "u_open_queue._07020_", "u_allocator._17770_", "u_allocator._17613_", "u_open_queue._08486_", "u_allocator._17663_", "u_allocator._18400_", "u_allocator._17710_", "u_allocator._17718_", "u_allocator._16573_", "u_open_queue._08450_", "u_open_queue._06021_", "u_allocator._17700_", "u_open_queue._08444_", "u_allocator._17646_", "u_allocator._18396_", "u_open_queue._06994_", "u_open_queue._08480_", "u_allocator._17776_", "u_allocator._17822_", "u_allocator._17619_", "u_open_queue._06947_", "u_open_queue._08440_", "u_open_queue._06995_", "u_allocator._17785_", "u_open_queue._07019_", "u_allocator._17712_", "u_allocator._17773_", "u_allocator._17779_", "u_allocator.u_response_fifo._1544_", "u_allocator._17912_", "u_allocator._18411_", "u_allocator._17644_", "u_allocator._17703_", "u_open_queue._06988_", "u_allocator._17667_", "u_allocator._17642_", "u_open_queue._07006_", "u_allocator._17691_", "u_allocator._18401_", "u_allocator._17842_", "rebuffer14951", "u_allocator._16669_", "rebuffer4289", "u_open_queue._07032_", "u_allocator._17629_", "u_allocator.u_response_fifo._1560_", "u_allocator._17622_", "u_allocator._17859_", "u_allocator.u_response_fifo._1576_", "u_allocator._17670_", "u_allocator._17668_", "u_allocator._18442_", "u_open_queue._08421_", "u_allocator._16662_", "u_allocator._17832_", "u_open_queue._08533_", "u_allocator._17923_", "u_open_queue._09385_", "u_allocator._17709_", "u_allocator._17711_", "u_allocator._17781_", "u_allocator._16450_", "u_allocator.u_response_fifo._1640_", "u_open_queue._06584_", "u_open_queue._08615_", "u_allocator._17618_", "u_allocator._17717_", "u_allocator._17149_", "u_open_queue._08443_", "u_allocator._17639_", "u_allocator._17652_", "u_allocator._17666_", "u_open_queue._08454_", "u_open_queue._06955_", "u_open_queue._09413_", "u_allocator._17826_", "u_allocator._17697_", "rebuffer14958", "u_open_queue._08614_", "u_allocator._17624_", "u_allocator._17916_", "u_allocator._17702_", "u_allocator._17791_", "u_open_queue._06976_", "u_allocator._17708_", "u_allocator._17816_", "u_allocator._17662_", "u_allocator._17638_", "u_allocator._17698_", "u_allocator._17048_", "u_open_queue._08442_", "u_allocator._16572_", "u_allocator._17701_", "u_open_queue._06961_", "u_allocator._17636_", "u_allocator._17037_", "u_allocator._17792_", "u_allocator._17651_", "u_allocator._17778_", "u_allocator._17621_", "u_allocator._17637_", "u_open_queue._08430_", "u_allocator._17647_", "u_allocator._17036_", "u_open_queue._09406_", "u_allocator._17695_", "u_allocator._17921_", "u_open_queue._07027_", "rebuffer4280", "u_open_queue._08479_", "u_allocator._17817_", "u_allocator._17696_", "u_open_queue._06982_", "u_allocator._17716_", "u_allocator._17714_", "u_allocator._17656_", "u_allocator._17650_", "u_open_queue._07033_", "u_allocator._17780_", "u_allocator._17620_", "rebuffer1312", "u_allocator._17654_", "u_allocator._17860_", "u_open_queue._08078_", "u_open_queue._09405_", "u_open_queue._09384_", "u_open_queue._09412_", "u_allocator._17090_", "u_allocator._17648_", "u_allocator._17838_", "u_allocator._17612_", "u_allocator._16661_", "u_allocator._17645_", "u_allocator._17715_", "u_open_queue._09408_", "u_open_queue._08476_", "u_allocator._17841_", "u_allocator._17655_", "u_open_queue._08449_", "u_allocator._17640_", "u_allocator._17699_", "u_allocator._17839_", "u_allocator._17665_", "u_open_queue._07012_", "rebuffer14941", "u_open_queue._09383_", "u_allocator._17628_", "u_open_queue._09381_", "u_open_queue._06605_", "u_allocator._17775_", "rebuffer7185", "rebuffer14950", "u_allocator._17641_", "u_allocator._17922_", "u_allocator._17022_", "u_allocator._17840_", "u_open_queue._09410_", "u_allocator._17649_", "u_open_queue._09407_", "u_allocator._17790_", "u_open_queue._09382_", "u_allocator._17029_", "u_open_queue._08429_", "remap15087", "u_open_queue._09377_", "u_allocator._17089_", "u_open_queue._09409_", "u_open_queue._08448_", "u_open_queue._09411_", "rebuffer4768"]
+except = ["u_open_queue._08533_", "u_open_queue._08541_", "u_allocator.u_response_fifo._1624_", "u_allocator.u_response_fifo._1278_", "u_allocator.u_response_fifo._1464_", "u_allocator.u_response_fifo._1656_", "u_allocator.u_response_fifo._1512_", "u_allocator.u_response_fifo._1560_", "u_allocator.u_response_fifo._1608_", "u_open_queue._08540_", "u_allocator.u_response_fifo._1448_", "u_open_queue._08543_", "u_open_queue._08529_", "u_allocator.u_response_fifo._1640_", "u_allocator.u_response_fifo._1528_", "u_allocator.u_response_fifo._1480_", "u_allocator.u_response_fifo._1432_", "u_allocator.u_response_fifo._1592_", "u_allocator.u_response_fifo._1544_", "u_allocator.u_response_fifo._1576_", "u_allocator.u_response_fifo._1496_", "u_open_queue._08528_", "rebuffer1312", "u_open_queue._08527_"]
 reason = "the functional ECO removes the released gates whose function the patch replaces, and the filler and decap cells under each new cell, whose gaps are filled again with new filler cells"
 
 # Seven-metal platform, derived at build time from the installed one
