@@ -114,7 +114,13 @@ if {$hold_worst < $::env(ECO_HOLD_MARGIN)} {
     foreach net [$block getNets] {
         $net setDoNotTouch 0
     }
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_margin -match_cell_footprint -verbose
+    # The layout tool's own options for this repair, where its settings give any
+    set hold_options {}
+    if {[info exists ::eco_hold_options]} {
+        set hold_options $::eco_hold_options
+    }
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_margin -match_cell_footprint \
+        {*}$hold_options -verbose
 } else {
     puts [format "functional_repair: hold %.1f ps meets the margin of %s ps, no hold repair" $hold_worst $::env(ECO_HOLD_MARGIN)]
 }
