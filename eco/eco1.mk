@@ -131,7 +131,7 @@ $(ECO1_WORK)/allier_ecm_eco1_route.png: $(ECO1_RESULTS)/6_final.gds $(PROJECT_RO
 		> $(ECO1_LOGS)/6_picture.log 2>&1 || { tail -20 $(ECO1_LOGS)/6_picture.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen klayout -zz -r $(PROJECT_ROOT)/flow/plan_picture.py -rd def_file=$(ECO1_RESULTS)/6_final.def \
 		-rd lefs="$(CELL_LEFS)" -rd picture=$(ECO1_WORK)/allier_ecm_eco1_cells.png \
-		-rd highlight='^eco1_cell_|answer_bad_destination_q' -rd highlight_label="cells of functional ECO 1" \
+		-rd highlight='^eco1_cell_|answer_bad_destination_q|walk_loopback_q' -rd highlight_label="cells of functional ECO 1" \
 		> $(ECO1_LOGS)/6_eco_picture.log 2>&1 || { tail -20 $(ECO1_LOGS)/6_eco_picture.log; exit 1; }
 	@grep 'marked cells' $(ECO1_LOGS)/6_eco_picture.log
 

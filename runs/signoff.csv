@@ -44,3 +44,18 @@ allier_ecm_compact_eco1,setup_slack_ns,-0.037174
 allier_ecm_compact_eco1,synth_cells,71349
 allier_ecm_compact_eco1,timed_endpoints,71018
 allier_ecm_compact_eco1,wire_length_um,607680
+allier_ecm_eco1,bench_open_accept_cycles,9
+allier_ecm_eco1,bench_phy_dwords_per_kcycle,666
+allier_ecm_eco1,cell_area_um2,11796.6
+allier_ecm_eco1,core_area_um2,33375.4
+allier_ecm_eco1,die_area_um2,34995.7
+allier_ecm_eco1,excepted_endpoints,33602
+allier_ecm_eco1,exceptions,23
+allier_ecm_eco1,hold_slack_ns,0.009406
+allier_ecm_eco1,max_delays_ns,11.111
+allier_ecm_eco1,period_ns,1.111
+allier_ecm_eco1,power_mw,91.6778
+allier_ecm_eco1,setup_slack_ns,0.0332
+allier_ecm_eco1,synth_cells,71430
+allier_ecm_eco1,timed_endpoints,71018
+allier_ecm_eco1,wire_length_um,609992
