@@ -260,7 +260,7 @@ the ECO was written. *allier-ecm specification*, section Functional ECO 1, carri
        only; the script checks the keep-out's routing blockages and recreates any that are
        missing before it routes
      - frozen placement in the recorded sign-off of each ECO level, and the floorplan check on
-       the ECO's final DEF, keep-out wiring included (run 18)
+       the ECO's final DEF, keep-out wiring included (runs 18 and 20)
    * - E-2
      - Port 5 is phys 6 and 7, both connected; phy 2 is in port 1. B (source 9, port 5) ranks
        first and A (source 2, port 5) third. An update sets ``PORT`` of phy 2 to 5. Phy 2 is an
@@ -290,6 +290,6 @@ the ECO was written. *allier-ecm specification*, section Functional ECO 1, carri
      - the size is estimated from the form chosen. The queue's checker takes the decoded
        source's bit of its in-port vector. The allocator first did the same in its walk; that
        form put the check behind the walk's source select and in-port compare, and the first
-       layouts missed setup by about 400 ps at SS, so each slot now compares its source's port in
-       parallel (the form that this finding sized)
-     - the ECO's cell counts in the records of runs 17 and 18 against the estimate
+       layouts missed setup by about 400 ps at SS, so the walk now checks the next slot a cycle
+       ahead and registers the result (one select and compare, not one a slot)
+     - the ECO's cell counts in the records of runs 17 to 20 against the estimate

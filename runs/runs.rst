@@ -249,6 +249,26 @@ layer that global routing holds back. The level is ``base`` (``allier_ecm``) or 
      - 0
      - 0
      - 15,718
+   * - 20
+     - base, ECO 1
+     - ECO 1, joined patch
+     - full sign-off, passed
+     - +33.2
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 15,600
+   * - 20
+     - compact, ECO 1
+     - ECO 1, joined patch
+     - full sign-off, passed
+     - +28.7
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 15,733
 
 
 Area is standard cells, taps and macros as placed (runs 3 to 12 and 14 on: cells without fill,

@@ -31,19 +31,19 @@ allier_ecm_compact,timed_endpoints,70973
 allier_ecm_compact,wire_length_um,586630
 allier_ecm_compact_eco1,bench_open_accept_cycles,9
 allier_ecm_compact_eco1,bench_phy_dwords_per_kcycle,666
-allier_ecm_compact_eco1,cell_area_um2,12060
+allier_ecm_compact_eco1,cell_area_um2,11929.5
 allier_ecm_compact_eco1,core_area_um2,25843.6
 allier_ecm_compact_eco1,die_area_um2,27272
 allier_ecm_compact_eco1,excepted_endpoints,33602
 allier_ecm_compact_eco1,exceptions,23
-allier_ecm_compact_eco1,hold_slack_ns,0.007662
+allier_ecm_compact_eco1,hold_slack_ns,0.00765
 allier_ecm_compact_eco1,max_delays_ns,11.111
 allier_ecm_compact_eco1,period_ns,1.111
-allier_ecm_compact_eco1,power_mw,91.9287
-allier_ecm_compact_eco1,setup_slack_ns,-0.037174
-allier_ecm_compact_eco1,synth_cells,71349
+allier_ecm_compact_eco1,power_mw,91.9112
+allier_ecm_compact_eco1,setup_slack_ns,0.028736
+allier_ecm_compact_eco1,synth_cells,71430
 allier_ecm_compact_eco1,timed_endpoints,71018
-allier_ecm_compact_eco1,wire_length_um,607680
+allier_ecm_compact_eco1,wire_length_um,595619
 allier_ecm_eco1,bench_open_accept_cycles,9
 allier_ecm_eco1,bench_phy_dwords_per_kcycle,666
 allier_ecm_eco1,cell_area_um2,11796.6
