@@ -465,8 +465,9 @@ so decode all four bits of bits 3:0.
 
 Each ECO level has the module name, ports, pins and pin order, outline, keep-out, layers, clocks,
 modes and timing budgets of its released level, and the same bump plan and IR share. It has nine
-flip-flops more, each a scan flip-flop in one of the core chains 0 to 6, so some core chains are
-longer by one to three flip-flops than in the released level. Take the chain order and lengths
+flip-flops more, each a scan flip-flop in one of the core chains 0 to 6, so each core chain is
+longer by one or two flip-flops, or by none, than in the released level (1,839 and 1,840
+flip-flops on both ECO levels, run 20). Take the chain order and lengths
 from the ECO level's own final netlist and its ``allier_ecm_scan_chains.txt``. ``make
 eco1-handoff`` (with ``FLOW_VARIANT=compact`` for the compact level) writes its views, with the same
 file names, to ``build/handoff_eco1`` and ``build/handoff_compact_eco1``.
