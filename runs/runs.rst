@@ -269,6 +269,26 @@ layer that global routing holds back. The level is ``base`` (``allier_ecm``) or 
      - 0
      - 0
      - 15,733
+   * - 21
+     - base, ECO 1
+     - as run 20
+     - release run from a fresh clone, passed
+     - +33.2
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 15,600
+   * - 21
+     - compact, ECO 1
+     - as run 20
+     - release run from a fresh clone, passed
+     - +28.7
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 15,733
 
 
 Area is standard cells, taps and macros as placed (runs 3 to 12 and 14 on: cells without fill,
