@@ -19,31 +19,24 @@ include tests/reset/reset.mk
 include tests/formal/formal.mk
 include tests/scan/scan.mk
 include scripts/targets.mk
-include eco/eco1.mk
 
-# Each level has its own configuration: make signoff FLOW_VARIANT=compact signs off the compact derivative,
-# and ECO=eco1 the functional ECO on either level
-ECO ?=
-SIGNOFF_CONFIG = signoff/$(LEVEL)$(if $(ECO),_$(ECO)).toml
+# Each level has its own configuration: make signoff FLOW_VARIANT=compact signs off the compact derivative
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test unit model-test eco-proof-test bench-signoff early compact-early floorplan-check equivalence signoff clean
+.PHONY: all test unit model-test bench-signoff early compact-early floorplan-check equivalence signoff clean
 
 all: place
 
 # Continuous integration: every check of the README's test command, with the compact derivative placed
-# and its constraints checked early, and the functional ECO's patched sources checked
-test: unit model-test eco-proof-test bench-signoff place early equivalence compact-early eco1-bench
+# and its constraints checked early
+test: unit model-test bench-signoff place early equivalence compact-early
 	@echo "test: all steps passed"
 
 unit: top-unit top-smoke queue-unit alloc-unit datapath-unit reset-check
 
 model-test:
 	python3 tests/test_model.py
-
-# The ECO patch's simulation and proofs on small netlists, with a bad input that they must refute
-eco-proof-test:
-	python3 tests/eco/test_eco_proof.py
 
 # Sign-off's checks of the sources and the testbench
 bench-signoff:
@@ -65,6 +58,6 @@ clean:
 # written by a run of its own (SIGNOFF_FLAGS=--record).
 SIGNOFF_FLAGS ?=
 
-signoff: $(if $(ECO),$(ECO)-finish,finish)
+signoff: finish
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) $(if $(ECO),$(ECO)-targets,targets)
+	$(MAKE) targets

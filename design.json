@@ -67,7 +67,7 @@
       "+test=contention",
       "+test=wide",
       "+test=crossing",
-      "+test=rejects",
+      "+test=rejects,bad_destination",
       "+test=rates",
       "+test=close",
       "+test=apb",

@@ -14,9 +14,14 @@ ACCEPT = 0
 NO_DESTINATION = 1
 BAD_RATE = 2
 RETRY = 3
+BAD_DESTINATION = 4
 
 RESULT_NAMES = {ACCEPT: "accept", NO_DESTINATION: "no destination",
-                BAD_RATE: "unsupported rate", RETRY: "retry"}
+                BAD_RATE: "unsupported rate", RETRY: "retry",
+                BAD_DESTINATION: "bad destination"}
+
+# Release that the Switch model follows unless told otherwise
+RELEASE = (1, 2)
 
 
 def wait_microseconds(field_value):
@@ -195,8 +200,9 @@ class Response:
 class Switch:
     """Connection protocol at the level of OPENs, passes and connection events."""
 
-    def __init__(self, slots=RANK_SLOTS, phys=NUM_PHYS):
+    def __init__(self, slots=RANK_SLOTS, phys=NUM_PHYS, release=RELEASE):
         self.slots = slots
+        self.release = release
         self.phys = [Phy(port=p) for p in range(phys)]
         self.queues = {}
         self.window = []
@@ -206,6 +212,7 @@ class Switch:
         self.connections = {}
         self.load_pointer = 0
         self.time_us = 0
+        self.unchecked = []
 
     # Configure one phy
     def configure(self, phy, link_up=None, rate=None, port=None):
@@ -219,19 +226,35 @@ class Switch:
             entry.port = port
         return changed
 
-    def update_config(self, settings):
+    # Apply one bank. With defer_queue the queued OPENs wait for recheck_queue,
+    # as the queue recheck of the RTL runs while passes go on.
+    def update_config(self, settings, defer_queue=False):
         broken = [phy for phy, values in settings.items() if self.configure(phy, **values)]
         for phy in broken:
             self.break_connection(phy)
-        self.recheck()
+        if defer_queue:
+            self.recheck(self.window)
+            for request in self.pending_opens.values():
+                if request not in self.window and request not in self.unchecked:
+                    self.unchecked.append(request)
+        else:
+            self.recheck()
+
+    # Return every register to its reset value, so every link is down
+    def apb_reset(self):
+        self.update_config({phy: {"link_up": False, "rate": 0, "port": phy}
+                            for phy in range(len(self.phys))})
 
     def port_members(self, port, source):
         return [p for p, entry in enumerate(self.phys)
                 if entry.port == port and p != source and entry.link_up]
 
     def arrival_check(self, request):
-        if not self.phys[request.source].link_up:
+        source = self.phys[request.source]
+        if not source.link_up:
             return RETRY
+        if self.release >= (1, 2) and source.port == request.port:
+            return BAD_DESTINATION
         members = self.port_members(request.port, request.source)
         if not members:
             return NO_DESTINATION
@@ -265,11 +288,17 @@ class Switch:
         while len(self.window) < self.slots and any(self.queues[p] for p in ports):
             port = ports[(self.load_pointer + turns) % len(ports)]
             if self.queues[port]:
+                # Check a deferred OPEN before it enters the window
+                request = self.queues[port][0]
+                if request in self.unchecked and self.recheck([request]):
+                    continue
                 self.window.append(self.queues[port].pop(0))
             turns += 1
         self.load_pointer = (self.load_pointer + turns) % max(len(ports), 1)
 
     def forget(self, request):
+        if request in self.unchecked:
+            self.unchecked.remove(request)
         if request in self.window:
             self.window.remove(request)
         else:
@@ -280,12 +309,23 @@ class Switch:
             if holder is request:
                 del self.reservations[phy]
 
-    def recheck(self):
-        for request in list(self.pending_opens.values()):
+    # Answer the OPENs that fail a check and count them
+    def recheck(self, requests=None):
+        if requests is None:
+            requests = self.pending_opens.values()
+        answered = 0
+        for request in list(requests):
+            if request in self.unchecked:
+                self.unchecked.remove(request)
             result = self.arrival_check(request)
             if result != ACCEPT:
                 self.forget(request)
                 self.respond(result, request)
+                answered += 1
+        return answered
+
+    def recheck_queue(self):
+        return self.recheck(self.unchecked)
 
     # Run one pass over the window
     def allocate(self, diagonal=0):

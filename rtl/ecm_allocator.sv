@@ -105,7 +105,7 @@ module ecm_allocator
   logic [SLOTS-1:0][3:0] reserve_phy_q;
   logic [SLOTS-1:0][15:0] phy_precedence_q;
   logic [SLOTS-1:0] answer_q;
-  logic [SLOTS-1:0][1:0] answer_code_q;
+  logic [SLOTS-1:0][2:0] answer_code_q;
   logic [SLOTS-1:0][3:0] answer_dst_q;
   wire [SLOTS-1:0][SLOTS-1:0] precedence;
   wire [SLOTS-1:0][SLOTS-1:0] same_port;
@@ -192,7 +192,7 @@ module ecm_allocator
     lane_second_data = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       logic [15:0] word;
-      word = {slot_port[slot], answer_dst_q[slot], slot_src[slot], 2'b00, answer_code_q[slot]};
+      word = {slot_port[slot], answer_dst_q[slot], slot_src[slot], 1'b0, answer_code_q[slot]};
       lane_first_data = lane_first_data | (drain_first[slot+1] ? word : '0);
       lane_second_data = lane_second_data | (drain_second[slot+1] ? word : '0);
     end
@@ -318,10 +318,12 @@ module ecm_allocator
   logic [15:0] new_port_mask;
   logic [15:0] new_serve_mask;
   logic [15:0] walk_others;
+  logic walk_bad_destination;
   logic walk_no_destination;
   logic walk_bad_rate;
   logic walk_source_down;
   logic walk_reject;
+  logic [2:0] walk_code;
 
   assign mask_port = walking_q ? slot_port[walk_index_q] : load_port;
   assign mask_rate = walking_q ? slot_rate[walk_index_q] : load_rate;
@@ -334,13 +336,34 @@ module ecm_allocator
   end
 
   assign walk_others = live_link_up_q & ~slot_src_onehot[walk_index_q];
+
+  // Check the next slot of the walk a cycle ahead and register the result, because the walk's own
+  // in-port vector arrives too late for one more gate level. The walk starts in the cycle after
+  // the update is applied, so the first slot is checked against the bank being applied. Loads
+  // and updates wait while the walk runs, so the slot and the configuration stay as checked.
+  logic [SLOT_W-1:0] loopback_index;
+  logic [15:0][3:0] loopback_ports;
+  logic walk_loopback_q;
+
+  assign loopback_index = walking_q ? walk_index_q + 1'b1 : '0;
+  assign loopback_ports = apply_now ? cfg_port : live_port_q;
+
+  always_ff @(posedge clk) begin
+    walk_loopback_q <= (loopback_ports[slot_src[loopback_index]] == slot_port[loopback_index]);
+  end
+
+  assign walk_bad_destination = walk_loopback_q;
   assign walk_no_destination = ~|(new_port_mask & walk_others);
   assign walk_bad_rate = ~|(new_serve_mask & walk_others);
 
   // Answer the OPEN of a source whose link went down with a retry, because
   // its link layer has been reset and no longer waits for an answer
   assign walk_source_down = ~|(live_link_up_q & slot_src_onehot[walk_index_q]);
-  assign walk_reject = walking_q & slot_valid_q[walk_index_q] & (walk_no_destination | walk_bad_rate | walk_source_down);
+  assign walk_reject = walking_q & slot_valid_q[walk_index_q]
+                     & (walk_no_destination | walk_bad_rate | walk_source_down | walk_bad_destination);
+  assign walk_code = walk_source_down ? RESULT_RETRY[2:0]
+                   : walk_bad_destination ? RESULT_BAD_DESTINATION[2:0]
+                   : walk_no_destination ? RESULT_NO_DESTINATION[2:0] : RESULT_BAD_RATE[2:0];
 
   // Load one OPEN into the lowest free slot in the first cycle of a pass
 
@@ -617,14 +640,13 @@ module ecm_allocator
         reserve_phy_q[slot] <= victim_index;
       end
       if (pass_grant[slot]) begin
-        answer_code_q[slot] <= RESULT_ACCEPT[1:0];
+        answer_code_q[slot] <= RESULT_ACCEPT[2:0];
         answer_dst_q[slot] <= row_phy[slot];
       end else if (pass_victim[slot]) begin
-        answer_code_q[slot] <= RESULT_RETRY[1:0];
+        answer_code_q[slot] <= RESULT_RETRY[2:0];
         answer_dst_q[slot] <= '0;
       end else if (walk_reject & walk_slot[slot]) begin
-        answer_code_q[slot] <= walk_source_down ? RESULT_RETRY[1:0]
-                             : walk_no_destination ? RESULT_NO_DESTINATION[1:0] : RESULT_BAD_RATE[1:0];
+        answer_code_q[slot] <= walk_code;
         answer_dst_q[slot] <= '0;
       end
     end

@@ -151,6 +151,8 @@ module ecm_open_queue
   logic [PORT_W-1:0] recheck_port_q;
   logic [RATE_W-1:0] recheck_rate_q;
   logic [3:0] check_result;
+  logic [3:0] check_member_result;
+  logic check_loopback;
 
   ecm_queue_checker u_checker (
     .src       (frame_done ? frame_src : recheck_src_q),
@@ -159,8 +161,11 @@ module ecm_open_queue
     .link_up   (live_link_up),
     .link_rate (live_link_rate),
     .port_map  (live_port),
-    .result    (check_result)
+    .result    (check_member_result),
+    .loopback  (check_loopback)
   );
+
+  assign check_result = check_loopback ? RESULT_BAD_DESTINATION : check_member_result;
 
   // Decision register
 
@@ -400,6 +405,7 @@ module ecm_open_queue
   // Retry the OPEN of a source whose own link went down, because its link
   // layer has been reset and no longer waits for an answer
   assign recheck_source_down = ~live_link_up[recheck_src_q];
+
   assign recheck_fails = recheck_source_down | (check_result != RESULT_ACCEPT);
   assign recheck_reject = recheck_turn & recheck_live & recheck_fails & qrej_free & ~arrival_reject;
   assign recheck_done = recheck_turn & (~recheck_live | ~recheck_fails | recheck_reject);

@@ -27,5 +27,6 @@ package ecm_pkg;
   localparam logic [3:0] RESULT_NO_DESTINATION = 4'd1;
   localparam logic [3:0] RESULT_BAD_RATE = 4'd2;
   localparam logic [3:0] RESULT_RETRY = 4'd3;
+  localparam logic [3:0] RESULT_BAD_DESTINATION = 4'd4;
 
 endpackage

@@ -18,8 +18,8 @@ from allocator import (ACCEPT, BAD_RATE, NO_DESTINATION, RETRY, Open, Phy, Switc
 CASES = os.path.join(ROOT, "tests", "cases", "allocator_cases.txt")
 
 
-def full_switch(slots=allocator.RANK_SLOTS):
-    switch = Switch(slots=slots)
+def full_switch(slots=allocator.RANK_SLOTS, **options):
+    switch = Switch(slots=slots, **options)
     for phy in range(16):
         switch.configure(phy, link_up=True, rate=0xC)
     return switch
@@ -212,7 +212,7 @@ def test_arrival_checks():
 
 
 def test_source_is_never_its_own_destination():
-    switch = full_switch()
+    switch = full_switch(release=(1, 1))
     switch.arrive(4, 4, 0xC)
     assert results(switch) == [(NO_DESTINATION, 4, 0)]
 
@@ -286,6 +286,141 @@ def test_reservation_released_when_claimant_is_answered():
     switch.update_config({6: {"link_up": False}})
     assert results(switch)[-1] == (NO_DESTINATION, 4, 0)
     assert not switch.reservations
+
+
+# Bad destination (release 1.2)
+
+def test_bad_destination_code():
+    assert allocator.BAD_DESTINATION == 4
+    assert allocator.RESULT_NAMES[allocator.BAD_DESTINATION] == "bad destination"
+
+
+def test_narrow_loopback_is_a_bad_destination():
+    switch = full_switch()
+    switch.arrive(4, 4, 0xC)
+    assert results(switch) == [(allocator.BAD_DESTINATION, 4, 0)]
+    assert not switch.phys[4].pending
+
+
+def test_wide_loopback_with_another_phy_up():
+    switch = full_switch()
+    switch.update_config({9: {"port": 8}})
+    switch.arrive(9, 8, 0xC)
+    switch.arrive(8, 8, 0xC)
+    assert results(switch) == [(allocator.BAD_DESTINATION, 9, 0),
+                               (allocator.BAD_DESTINATION, 8, 0)]
+    assert not switch.pending_opens
+
+
+def test_wide_loopback_accepted_before_release_1_2():
+    switch = full_switch(release=(1, 1))
+    switch.update_config({9: {"port": 8}})
+    switch.arrive(9, 8, 0xC)
+    switch.allocate()
+    assert results(switch) == [(ACCEPT, 9, 8)]
+
+
+def test_bad_destination_comes_after_retry_and_before_rate():
+    switch = full_switch()
+    switch.update_config({9: {"port": 8}, 8: {"rate": 0xA}, 2: {"link_up": False}})
+
+    # Pending source and source link down answer first
+    switch.arrive(9, 3, 0xC)
+    switch.arrive(9, 8, 0xA)
+    switch.arrive(2, 2, 0xC)
+    assert results(switch) == [(RETRY, 9, 0), (RETRY, 2, 0)]
+
+    # Own port ahead of the rate of the other phy
+    switch.allocate()
+    switch.arrive(9, 8, 0xC)
+    assert results(switch)[-2:] == [(ACCEPT, 9, 3), (allocator.BAD_DESTINATION, 9, 0)]
+
+
+def test_update_moves_window_source_into_its_port():
+    switch = full_switch()
+    switch.arrive(1, 5, 0xC)
+    switch.allocate()
+    switch.arrive(6, 5, 0xC)
+    switch.allocate()
+    assert switch.pending_opens[6] in switch.window
+    switch.update_config({6: {"port": 5}}, defer_queue=True)
+    assert results(switch)[-1] == (allocator.BAD_DESTINATION, 6, 0)
+    assert not switch.phys[6].pending and not switch.window
+
+
+def test_update_moves_queued_source_into_its_port():
+    switch = full_switch(slots=1)
+    switch.arrive(2, 5, 0xC)
+    switch.allocate()
+    switch.arrive(1, 5, 0xC, wait=50)
+    switch.allocate()
+    switch.arrive(6, 5, 0xC, wait=10)
+    assert switch.queues[5] == [switch.pending_opens[6]]
+    switch.update_config({6: {"port": 5}}, defer_queue=True)
+    assert switch.phys[6].pending
+    assert switch.recheck_queue() == 1
+    assert results(switch)[-1] == (allocator.BAD_DESTINATION, 6, 0)
+    assert not switch.phys[6].pending and not switch.queues[5]
+
+
+def test_update_with_source_link_down_is_a_retry():
+    switch = full_switch(slots=1)
+    switch.arrive(2, 5, 0xC)
+    switch.allocate()
+    switch.arrive(6, 5, 0xC, wait=50)
+    switch.allocate()
+    switch.arrive(7, 5, 0xC, wait=10)
+    assert switch.pending_opens[6] in switch.window and switch.queues[5]
+    switch.update_config({6: {"port": 5, "link_up": False}, 7: {"port": 5, "link_up": False}})
+    assert results(switch)[1:] == [(RETRY, 6, 0), (RETRY, 7, 0)]
+
+
+def test_claim_of_moved_source_wins_over_its_recheck():
+    switch = full_switch(slots=1)
+    switch.arrive(2, 5, 0xC)
+    switch.allocate()
+    switch.arrive(1, 5, 0xC, wait=50)
+    switch.allocate()
+    switch.arrive(6, 5, 0xC, wait=10)
+    switch.update_config({6: {"port": 5}}, defer_queue=True)
+    assert switch.phys[6].pending
+
+    # Phy 5 is connected, so the window OPEN of phy 1 is starved and claims phy 6
+    rows, result = switch.allocate()
+    assert result.claims == {0: 6}
+    assert switch.recheck_queue() == 0
+    switch.allocate()
+    assert results(switch) == [(ACCEPT, 2, 5), (RETRY, 6, 0), (ACCEPT, 1, 6)]
+
+
+def test_recheck_reaches_queued_open_at_load():
+    switch = full_switch(slots=1)
+    switch.arrive(2, 3, 0xC)
+    switch.arrive(6, 5, 0xC)
+    switch.load_window()
+    switch.update_config({6: {"port": 5}}, defer_queue=True)
+    switch.allocate()
+    assert switch.phys[6].pending
+    switch.allocate()
+    assert results(switch) == [(ACCEPT, 2, 3), (allocator.BAD_DESTINATION, 6, 0)]
+
+
+def test_apb_reset_retries_every_pending_open():
+    switch = full_switch(slots=2)
+    switch.update_config({6: {"port": 7}, 7: {"port": 6}})
+    switch.arrive(0, 1, 0xC)
+    switch.allocate()
+    switch.arrive(6, 6, 0xC)
+    switch.arrive(3, 1, 0xC)
+    switch.arrive(4, 1, 0xC)
+    switch.arrive(5, 1, 0xC)
+    switch.load_window()
+    assert len(switch.window) == 2 and switch.queues[1]
+    switch.apb_reset()
+    assert sorted(results(switch)[1:]) == [(RETRY, 3, 0), (RETRY, 4, 0), (RETRY, 5, 0),
+                                           (RETRY, 6, 0)]
+    assert switch.phys[0].partner is None and not switch.pending_opens
+    assert all(phy.port == number for number, phy in enumerate(switch.phys))
 
 
 # Case file

@@ -10,6 +10,9 @@ const
   -- Set to true to bring back the first fix of M2, under which a break
   -- closes a granted phy only once its whole frame has left tx.
   CLOSE_AFTER_WHOLE_FRAME: false;
+  -- Set to true for releases 1.0 and 1.1, which have no bad destination
+  -- check and accept an OPEN into the source's own wide port.
+  LOOPBACK_ACCEPTED: false;
 
 type
   phy_t: 0..PHY_COUNT-1;
@@ -23,7 +26,7 @@ type
   response_index_t: 0..RESPONSE_DEPTH-1;
   response_count_t: 0..RESPONSE_DEPTH;
 
-  result_t: enum { ACCEPT, NO_DESTINATION, BAD_RATE, RETRY };
+  result_t: enum { ACCEPT, NO_DESTINATION, BAD_RATE, RETRY, BAD_DESTINATION };
   -- The OPEN frame is forwarded as two parts
   kind_t: enum { FRAME_FIRST, FRAME_LAST, DATA, CLOSE };
 
@@ -191,6 +194,15 @@ var
   member: boolean;
   fast: boolean;
 begin
+  -- Answer a source whose link is down with a retry, so that no OPEN is
+  -- granted to a link layer that has been reset
+  if !config[source].link_up then
+    return RETRY;
+  end;
+  if !LOOPBACK_ACCEPTED & port_of(source) = port then
+    return BAD_DESTINATION;
+  end;
+
   member := false;
   fast := false;
   for phy: phy_t do
@@ -216,12 +228,6 @@ begin
   for phy: phy_t do
     if table[phy].pending then
       result := arrival_result(phy, table[phy].port, table[phy].rate);
-
-      -- Answer the OPEN of a phy whose own link is down, so that it is never
-      -- granted to a link layer that has been reset
-      if !config[phy].link_up then
-        result := RETRY;
-      end;
       if result != ACCEPT then
         clear_open(phy);
         respond(phy, result, 0);
@@ -850,6 +856,11 @@ invariant "no phy has two partners"
      & link[first].connected & link[second].connected)
       -> link[first].peer != link[second].peer
   end end;
+
+invariant "no connection inside one port"
+  forall phy: phy_t do
+    (!LOOPBACK_ACCEPTED & table[phy].connected) -> port_of(table[phy].partner) != port_of(phy)
+  end;
 
 invariant "reservations belong to pending OPENs"
   forall phy: phy_t do

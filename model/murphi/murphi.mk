@@ -1,6 +1,10 @@
 # Murphi protocol models
 
-MODEL_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+# Expand the root at once, while this file is the last one read. A recipe
+# expands later, when an including Makefile has read further files.
+ifeq ($(origin MODEL_ROOT),undefined)
+MODEL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
 MODEL_SOURCE = $(MODEL_ROOT)/model/murphi
 MODEL_BUILD = $(MODEL_ROOT)/build/model
 MODEL_NAMES = connection pipeline

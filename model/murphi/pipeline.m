@@ -8,6 +8,9 @@ const
   -- PENDING_WITH_RESPONSE clears pending bits with the response word.
   LATE_WRITE: false;
   PENDING_WITH_RESPONSE: false;
+  -- Set to true for releases 1.0 and 1.1, which have no bad destination
+  -- check and accept an OPEN into the source's own wide port.
+  LOOPBACK_ACCEPTED: false;
 
 type
   phy_t: 0..PHY_COUNT-1;
@@ -104,6 +107,13 @@ begin
   return exists phy: phy_t do
     port_of(phy) = port & phy != source & link_up[phy]
   end;
+end;
+
+-- Arrival checks after the pending source, in their order
+function passes_checks(source: phy_t; port: port_t): boolean;
+begin
+  return link_up[source] & (LOOPBACK_ACCEPTED | port_of(source) != port)
+         & has_destination(source, port);
 end;
 
 procedure clear_slot(slot: slot_t);
@@ -552,7 +562,7 @@ procedure recheck();
 begin
   for slot: slot_t do
     if slots[slot].valid then
-      if !link_up[slots[slot].source] | !has_destination(slots[slot].source, slots[slot].port) then
+      if !passes_checks(slots[slot].source, slots[slot].port) then
         respond(slots[slot].source);
         clear_slot(slot);
       end;
@@ -560,7 +570,7 @@ begin
   end;
   for phy: phy_t do
     if queued(phy) then
-      if !link_up[phy] | !has_destination(phy, queued_port(phy)) then
+      if !passes_checks(phy, queued_port(phy)) then
         respond(phy);
         remove_queued(phy);
       end;
@@ -675,7 +685,7 @@ ruleset high: boolean do
       if table[arrival.source].pending then
         error "a link layer sent a second OPEN";
       end;
-      accept := has_destination(arrival.source, arrival.port);
+      accept := passes_checks(arrival.source, arrival.port);
       direct := queues[arrival.port].count = 0 & free_slot_exists();
       if direct then
         arrival_slot := first_free_slot();
@@ -842,6 +852,14 @@ invariant "stored OPENs have a destination"
   end
   & forall phy: phy_t do
     queued(phy) -> has_destination(phy, queued_port(phy))
+  end;
+
+invariant "stored OPENs pass the arrival checks"
+  forall slot: slot_t do
+    slots[slot].valid -> passes_checks(slots[slot].source, slots[slot].port)
+  end
+  & forall phy: phy_t do
+    queued(phy) -> passes_checks(phy, queued_port(phy))
   end;
 
 -- Deadlock
