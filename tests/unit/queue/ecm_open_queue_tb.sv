@@ -94,6 +94,8 @@ module ecm_open_queue_tb;
   int recheck_rejects = 0;
   int recheck_retries = 0;
   int arrival_rejects = 0;
+  int arrival_bad_destinations = 0;
+  int recheck_bad_destinations = 0;
   int last_fwd_cycle [16];
   int last_fwd_cycle_before [16];
   logic [63:0] open_data_history [3];
@@ -137,6 +139,10 @@ module ecm_open_queue_tb;
                                             input logic [3:0] port, input logic [3:0] rate);
     logic any_member;
     logic any_fast;
+
+    // Turn back an OPEN for the port that received it
+    if (ports[4*src +: 4] == port) return RESULT_BAD_DESTINATION;
+
     any_member = 1'b0;
     any_fast = 1'b0;
     for (int phy = 0; phy < 16; phy++) begin
@@ -253,6 +259,7 @@ module ecm_open_queue_tb;
       if (!qrej_clear_pending) begin
         int result;
         arrival_rejects++;
+        arrival_bad_destinations += int'(qrej_result == RESULT_BAD_DESTINATION);
         result = take_decision(int'(qrej_src), 1'b0);
         if (result != int'(qrej_result)) begin
           fail($sformatf("reject %0d of %0d, expected %0d", qrej_result, qrej_src, result));
@@ -260,6 +267,7 @@ module ecm_open_queue_tb;
       end else begin
         recheck_rejects++;
         recheck_retries += int'(qrej_result == RESULT_RETRY);
+        recheck_bad_destinations += int'(qrej_result == RESULT_BAD_DESTINATION);
         if (state[qrej_src] != QUEUED) begin
           fail($sformatf("recheck reject of source %0d, which is not queued", qrej_src));
         end else if (qrej_result == RESULT_ACCEPT || !reject_explained(qrej_src, qrej_result)) begin
@@ -568,16 +576,29 @@ module ecm_open_queue_tb;
     apply_config(16'hff7f, {4'h8, {15{4'hb}}}, PAIR_PORTS);
     send_open(4'd2, 4'd15, 4'h8, 16'h0);
     send_open(4'd5, 4'd7, 4'h9, 16'h0);
+
+    // Send to the source's own port: alone there, too fast for it, and with phy 3 able to serve
     send_open(4'd15, 4'd7, 4'h8, 16'h0);
     send_open(4'd6, 4'd6, 4'hc, 16'h0);
+    send_open(4'd11, 4'd3, 4'h9, 16'h0);
+
     window_open = 1'b0;
     send_open(4'd9, 4'd5, 4'h9, 16'h0);
     send_open(4'd9, 4'd5, 4'h9, 16'h0);
     send_open(4'd10, 4'd3, 4'h9, 16'h0);
+
     // Send from phy 7, whose link is down
     send_open(4'd7, 4'd3, 4'h9, 16'h0);
+
+    // Check that a retry comes ahead of a bad destination
+    send_open(4'd9, 4'd1, 4'h9, 16'h0);
+    send_open(4'd7, 4'd7, 4'h8, 16'h0);
+
     wait_quiet(200);
-    if (arrival_rejects != 6) fail($sformatf("%0d arrival rejects, expected 6", arrival_rejects));
+    if (arrival_rejects != 9) fail($sformatf("%0d arrival rejects, expected 9", arrival_rejects));
+    if (arrival_bad_destinations != 3) begin
+      fail($sformatf("%0d arrival rejects for a bad destination, expected 3", arrival_bad_destinations));
+    end
     window_open = 1'b1;
     idle(10);
     grant_window();
@@ -604,7 +625,7 @@ module ecm_open_queue_tb;
     send_open(4'd1, 4'd3, 4'h9, 16'($urandom));
     send_open(4'd2, 4'd5, 4'ha, 16'($urandom));
     send_open(4'd4, 4'd3, 4'h8, 16'hffff);
-    send_open(4'd5, 4'd5, 4'h8, 16'h0);
+    send_open(4'd7, 4'd5, 4'h8, 16'h0);
     send_open(4'd6, 4'd3, 4'hb, 16'($urandom));
     idle(10);
     window_open = 1'b1;
@@ -620,9 +641,10 @@ module ecm_open_queue_tb;
     // Drops from the middle, both ends and adjacent nodes of one list
     begin_phase("drops");
     window_open = 1'b0;
-    for (int src = 0; src < 8; src++) send_open(4'(src), 4'd2, 4'h8, 16'($urandom));
+    // Queue phy 9 in place of phy 2, which belongs to port 2
+    for (int src = 0; src < 8; src++) send_open(4'(src == 2 ? 9 : src), 4'd2, 4'h8, 16'($urandom));
     idle(6);
-    drop(16'h0004);
+    drop(16'h0200);
     drop(16'h0001);
     drop(16'h0080);
     drop(16'h0030);
@@ -663,11 +685,12 @@ module ecm_open_queue_tb;
     begin_phase("recheck");
     window_open = 1'b0;
     send_open(4'd0, 4'd1, 4'h9, 16'h0);
-    send_open(4'd1, 4'd1, 4'hb, 16'h0);
+    send_open(4'd2, 4'd1, 4'hb, 16'h0);
     send_open(4'd3, 4'd4, 4'h9, 16'h0);
     send_open(4'd5, 4'd6, 4'h9, 16'h0);
     send_open(4'd6, 4'd1, 4'h8, 16'h0);
     send_open(4'd7, 4'd4, 4'h8, 16'h0);
+    send_open(4'd13, 4'd1, 4'h9, 16'h0);
     idle(4);
     window_open = 1'b1;
     idle(1);
@@ -675,12 +698,16 @@ module ecm_open_queue_tb;
     idle(4);
     send_open(4'd12, 4'd2, 4'h9, 16'h0);
     idle(4);
-    // Port 4 goes down with source 12, phy 9 slows to 6 Gbit/s and phy 13 moves to port 1 at 1.5 Gbit/s
-    apply_config(16'hefef, {4'hb, 4'hb, 4'h8, 4'hb, 4'hb, 4'hb, 4'ha, {9{4'hb}}},
-                 64'h7614_3210_7654_3210);
+    // Port 4 goes down, phys 1 and 9 slow to 6 Gbit/s and phy 13 moves to port 1 at 1.5 Gbit/s.
+    // Phy 12 moves to port 2 as its link goes down, and its OPEN for port 2 must still get a retry.
+    apply_config(16'hefef, {4'hb, 4'hb, 4'h8, 4'hb, 4'hb, 4'hb, 4'ha, {7{4'hb}}, 4'ha, 4'hb},
+                 64'h7612_3210_7654_3210);
     idle(40);
-    if (recheck_rejects != 4) fail($sformatf("%0d recheck rejects, expected 4", recheck_rejects));
+    if (recheck_rejects != 5) fail($sformatf("%0d recheck rejects, expected 5", recheck_rejects));
     if (recheck_retries != 1) fail($sformatf("%0d retries for a source whose link is down, expected 1", recheck_retries));
+    if (recheck_bad_destinations != 1) begin
+      fail($sformatf("%0d recheck rejects for a bad destination, expected 1", recheck_bad_destinations));
+    end
     window_open = 1'b1;
     wait_quiet(200);
     grant_window();
@@ -736,6 +763,8 @@ module ecm_open_queue_tb;
 
     $display("%0d forwards, %0d loads, %0d arrival rejects, %0d recheck rejects", forwards_done, loads_seen,
              arrival_rejects, recheck_rejects);
+    $display("%0d arrival and %0d recheck rejects for a bad destination", arrival_bad_destinations,
+             recheck_bad_destinations);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);
     $finish;
