@@ -94,7 +94,6 @@ module allier_ecm
   logic [NUM_PHYS-1:0]        pending_src;
   logic                       arrive_valid;
   logic [PHY_W-1:0]           arrive_src;
-  logic [PORT_W-1:0]          arrive_port;
   logic                       qrej_valid;
   logic                       qrej_ready;
   logic                       resp_room;
@@ -182,7 +181,6 @@ module allier_ecm
     .pending_src        (pending_src),
     .arrive_valid       (arrive_valid),
     .arrive_src         (arrive_src),
-    .arrive_port        (arrive_port),
     .qrej_valid         (qrej_valid),
     .qrej_ready         (qrej_ready),
     .resp_room          (resp_room),
@@ -230,7 +228,6 @@ module allier_ecm
     .pending_src        (pending_src),
     .arrive_valid       (arrive_valid),
     .arrive_src         (arrive_src),
-    .arrive_port        (arrive_port),
     .qrej_valid         (qrej_valid),
     .qrej_ready         (qrej_ready),
     .resp_room          (resp_room),

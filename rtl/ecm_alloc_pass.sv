@@ -21,7 +21,6 @@ module ecm_alloc_pass #(
   input  logic [15:0]               phy_reserved,
   input  logic [15:0]               link_up,
   input  logic [15:0]               pending,
-  input  logic [15:0]               pending_now,
   input  logic [15:0]               answering,
 
   output logic [ROWS-1:0]           row_grant,
@@ -38,7 +37,6 @@ module ecm_alloc_pass #(
   logic [ROWS-1:0][15:0] reserve_mask;
   logic [15:0] source_free;
   logic [15:0] available;
-  logic [15:0] in_window;
   logic [15:0] ranked_in_window;
   logic [15:0] served;
   logic [ROWS-1:0] takes_part;
@@ -72,14 +70,12 @@ module ecm_alloc_pass #(
   assign available = phy_idle & link_up & ~pending;
 
   always_comb begin
-    in_window = '0;
     ranked_in_window = '0;
     served = '0;
     for (int row = 0; row < ROWS; row++) begin
       takes_part[row] = row_ranked[row] & |(row_src[row] & source_free);
       usable[row] = available & serve_mask[row] & (~phy_reserved | reserve_mask[row]);
       has_usable[row] = |usable[row];
-      in_window = in_window | (row_present[row] ? row_src[row] : '0);
       ranked_in_window = ranked_in_window | (row_ranked[row] ? row_src[row] : '0);
       served = served | (takes_part[row] ? usable[row] : '0);
     end
@@ -125,13 +121,14 @@ module ecm_alloc_pass #(
   end
 
   // Pick one claimant for the whole pass. It is the highest-ranked row that has no
-  // usable phy but can claim a pending source whose OPEN ranks lower or is still queued.
+  // usable phy but can claim a pending source whose OPEN is ranked and ranks lower. An
+  // OPEN on its way to the window is not yet ranked, so its source waits for that.
   always_comb begin
     claim_victims = '0;
     for (int row = 0; row < ROWS; row++) begin
       claimable[row] = phy_idle & link_up & pending & ~answering & serve_mask[row]
                      & (~phy_reserved | reserve_mask[row]) & ~row_src[row]
-                     & (~in_window | (ranked_in_window & phy_precedence[row]));
+                     & ranked_in_window & phy_precedence[row];
       claim_candidate[row] = takes_part[row] & ~has_usable[row] & |claimable[row];
     end
     for (int row = 0; row < ROWS; row++) begin
@@ -185,19 +182,15 @@ module ecm_alloc_pass #(
     .column_grant   (column_grant)
   );
 
-  // Choose the victim, skipping sources granted now, OPENs loaded since the
-  // first cycle and queued OPENs whose reject has been queued since
+  // Choose the victim, skipping sources granted now
   always_comb begin
     logic [15:0] requesting;
-    logic [15:0] unranked;
     logic [15:0] victims;
     requesting = '0;
-    unranked = '0;
     for (int row = 0; row < ROWS; row++) begin
       requesting = requesting | (row_request_q[row] ? row_src[row] : '0);
-      unranked = unranked | ((row_present[row] & ~row_ranked[row]) ? row_src[row] : '0);
     end
-    victims = claim_victims_q & pending_now & ~requesting & ~unranked;
+    victims = claim_victims_q & ~requesting;
     victim_phy = victims & (~victims + 16'd1);
     claim_valid = |victims;
     claim_row = claim_valid ? claimant_q : '0;

@@ -27,7 +27,6 @@ module ecm_allocator
 
   input  logic                  arrive_valid,
   input  logic [3:0]            arrive_src,
-  input  logic [3:0]            arrive_port,
 
   input  logic                  qrej_valid,
   output logic                  qrej_ready,
@@ -72,8 +71,13 @@ module ecm_allocator
   output logic [63:0]           status_partner
 );
 
-  localparam int SLOTS = RANK_SLOTS;
+  // The window has a slot for every phy, because a phy has at most one
+  // pending OPEN. The ranker compares a new slot with RANK_SLOTS others a
+  // cycle.
+  localparam int SLOTS = NUM_PHYS;
   localparam int SLOT_W = $clog2(SLOTS);
+  localparam int RANK_STEPS = (SLOTS + RANK_SLOTS - 1) / RANK_SLOTS;
+  localparam int STEP_W = (RANK_STEPS > 1) ? $clog2(RANK_STEPS) : 1;
 
   // configuration in force
   logic [15:0] live_link_up_q;
@@ -112,6 +116,7 @@ module ecm_allocator
 
   // slot being ranked
   logic rank_pending_q;
+  logic [STEP_W-1:0] rank_step_q;
   logic [SLOTS-1:0] rank_slot_q;
   logic [KEY_W-1:0] rank_key_q;
   logic [SAS_W-1:0] rank_sas_q;
@@ -131,11 +136,6 @@ module ecm_allocator
   logic [15:0] tx_open_q;
   logic [15:0] reserved_q;
   logic [15:0] pending_q;
-  logic [15:0][3:0] source_port_q;
-
-  // claim victim still in the queue
-  logic queue_victim_q;
-  logic [3:0] queue_victim_src_q;
 
   // registered pulses
   logic [SLOTS-1:0] fresh_grant_q;
@@ -152,7 +152,7 @@ module ecm_allocator
   assign busy = connected_q | closing_q | draining_q;
 
   always_comb begin
-    answering = queue_victim_q ? (16'(1) << queue_victim_src_q) : '0;
+    answering = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       answering = answering | (answer_q[slot] ? slot_src_onehot[slot] : '0);
     end
@@ -160,23 +160,21 @@ module ecm_allocator
 
   // Drain up to two answers a cycle into the response FIFO
 
-  logic [SLOTS:0] drain_candidates;
-  logic [SLOTS:0] drain_first;
-  logic [SLOTS:0] drain_second;
-  logic [SLOTS:0] drain_rest;
+  logic [SLOTS-1:0] drain_first;
+  logic [SLOTS-1:0] drain_second;
+  logic [SLOTS-1:0] drain_rest;
   logic [4:0] fifo_free;
   logic lane_first_push;
   logic lane_second_push;
   logic drain_complete;
   logic [15:0] lane_first_data;
   logic [15:0] lane_second_data;
-  logic [SLOTS:0] drained;
+  logic [SLOTS-1:0] drained;
   logic [15:0] drained_src;
   logic qrej_push;
 
-  assign drain_candidates = {answer_q, queue_victim_q};
-  assign drain_first = drain_candidates & (~drain_candidates + 1'b1);
-  assign drain_rest = drain_candidates & ~drain_first;
+  assign drain_first = answer_q & (~answer_q + 1'b1);
+  assign drain_rest = answer_q & ~drain_first;
   assign drain_second = drain_rest & (~drain_rest + 1'b1);
 
   assign lane_first_push = (drain_first != '0) & (fifo_free != '0);
@@ -186,24 +184,22 @@ module ecm_allocator
                         & ((drain_second == '0) | lane_second_push);
 
   always_comb begin
-    lane_first_data = drain_first[0]
-                    ? {source_port_q[queue_victim_src_q], 4'd0, queue_victim_src_q, RESULT_RETRY}
-                    : '0;
+    lane_first_data = '0;
     lane_second_data = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       logic [15:0] word;
       word = {slot_port[slot], answer_dst_q[slot], slot_src[slot], 1'b0, answer_code_q[slot]};
-      lane_first_data = lane_first_data | (drain_first[slot+1] ? word : '0);
-      lane_second_data = lane_second_data | (drain_second[slot+1] ? word : '0);
+      lane_first_data = lane_first_data | (drain_first[slot] ? word : '0);
+      lane_second_data = lane_second_data | (drain_second[slot] ? word : '0);
     end
   end
 
   assign drained = (lane_first_push ? drain_first : '0) | (lane_second_push ? drain_second : '0);
 
   always_comb begin
-    drained_src = drained[0] ? (16'(1) << queue_victim_src_q) : '0;
+    drained_src = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      drained_src = drained_src | (drained[slot+1] ? slot_src_onehot[slot] : '0);
+      drained_src = drained_src | (drained[slot] ? slot_src_onehot[slot] : '0);
     end
   end
 
@@ -429,9 +425,20 @@ module ecm_allocator
     assign serve_mask[slot] = serve_mask_q;
   end
 
-  // Rank the new slot against the others in the next cycle
+  // Rank the new slot against the others, RANK_SLOTS a cycle. The first
+  // step runs in the cycle of the load, straight from the load register, so
+  // that the OPEN is ranked for the next pass at every window size.
 
   logic rank_clk;
+  logic [STEP_W-1:0] rank_step;
+  logic [SLOTS-1:0] ranking_slot;
+  logic [KEY_W-1:0] ranking_key;
+  logic [SAS_W-1:0] ranking_sas;
+  logic [3:0] ranking_src;
+  logic [3:0] ranking_port;
+  logic rank_last;
+  logic [SLOTS-1:0] rank_compared;
+  logic [RANK_SLOTS-1:0] lane_wins;
   logic [SLOTS-1:0] rank_wins;
 
   ecm_clock_gate u_rank_gate (
@@ -450,24 +457,59 @@ module ecm_allocator
     rank_port_q <= load_port;
   end
 
+  assign rank_step = rank_pending_q ? rank_step_q : '0;
+  assign ranking_slot = rank_pending_q ? rank_slot_q : load_slot;
+  assign ranking_key = rank_pending_q ? rank_key_q : load_key;
+  assign ranking_sas = rank_pending_q ? rank_sas_q : load_sas;
+  assign ranking_src = rank_pending_q ? rank_src_q : load_src;
+  assign ranking_port = rank_pending_q ? rank_port_q : load_port;
+  assign rank_last = (rank_step_q == STEP_W'(RANK_STEPS - 1));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rank_pending_q <= 1'b0;
+      rank_step_q <= '0;
     end else begin
-      rank_pending_q <= load_fire;
+      rank_pending_q <= (load_fire & (RANK_STEPS > 1)) | (rank_pending_q & ~rank_last);
+      rank_step_q <= load_fire ? STEP_W'(1) : rank_step_q + 1'b1;
     end
   end
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_rank
+  // Lane i compares the slots i, i + RANK_SLOTS and so on, one a step
+  for (genvar lane = 0; lane < RANK_SLOTS; lane++) begin : g_rank
+    logic [KEY_W-1:0] other_key;
+    logic [SAS_W-1:0] other_sas;
+    logic [3:0] other_src;
+
+    always_comb begin
+      other_key = slot_key[lane];
+      other_sas = slot_sas[lane];
+      other_src = slot_src[lane];
+      for (int step = 1; step < RANK_STEPS; step++) begin
+        if ((rank_step == STEP_W'(step)) && (step * RANK_SLOTS + lane < SLOTS)) begin
+          other_key = slot_key[(step * RANK_SLOTS + lane) % SLOTS];
+          other_sas = slot_sas[(step * RANK_SLOTS + lane) % SLOTS];
+          other_src = slot_src[(step * RANK_SLOTS + lane) % SLOTS];
+        end
+      end
+    end
+
     ecm_alloc_rank_compare u_compare (
-      .first_key  (rank_key_q),
-      .first_sas  (rank_sas_q),
-      .first_src  (rank_src_q),
-      .second_key (slot_key[slot]),
-      .second_sas (slot_sas[slot]),
-      .second_src (slot_src[slot]),
-      .first_wins (rank_wins[slot])
+      .first_key  (ranking_key),
+      .first_sas  (ranking_sas),
+      .first_src  (ranking_src),
+      .second_key (other_key),
+      .second_sas (other_sas),
+      .second_src (other_src),
+      .first_wins (lane_wins[lane])
     );
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      rank_wins[slot] = lane_wins[slot % RANK_SLOTS];
+      rank_compared[slot] = (load_fire | rank_pending_q) & (rank_step == STEP_W'(slot / RANK_SLOTS));
+    end
   end
 
   logic [SLOTS-1:0] rank_same_port;
@@ -476,9 +518,10 @@ module ecm_allocator
   always_comb begin
     rank_wins_by_phy = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      rank_same_port[slot] = (rank_port_q == slot_port[slot]);
+      rank_same_port[slot] = (ranking_port == slot_port[slot]);
       rank_wins_by_phy = rank_wins_by_phy
-                       | ((slot_valid_q[slot] & slot_ranked_q[slot] & rank_wins[slot]) ? slot_src_onehot[slot] : '0);
+                       | ((rank_compared[slot] & slot_valid_q[slot] & slot_ranked_q[slot] & rank_wins[slot])
+                          ? slot_src_onehot[slot] : '0);
     end
   end
 
@@ -492,10 +535,10 @@ module ecm_allocator
       logic same_port_q;
 
       always_ff @(posedge clk) begin
-        if (rank_pending_q & rank_slot_q[first]) begin
+        if (ranking_slot[first] & rank_compared[second]) begin
           first_above_q <= rank_wins[second];
           same_port_q <= rank_same_port[second];
-        end else if (rank_pending_q & rank_slot_q[second]) begin
+        end else if (ranking_slot[second] & rank_compared[first]) begin
           first_above_q <= ~rank_wins[first];
           same_port_q <= rank_same_port[first];
         end
@@ -510,10 +553,12 @@ module ecm_allocator
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (rank_pending_q & rank_slot_q[slot]) begin
+      if (load_fire & load_slot[slot]) begin
         phy_precedence_q[slot] <= rank_wins_by_phy;
-      end else if (rank_pending_q) begin
-        phy_precedence_q[slot][rank_src_q] <= ~rank_wins[slot];
+      end else if (rank_pending_q & rank_slot_q[slot]) begin
+        phy_precedence_q[slot] <= phy_precedence_q[slot] | rank_wins_by_phy;
+      end else if (rank_compared[slot]) begin
+        phy_precedence_q[slot][ranking_src] <= ~rank_wins[slot];
       end
     end
   end
@@ -531,11 +576,9 @@ module ecm_allocator
   logic [SLOTS-1:0] pass_victim;
   logic [SLOTS-1:0] pass_claim;
   logic [15:0] qrej_clearing;
-  logic [15:0] pending_now;
 
-  // A queued OPEN whose recheck reject moves now is no longer a victim
+  // Clear the pending bit of a queued OPEN whose recheck reject moves now
   assign qrej_clearing = (qrej_push & qrej_clear_pending) ? (16'(1) << qrej_src) : '0;
-  assign pending_now = pending_q & ~qrej_clearing;
 
   ecm_alloc_pass #(
     .ROWS(SLOTS)
@@ -556,7 +599,6 @@ module ecm_allocator
     .phy_reserved   (reserved_q),
     .link_up        (live_link_up_q),
     .pending        (pending_q),
-    .pending_now    (pending_now),
     .answering      (answering),
     .row_grant      (row_grant),
     .row_phy        (row_phy),
@@ -587,6 +629,13 @@ module ecm_allocator
   logic [SLOTS-1:0] slot_release;
   logic [15:0] reserve_release;
   logic [15:0] rejected_sources;
+  logic [15:0] arrival;
+  logic [SLOTS-1:0] reserve_lost;
+
+  // Give up a reservation when its phy sends a new OPEN before the claimant
+  // is granted it. The phy is then a pending source, which no pass grants,
+  // and its OPEN takes part again, so the two OPENs meet by rank once more.
+  assign arrival = arrive_valid ? (16'(1) << arrive_src) : '0;
 
   assign slot_rejected = pass_victim | (walk_reject ? walk_slot : '0);
   assign slot_answered = pass_grant | slot_rejected;
@@ -599,6 +648,7 @@ module ecm_allocator
       reserve_release = reserve_release
                       | ((slot_release[slot] & reserve_valid_q[slot]) ? (16'(1) << reserve_phy_q[slot]) : '0);
       rejected_sources = rejected_sources | (slot_rejected[slot] ? slot_src_onehot[slot] : '0);
+      reserve_lost[slot] = reserve_valid_q[slot] & arrival[reserve_phy_q[slot]];
     end
   end
 
@@ -616,18 +666,18 @@ module ecm_allocator
           slot_valid_q[slot] <= 1'b0;
         end
         if (load_fire & load_slot[slot]) begin
-          slot_ranked_q[slot] <= 1'b0;
-        end else if (rank_pending_q & rank_slot_q[slot]) begin
+          slot_ranked_q[slot] <= (RANK_STEPS == 1);
+        end else if (rank_pending_q & rank_last & rank_slot_q[slot]) begin
           slot_ranked_q[slot] <= 1'b1;
         end
         if (slot_answered[slot]) begin
           answer_q[slot] <= 1'b1;
-        end else if (drained[slot+1]) begin
+        end else if (drained[slot]) begin
           answer_q[slot] <= 1'b0;
         end
         if (pass_claim[slot]) begin
           reserve_valid_q[slot] <= 1'b1;
-        end else if (slot_release[slot] | (load_fire & load_slot[slot])) begin
+        end else if (slot_release[slot] | (load_fire & load_slot[slot]) | reserve_lost[slot]) begin
           reserve_valid_q[slot] <= 1'b0;
         end
       end
@@ -749,8 +799,8 @@ module ecm_allocator
       // A frame that completes in the cycle of a break opens nothing
       rx_open_q <= (((rx_open_q | rx_opening_q) & ~rx_close) | forward_done) & ~break_now;
       tx_open_q <= (tx_open_q & ~close_sent & ~break_now) | fresh_sources | fresh_destinations;
-      reserved_q <= (reserved_q & ~reserve_release) | ((pass_p1_q & claim_valid) ? victim_phy : '0);
-      pending_q <= (pending_q & ~drained_src & ~qrej_clearing) | (arrive_valid ? (16'(1) << arrive_src) : '0);
+      reserved_q <= (reserved_q & ~reserve_release & ~arrival) | ((pass_p1_q & claim_valid) ? victim_phy : '0);
+      pending_q <= (pending_q & ~drained_src & ~qrej_clearing) | arrival;
     end
   end
 
@@ -764,12 +814,6 @@ module ecm_allocator
           partner_q[phy] <= fresh_partner[phy];
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (arrive_valid) begin
-      source_port_q[arrive_src] <= arrive_port;
     end
   end
 
@@ -794,28 +838,6 @@ module ecm_allocator
     end
   end
 
-  // Keep a claim victim that is still in the queue until its retry is queued
-
-  logic queue_victim_now;
-
-  assign queue_victim_now = pass_p1_q & claim_valid & (victim_row == '0);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_victim_q <= 1'b0;
-    end else if (queue_victim_now) begin
-      queue_victim_q <= 1'b1;
-    end else if (drained[0]) begin
-      queue_victim_q <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (queue_victim_now) begin
-      queue_victim_src_q <= victim_index;
-    end
-  end
-
   // Register the pulses to the other units
 
   always_ff @(posedge clk) begin
@@ -830,7 +852,7 @@ module ecm_allocator
     end else begin
       fresh_grant_q <= pass_grant;
       // Every reject from here frees the OPEN's frame in the queue
-      drop_src_q <= (queue_victim_now ? victim_phy : '0) | rejected_sources;
+      drop_src_q <= rejected_sources;
       grant_src_q <= fresh_sources;
       connect_mask_q <= fresh_sources | fresh_destinations;
       break_mask_q <= break_now;
@@ -897,6 +919,10 @@ module ecm_allocator
   // that arrives in between does not stop the grant of its source phy
   a_granted_usable: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pass_p1_q |-> ((column_grant & ~(~busy & live_link_up_q & ~$past(pending_q))) == '0));
+
+  // A load finds the ranker free, because loads come at most every second cycle
+  a_ranker_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    load_fire |-> (~rank_pending_q | rank_last));
 
   a_granted_serves: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     grant_served == '1);

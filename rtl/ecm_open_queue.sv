@@ -24,7 +24,6 @@ module ecm_open_queue
 
   output logic                  arrive_valid,
   output logic [PHY_W-1:0]      arrive_src,
-  output logic [PORT_W-1:0]     arrive_port,
 
   output logic                  qrej_valid,
   input  logic                  qrej_ready,
@@ -243,7 +242,6 @@ module ecm_open_queue
 
   always_ff @(posedge clk) begin
     arrive_src <= decision_src_q;
-    arrive_port <= decision_port_q;
   end
 
   // Release stage: free one frame a cycle and unlink it if still queued
