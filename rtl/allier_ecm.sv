@@ -108,6 +108,9 @@ module allier_ecm
   logic [PHY_W-1:0]           load_src;
   logic [PORT_W-1:0]          load_port;
   logic [RATE_W-1:0]          load_rate;
+  logic [NUM_PHYS*KEY_W-1:0]  source_key;
+  logic [NUM_PHYS*PORT_W-1:0] source_port;
+  logic [NUM_PHYS*RATE_W-1:0] source_rate;
   logic [NUM_PHYS-1:0]        drop_src;
   logic [NUM_PHYS-1:0]        grant_src;
   logic [NUM_PHYS*PHY_W-1:0]  grant_dst;
@@ -195,6 +198,9 @@ module allier_ecm
     .load_src           (load_src),
     .load_port          (load_port),
     .load_rate          (load_rate),
+    .source_key         (source_key),
+    .source_port        (source_port),
+    .source_rate        (source_rate),
     .drop_src           (drop_src),
     .grant_src          (grant_src),
     .grant_dst          (grant_dst),
@@ -242,6 +248,9 @@ module allier_ecm
     .load_src           (load_src),
     .load_port          (load_port),
     .load_rate          (load_rate),
+    .source_key         (source_key),
+    .source_port        (source_port),
+    .source_rate        (source_rate),
     .drop_src           (drop_src),
     .grant_src          (grant_src),
     .grant_dst          (grant_dst),

@@ -44,6 +44,10 @@ module ecm_allocator
   input  logic [3:0]            load_port,
   input  logic [3:0]            load_rate,
 
+  input  logic [NUM_PHYS*KEY_W-1:0] source_key,
+  input  logic [63:0]           source_port,
+  input  logic [63:0]           source_rate,
+
   output logic [15:0]           drop_src,
   output logic [15:0]           grant_src,
   output logic [63:0]           grant_dst,
@@ -72,8 +76,9 @@ module ecm_allocator
 );
 
   // The window has a slot for every phy, because a phy has at most one
-  // pending OPEN. The ranker compares a new slot with RANK_SLOTS others a
-  // cycle.
+  // pending OPEN: slot n holds the OPEN of source phy n, whose key, port and
+  // rate the OPEN queue keeps for as long as it is pending. The ranker
+  // compares a new slot with RANK_SLOTS others a cycle.
   localparam int SLOTS = NUM_PHYS;
   localparam int SLOT_W = $clog2(SLOTS);
   localparam int RANK_STEPS = (SLOTS + RANK_SLOTS - 1) / RANK_SLOTS;
@@ -107,7 +112,6 @@ module ecm_allocator
   wire [SLOTS-1:0][15:0] serve_mask;
   logic [SLOTS-1:0] reserve_valid_q;
   logic [SLOTS-1:0][3:0] reserve_phy_q;
-  logic [SLOTS-1:0][15:0] phy_precedence_q;
   logic [SLOTS-1:0] answer_q;
   logic [SLOTS-1:0][2:0] answer_code_q;
   logic [SLOTS-1:0][3:0] answer_dst_q;
@@ -367,11 +371,12 @@ module ecm_allocator
   logic [SLOTS-1:0] load_slot;
 
   assign slot_free = ~slot_valid_q & ~answer_q;
-  assign load_slot = slot_free & (~slot_free + 1'b1);
-  assign load_ready = ~phase_q & ~walking_q & ~cfg_valid & (slot_free != '0) & (drop_src_q == '0);
+  assign load_slot = SLOTS'(1) << load_src;
+  assign load_ready = ~phase_q & ~walking_q & ~cfg_valid & (drop_src_q == '0);
   assign load_fire = load_valid & load_ready;
 
-  // Store the slot fields behind clock gates, because they change only when the slot is loaded
+  // Store the SAS address and the masks behind clock gates, because they change only when the slot
+  // is loaded or walked
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic field_clk;
     logic mask_clk;
@@ -392,22 +397,12 @@ module ecm_allocator
       .gated_clk  (mask_clk)
     );
 
-    logic [KEY_W-1:0] key_q;
     logic [SAS_W-1:0] sas_q;
-    logic [3:0] src_q;
-    logic [15:0] src_onehot_q;
-    logic [3:0] port_q;
-    logic [3:0] rate_q;
     logic [15:0] port_mask_q;
     logic [15:0] serve_mask_q;
 
     always_ff @(posedge field_clk) begin
-      key_q <= load_key;
       sas_q <= load_sas;
-      src_q <= load_src;
-      src_onehot_q <= 16'(1) << load_src;
-      port_q <= load_port;
-      rate_q <= load_rate;
     end
 
     always_ff @(posedge mask_clk) begin
@@ -415,12 +410,12 @@ module ecm_allocator
       serve_mask_q <= new_serve_mask;
     end
 
-    assign slot_key[slot] = key_q;
+    assign slot_key[slot] = source_key[KEY_W*slot +: KEY_W];
     assign slot_sas[slot] = sas_q;
-    assign slot_src[slot] = src_q;
-    assign slot_src_onehot[slot] = src_onehot_q;
-    assign slot_port[slot] = port_q;
-    assign slot_rate[slot] = rate_q;
+    assign slot_src[slot] = 4'(slot);
+    assign slot_src_onehot[slot] = 16'(1) << slot;
+    assign slot_port[slot] = source_port[4*slot +: 4];
+    assign slot_rate[slot] = source_rate[4*slot +: 4];
     assign port_mask[slot] = port_mask_q;
     assign serve_mask[slot] = serve_mask_q;
   end
@@ -513,15 +508,10 @@ module ecm_allocator
   end
 
   logic [SLOTS-1:0] rank_same_port;
-  logic [15:0] rank_wins_by_phy;
 
   always_comb begin
-    rank_wins_by_phy = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       rank_same_port[slot] = (ranking_port == slot_port[slot]);
-      rank_wins_by_phy = rank_wins_by_phy
-                       | ((rank_compared[slot] & slot_valid_q[slot] & slot_ranked_q[slot] & rank_wins[slot])
-                          ? slot_src_onehot[slot] : '0);
     end
   end
 
@@ -551,17 +541,6 @@ module ecm_allocator
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (load_fire & load_slot[slot]) begin
-        phy_precedence_q[slot] <= rank_wins_by_phy;
-      end else if (rank_pending_q & rank_slot_q[slot]) begin
-        phy_precedence_q[slot] <= phy_precedence_q[slot] | rank_wins_by_phy;
-      end else if (rank_compared[slot]) begin
-        phy_precedence_q[slot][ranking_src] <= ~rank_wins[slot];
-      end
-    end
-  end
 
   // Run the pass
 
@@ -594,7 +573,7 @@ module ecm_allocator
     .row_reserve_phy(reserve_phy_q),
     .precedence     (precedence),
     .same_port      (same_port),
-    .phy_precedence (phy_precedence_q),
+    .phy_precedence (precedence),
     .phy_idle       (~busy),
     .phy_reserved   (reserved_q),
     .link_up        (live_link_up_q),
@@ -919,6 +898,10 @@ module ecm_allocator
   // that arrives in between does not stop the grant of its source phy
   a_granted_usable: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pass_p1_q |-> ((column_grant & ~(~busy & live_link_up_q & ~$past(pending_q))) == '0));
+
+  // A source's new OPEN finds its slot free, because the source stays pending until its answer is drained
+  a_load_slot_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    load_fire |-> slot_free[load_src]);
 
   // A load finds the ranker free, because loads come at most every second cycle
   a_ranker_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)

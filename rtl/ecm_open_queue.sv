@@ -41,6 +41,10 @@ module ecm_open_queue
   output logic [PORT_W-1:0]     load_port,
   output logic [RATE_W-1:0]     load_rate,
 
+  output logic [NUM_PHYS*KEY_W-1:0]  source_key,
+  output logic [NUM_PHYS*PORT_W-1:0] source_port,
+  output logic [NUM_PHYS*RATE_W-1:0] source_rate,
+
   input  logic [NUM_PHYS-1:0]   drop_src,
   input  logic [NUM_PHYS-1:0]   grant_src,
   input  logic [NUM_PHYS*4-1:0] grant_dst,
@@ -716,6 +720,9 @@ module ecm_open_queue
     assign port_q[node] = port_reg;
     assign rate_q[node] = rate_reg;
     assign frame_index_q[node] = frame_index_reg;
+    assign source_key[KEY_W*node +: KEY_W] = key_reg;
+    assign source_port[PORT_W*node +: PORT_W] = port_reg;
+    assign source_rate[RATE_W*node +: RATE_W] = rate_reg;
   end
 
   // Invariants
