@@ -33,7 +33,7 @@ all: place
 test: unit model-test bench-signoff place early equivalence compact-early
 	@echo "test: all steps passed"
 
-unit: top-unit top-smoke queue-unit alloc-unit datapath-unit reset-check
+unit: top-unit top-smoke top-break queue-unit alloc-unit datapath-unit reset-check
 
 model-test:
 	python3 tests/test_model.py

@@ -19,7 +19,8 @@ Phy ``i`` owns bits ``[32i+31:32i]`` of a data bus, bits ``[2i+1:2i]`` of a tag 
 synchronous to ``clk`` (clock ``core``). A transfer follows valid/ready: a beat moves on a
 rising edge where valid and ready are both high. A sender must hold valid and its data
 unchanged until the beat moves. The block keeps that rule on ``tx_*`` and ``resp_*``, and it
-never makes a valid depend on a ready of the same cycle. It does not rely on the rule on
+never makes a valid depend on a ready of the same cycle. The one exception is ``tx_valid`` of a
+phy whose link is written down, which drops at once because that phy's link layer is being reset. It does not rely on the rule on
 ``rx_*`` and ``open_*``, where it takes whatever is present when it asserts ready.
 
 Ports
@@ -309,8 +310,11 @@ A direction ends when its close dword has left ``tx`` of the receiving phy. ``rx
 sending phy stays low from the cycle after its close dword moved. When both directions have
 ended, both phys become idle.
 
-A phy whose link goes down or whose port number changes breaks its connection at once. Its own
-``tx_valid`` drops and both buffers are emptied. The partner, if its link is still up and the
+A phy whose link goes down or whose port number changes breaks its connection at once, and both
+buffers are emptied. If its link went down, its own ``tx_valid`` drops at once, because its link
+layer is being reset. If only its port changed, a dword that its ``tx`` holds stays there until
+it is taken, and ``tx_valid`` then drops. Either way it gets no close dword, and its ``rx_ready``
+stays low until its next connection. The partner, if its link is still up and the
 direction into it has not ended, receives one close dword (tag 3, data 0) and then transmits
 nothing more. A granted phy that the break meets while its frame is being forwarded gets the
 close dword only if a dword of the frame has already appeared on its ``tx``. The frame is then

@@ -115,12 +115,14 @@ the frame word once and sends its eight dwords through the output register of th
 Only after that does the crossbar open the path from the source, which keeps the data behind its
 frame.
 
-A break that meets the forward of a frame stops the forwarder and empties both buffers. The
-allocator orders a close for the granted phy only once the whole frame has been forwarded. Before
-that, the rate matcher of the granted phy decides, because only it knows whether a frame dword has
-been loaded into its transmit register since the connection opened. If one has, it sends the close
-after the dword that it holds, so the part of the frame that left is closed. If none has, it sends
-nothing and reports the end of its direction as if a close had left (model finding M2).
+A break that meets the forward of a frame stops the forwarder and empties both buffers. Whether
+the granted phy is closed and drains depends only on whether a frame dword has been loaded into its
+transmit register since the connection opened, which its rate matcher reports as ``frame_shown``.
+Until the allocator has seen that flag, it leaves the decision to the cycle after the break,
+because a frame dword can still be loaded in the cycle of the break. The rate matcher then sends
+the close after the dword that it holds, and the allocator starts the drain from the same flag. If
+no frame dword has been loaded, the rate matcher sends nothing and reports the end of its direction
+as if a close had left, and the phy does not drain (model finding M2).
 
 In a connection, a dword goes from ``rx`` of phy ``s`` into its input register, across the
 crossbar to the output register of phy ``d``, into the rate matcher of ``d`` and out on ``tx`` of

@@ -131,6 +131,8 @@ module allier_ecm
   logic [NUM_PHYS-1:0]        break_hold;
   logic [NUM_PHYS-1:0]        accept_wait;
   logic [NUM_PHYS-1:0]        break_close;
+  logic [NUM_PHYS-1:0]        break_close_shown;
+  logic [NUM_PHYS-1:0]        frame_shown;
   logic [NUM_PHYS-1:0]        rx_drop;
 
   // Crossbar to rate matchers
@@ -259,6 +261,8 @@ module allier_ecm
     .break_mask         (break_mask),
     .break_hold         (break_hold),
     .break_close        (break_close),
+    .break_close_shown  (break_close_shown),
+    .frame_shown        (frame_shown),
     .rx_drop            (rx_drop),
     .accept_wait        (accept_wait),
     .resp_valid         (resp_valid),
@@ -302,8 +306,10 @@ module allier_ecm
     .flush      (break_mask),
     .hold       (break_hold),
     .send_close (break_close),
+    .close_if_shown (break_close_shown),
     .accept_wait(accept_wait),
     .close_sent (close_sent),
+    .frame_shown (frame_shown),
     .tx_valid   (tx_valid),
     .tx_data    (tx_data),
     .tx_tag     (tx_tag),

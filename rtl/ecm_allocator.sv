@@ -61,6 +61,8 @@ module ecm_allocator
   output logic [15:0]           break_mask,
   output logic [15:0]           break_hold,
   output logic [15:0]           break_close,
+  output logic [15:0]           break_close_shown,
+  input  logic [15:0]           frame_shown,
   output logic [15:0]           rx_drop,
   output logic [15:0]           accept_wait,
 
@@ -709,18 +711,47 @@ module ecm_allocator
 
   // Wind down the partner of a broken phy whose link is up. It keeps its
   // transmit register until taken and gets a close unless the direction into
-  // it has ended or its buffer never received the frame. It drains its own
-  // direction up to its close, so that a late close stays out of the next
-  // connection.
+  // it has ended. It drains its own direction up to its close, so that a late
+  // close stays out of the next connection. A phy whose own port changed keeps
+  // its transmit register too, but gets no close and does not drain.
+  logic [15:0] accept_wait_q;
+  logic [15:0] frame_buffered_q;
+  logic [15:0] break_close_shown_q;
+  logic [15:0] frame_unseen;
   logic [15:0] partner_kept;
+  logic [15:0] self_kept;
   logic [15:0] hold_now;
   logic [15:0] close_now;
+  logic [15:0] close_shown_now;
   logic [15:0] drain_now;
+  logic [15:0] break_closed;
+  logic [15:0] drain_shown;
 
+  // A granted phy whose frame is still forwarded or waits in its buffer is
+  // decided in the cycle after the break from its rate matcher's frame_shown,
+  // because a frame dword can still be loaded in the cycle of the break. The
+  // rate matcher closes on the same flag, so its close and the drain agree.
+  assign frame_unseen = frame_due_q | frame_buffered_q;
+
+  // A source whose accept still waits has shown nothing, so it keeps nothing
   assign partner_kept = partner_broken & ~broken_self & cfg_link_up;
-  assign hold_now = partner_kept & ~ended;
-  assign close_now = hold_now & ~frame_due_q;
-  assign drain_now = partner_kept & ~frame_due_q & ~rx_ended_q & ~rx_close;
+  assign self_kept = broken_self & cfg_link_up & (connected_q | closing_q) & ~accept_wait_q;
+  assign hold_now = (partner_kept | self_kept) & ~ended;
+  assign close_now = hold_now & partner_kept & ~frame_unseen;
+  assign close_shown_now = hold_now & partner_kept & frame_unseen;
+  assign drain_now = partner_kept & ~frame_unseen & ~rx_ended_q & ~rx_close;
+
+  // Drain a granted phy that the rate matcher closes
+  assign break_closed = break_close_q | (break_close_shown_q & frame_shown);
+  assign drain_shown = break_close_shown_q & frame_shown & ~rx_ended_q & ~rx_close;
+
+  // Check that a break drains exactly the phys that it closes, apart from a
+  // phy whose own close has come or whose incoming direction had ended
+  a_break_close_drains: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ($past(break_closed & ~rx_ended_q & ~rx_close) & ~draining_q) == '0);
+
+  a_break_drain_closed: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (draining_q & ~$past(draining_q | close_now | ended | break_closed)) == '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -729,6 +760,7 @@ module ecm_allocator
       draining_q <= '0;
       rx_ended_q <= '0;
       frame_due_q <= '0;
+      frame_buffered_q <= '0;
       tx_ended_q <= '0;
       rx_open_q <= '0;
       rx_opening_q <= '0;
@@ -738,9 +770,11 @@ module ecm_allocator
     end else begin
       connected_q <= (connected_q & ~both_ended & ~break_now) | new_connections;
       closing_q <= (closing_q & ~close_sent & ~broken_self) | hold_now;
-      draining_q <= (draining_q & ~rx_close & ~broken_self) | drain_now;
+      draining_q <= (draining_q & ~rx_close & ~broken_self) | drain_now | drain_shown;
       rx_ended_q <= (rx_ended_q | rx_close) & ~new_connections;
       frame_due_q <= ((frame_due_q & ~frame_arrived) | fresh_destinations) & ~fresh_sources;
+      frame_buffered_q <= ((frame_buffered_q & ~frame_shown) | (frame_due_q & frame_arrived & ~frame_shown))
+                        & ~fresh_sources & ~fresh_destinations;
       tx_ended_q <= ended & ~both_ended & ~break_now & ~new_connections;
       // Open the granted phy's receive direction a cycle after the connect
       // pulse, because the crossbar loads its select register from that pulse
@@ -776,7 +810,6 @@ module ecm_allocator
   // Hold the transmit side of a granted source until its accept has left
   // the response bus, so that its link layer sees the accept before any
   // dword of the connection, a break close included
-  logic [15:0] accept_wait_q;
   logic [15:0] accept_left;
 
   always_comb begin
@@ -827,6 +860,7 @@ module ecm_allocator
       break_mask_q <= '0;
       break_hold_q <= '0;
       break_close_q <= '0;
+      break_close_shown_q <= '0;
     end else begin
       fresh_grant_q <= pass_grant;
       // Every reject from here frees the OPEN's frame in the queue
@@ -836,6 +870,7 @@ module ecm_allocator
       break_mask_q <= break_now;
       break_hold_q <= hold_now;
       break_close_q <= close_now;
+      break_close_shown_q <= close_shown_now;
     end
   end
 
@@ -858,6 +893,7 @@ module ecm_allocator
   assign break_mask = break_mask_q;
   assign break_hold = break_hold_q;
   assign break_close = break_close_q;
+  assign break_close_shown = break_close_shown_q;
   assign rx_drop = draining_q;
   assign accept_wait = accept_wait_q;
   assign status_connected = connected_q;

@@ -14,8 +14,10 @@ module ecm_rate_matcher
   input  logic               flush,
   input  logic               hold,
   input  logic               send_close,
+  input  logic               close_if_shown,
   input  logic               accept_wait,
   output logic               close_sent,
+  output logic               frame_shown,
   output logic               tx_valid,
   output logic [DWORD_W-1:0] tx_data,
   output logic [TAG_W-1:0]   tx_tag,
@@ -245,16 +247,18 @@ module ecm_rate_matcher
   logic insert_idle;
   logic load_close;
 
-  logic frame_shown;
+  logic frame_loaded;
+  logic shown;
   logic close_owed;
 
   assign new_connection = tx_open & ~tx_open_q;
   assign tx_holds_close = tx_valid_q & (tx_flit_q[FLIT_W-1:DWORD_W] == TAG_CLOSE);
 
-  // A held break also owes a close when a dword of the frame has already
-  // been loaded, so that the part of the frame that left is closed
-  assign close_owed = send_close | (flush & hold & frame_shown);
-  assign make_close = close_pending | (close_owed & ~tx_closed);
+  // A granted phy is closed at a break only once a dword of its frame has
+  // shown on tx. A new break drops a close that is still pending, because a
+  // phy whose own port changed gets none.
+  assign close_owed = send_close | (close_if_shown & shown);
+  assign make_close = (close_pending & ~flush) | (close_owed & ~tx_closed);
   assign insert_idle = tx_open & (new_connection | ~tx_closed) & ~flush;
 
   // A flush drops the transmit register unless the phy holds it for its
@@ -289,12 +293,16 @@ module ecm_rate_matcher
     else if (load_close)
       tx_closed <= 1'b1;
 
-  // Note a data dword loaded in this connection
+  // Note a data dword loaded in this connection. The flag of the previous
+  // connection is cleared only in the cycle after tx_open rises, so mask it
+  // until then.
   always_ff @(posedge gated_clk)
     if (rst || new_connection)
-      frame_shown <= 1'b0;
+      frame_loaded <= 1'b0;
     else if (take && head_flit[FLIT_W-1:DWORD_W] == TAG_DATA)
-      frame_shown <= 1'b1;
+      frame_loaded <= 1'b1;
+
+  assign shown = frame_loaded & tx_open_q;
 
   // Report the end of a held transmit register that gets no close as if a
   // close had left, once its last dword has been taken
@@ -311,6 +319,7 @@ module ecm_rate_matcher
       close_sent_q <= (tx_holds_close & tx_taken) | (release_q & tx_free);
 
   assign close_sent = close_sent_q;
+  assign frame_shown = shown;
   assign tx_valid = tx_valid_q & ~accept_wait;
   assign tx_tag = tx_flit_q[FLIT_W-1:DWORD_W];
   assign tx_data = tx_flit_q[DWORD_W-1:0];

@@ -27,6 +27,7 @@ TOP_SMOKE_FILES = \
   $(sort $(wildcard $(PROJECT_ROOT)/rtl/macros/*.sv)) \
   tests/models/ICGx1_ASAP7_75t_R.v \
   tests/unit/top/allier_ecm_smoke_tb.sv
+TOP_BREAK_FILES = $(filter-out %_smoke_tb.sv,$(TOP_SMOKE_FILES)) tests/unit/top/allier_ecm_break_tb.sv
 
 # Run a test program and keep its log. It passes only with exit status 0
 # and a closing line that counts no failure. $(1) log name, $(2) command
@@ -40,6 +41,7 @@ define top_run
 endef
 
 .PHONY: top-unit top-unit-verilator top-unit-sim top-gate-verilator top-gate-sim top-smoke top-smoke-verilator top-smoke-sim top-sim-check top-smoke-files
+.PHONY: top-break top-break-verilator top-break-sim
 
 $(TOP_BUILD):
 	mkdir -p $@
@@ -83,3 +85,14 @@ top-smoke-verilator: top-smoke-files | $(TOP_BUILD)
 
 top-smoke-sim: top-sim-check top-smoke-files | $(TOP_BUILD)
 	$(call top_run,smoke_sim,$(SIM_RUN) --timescale 1ns/1ps --top-module allier_ecm_smoke_tb $(TOP_SMOKE_FILES))
+
+# Breaks of a connection around its grant and frame, with the design's assertions on
+top-break: top-break-verilator top-break-sim
+
+top-break-verilator: top-smoke-files | $(TOP_BUILD)
+	@echo "building the break test in Verilator"
+	cd $(PROJECT_ROOT) && $(VERILATOR) $(TOP_VERILATOR_FLAGS) --assert --top-module allier_ecm_break_tb --Mdir $(TOP_BUILD)/break_verilator $(TOP_BREAK_FILES) > $(TOP_BUILD)/break_verilator_build.log 2>&1 || { cat $(TOP_BUILD)/break_verilator_build.log; exit 1; }
+	$(call top_run,break_verilator,$(TOP_BUILD)/break_verilator/Vallier_ecm_break_tb)
+
+top-break-sim: top-sim-check top-smoke-files | $(TOP_BUILD)
+	$(call top_run,break_sim,$(SIM_RUN) --timescale 1ns/1ps --top-module allier_ecm_break_tb $(TOP_BREAK_FILES))

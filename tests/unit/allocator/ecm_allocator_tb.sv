@@ -55,6 +55,8 @@ module ecm_allocator_tb;
   logic [15:0] break_mask;
   logic [15:0] break_hold;
   logic [15:0] break_close;
+  logic [15:0] break_close_shown;
+  logic [15:0] frame_shown = '0;
   logic [15:0] rx_drop;
   logic resp_valid;
   logic resp_ready = 1'b1;
@@ -112,6 +114,8 @@ module ecm_allocator_tb;
     .break_mask        (break_mask),
     .break_hold        (break_hold),
     .break_close       (break_close),
+    .break_close_shown (break_close_shown),
+    .frame_shown       (frame_shown),
     .rx_drop           (rx_drop),
     .resp_valid        (resp_valid),
     .resp_ready        (resp_ready),
@@ -130,6 +134,7 @@ module ecm_allocator_tb;
   logic [15:0] seen_break_mask = '0;
   logic [15:0] seen_break_hold = '0;
   logic [15:0] seen_break_close = '0;
+  logic [15:0] seen_break_close_shown = '0;
   int grant_pulses = 0;
   logic [15:0] last_grant_src = '0;
   logic [15:0] diagonals_seen = '0;
@@ -144,6 +149,7 @@ module ecm_allocator_tb;
       seen_break_mask <= seen_break_mask | break_mask;
       seen_break_hold <= seen_break_hold | break_hold;
       seen_break_close <= seen_break_close | break_close;
+      seen_break_close_shown <= seen_break_close_shown | break_close_shown;
       if (grant_src != '0) begin
         grant_pulses <= grant_pulses + 1;
         last_grant_src <= grant_src;
@@ -209,6 +215,7 @@ module ecm_allocator_tb;
     rx_close = '0;
     close_sent = '0;
     fwd_done = 1'b0;
+    frame_shown = '0;
     step(4);
     rst = 1'b0;
     responses.delete();
@@ -222,6 +229,7 @@ module ecm_allocator_tb;
     seen_break_mask = '0;
     seen_break_hold = '0;
     seen_break_close = '0;
+    seen_break_close_shown = '0;
   endtask
 
   // Pulse one of the feedback inputs for a cycle
@@ -765,12 +773,12 @@ module ecm_allocator_tb;
     check(pending_src == '0, "no pending source left");
   endtask
 
-  // A granted phy whose buffer never received the frame gets no close and
-  // does not drain. After the frame it gets a close, drains, and its port
-  // waits for it.
+  // A granted phy is closed and drains at a break exactly when a dword of its
+  // frame has shown on its tx, whether or not the forward has finished.
+  // frame_shown stands for its rate matcher.
   task automatic test_break_before_frame();
     logic [15:0] expected[$];
-    $display("test: break before and after the frame reached the granted phy");
+    $display("test: break before and after the frame showed on the granted phy");
     restart();
     configure_narrow(4'hC);
     request(4'd0, 4'd5, 4'hC, 27'd1, 64'd0);
@@ -779,11 +787,13 @@ module ecm_allocator_tb;
     links_down(16'h0001);
     check(seen_break_mask == 16'h0021, $sformatf("phys 0 and 5 broke (%h)", seen_break_mask));
     check(seen_break_hold == 16'h0020, "phy 5 holds its transmit register");
-    check(seen_break_close == '0, "no close for phy 5, which never saw the frame");
+    check(seen_break_close == '0 && seen_break_close_shown == 16'h0020,
+          "phy 5 is closed only if its frame has shown");
     check(rx_drop == '0 && u_dut.busy == 16'h0020, "phy 5 waits for its transmit register only");
     pulse_close_sent(16'h0020);
     check(u_dut.busy == '0, "phy 5 idle once its transmit register emptied");
 
+    $display("  frame forwarded, none of it shown");
     clear_breaks();
     configure_narrow(4'hC);
     request(4'd1, 4'd5, 4'hC, 27'd2, 64'd0);
@@ -791,17 +801,101 @@ module ecm_allocator_tb;
     expect_responses(expected, "connection 1 to 5");
     pulse_fwd_done(4'd1);
     links_down(16'h0002);
-    check(seen_break_close == 16'h0020, "phy 5 closes after it received the frame");
-    check(rx_drop == 16'h0020, "phy 5 drains");
+    check(seen_break_close == '0 && seen_break_close_shown == 16'h0020, "no close ordered for phy 5");
+    check(rx_drop == '0 && u_dut.busy == 16'h0020, "phy 5 does not drain a frame that never showed");
+    pulse_close_sent(16'h0020);
+    check(u_dut.busy == '0, "phy 5 idle once its held idle left");
+
+    $display("  frame shown while it is still forwarded");
+    clear_breaks();
+    configure_narrow(4'hC);
     request(4'd2, 4'd5, 4'hC, 27'd3, 64'd0);
+    expected = {word(RESULT_ACCEPT, 4'd2, 4'd5, 4'd5)};
+    expect_responses(expected, "connection 2 to 5");
+    step(4);
+    frame_shown[5] = 1'b1;
+    step(4);
+    links_down(16'h0004);
+    check(seen_break_close == '0 && seen_break_close_shown == 16'h0020, "phy 5 closed by its rate matcher");
+    check(rx_drop == 16'h0020, "phy 5 drains after part of its frame showed");
+    request(4'd3, 4'd5, 4'hC, 27'd4, 64'd0);
     step(10);
     check(responses.size() == 0, "port 5 waits while phy 5 drains");
     pulse_close_sent(16'h0020);
-    step(10);
-    check(responses.size() == 0 && rx_drop == 16'h0020, "port 5 waits for the close of phy 5");
     pulse_rx_close(16'h0020);
-    expected = {word(RESULT_ACCEPT, 4'd2, 4'd5, 4'd5)};
+    frame_shown[5] = 1'b0;
+    expected = {word(RESULT_ACCEPT, 4'd3, 4'd5, 4'd5)};
     expect_responses(expected, "port 5 granted after the drain");
+
+    $display("  frame dword loaded in the cycle of the break");
+    clear_breaks();
+    fork
+      links_down(16'h0008);
+      begin
+        @(posedge clk iff u_dut.apply_now);
+        frame_shown[5] <= 1'b1;
+      end
+    join
+    check(seen_break_close_shown == 16'h0020, "phy 5 decided on its rate matcher's flag");
+    check(rx_drop == 16'h0020, "phy 5 drains after a frame dword loaded with the break");
+    pulse_close_sent(16'h0020);
+    pulse_rx_close(16'h0020);
+    frame_shown[5] = 1'b0;
+    check(u_dut.busy == '0, "phy 5 idle after its own close");
+
+    $display("  frame shown after the forward");
+    clear_breaks();
+    configure_narrow(4'hC);
+    request(4'd4, 4'd5, 4'hC, 27'd5, 64'd0);
+    expected = {word(RESULT_ACCEPT, 4'd4, 4'd5, 4'd5)};
+    expect_responses(expected, "connection 4 to 5");
+    pulse_fwd_done(4'd4);
+    step(2);
+    frame_shown[5] = 1'b1;
+    step(4);
+    links_down(16'h0010);
+    check(seen_break_close == 16'h0020, "phy 5 closes after its frame showed");
+    check(rx_drop == 16'h0020, "phy 5 drains");
+    pulse_close_sent(16'h0020);
+    step(10);
+    check(u_dut.busy == 16'h0020, "phy 5 waits for its own close");
+    pulse_rx_close(16'h0020);
+    frame_shown[5] = 1'b0;
+    check(u_dut.busy == '0, "phy 5 idle after its own close");
+  endtask
+
+  // A phy whose port changes with its link up keeps its transmit register
+  // until taken and gets no close. Its partner closes and drains.
+  task automatic test_port_change();
+    logic [15:0] expected[$];
+    logic [15:0][3:0] rates;
+    logic [15:0][3:0] ports;
+    $display("test: port change with the link up");
+    restart();
+    configure_narrow(4'hC);
+    request(4'd2, 4'd9, 4'hC, 27'd1, 64'd0);
+    expected = {word(RESULT_ACCEPT, 4'd2, 4'd9, 4'd9)};
+    expect_responses(expected, "connection 2 to 9");
+    pulse_fwd_done(4'd2);
+    frame_shown[9] = 1'b1;
+    step(4);
+    for (int phy = 0; phy < 16; phy++) begin
+      rates[phy] = 4'hC;
+      ports[phy] = 4'(phy);
+    end
+    ports[9] = 4'd3;
+    configure('1, rates, ports);
+    check(seen_break_mask == 16'h0204, $sformatf("phys 2 and 9 broke (%h)", seen_break_mask));
+    check(seen_break_hold == 16'h0204, "both phys hold their transmit registers");
+    check(seen_break_close == 16'h0004 && seen_break_close_shown == '0, "only phy 2 gets a close");
+    check(rx_drop == 16'h0004, "only phy 2 drains");
+    check(u_dut.busy == 16'h0204, "phy 9 waits for its transmit register");
+    pulse_close_sent(16'h0200);
+    frame_shown[9] = 1'b0;
+    check(u_dut.busy == 16'h0004, "phy 9 idle once its dword left");
+    pulse_close_sent(16'h0004);
+    pulse_rx_close(16'h0004);
+    check(u_dut.busy == '0, "phy 2 idle after its own close");
   endtask
 
   // The partner of a broken phy gets no second close once the direction
@@ -817,6 +911,7 @@ module ecm_allocator_tb;
     expect_responses(expected, "connections 3 to 6 and 7 to 8");
     pulse_fwd_done(4'd3);
     pulse_fwd_done(4'd7);
+    frame_shown = 16'h0140;
     pulse_rx_close(16'h0108);
     pulse_close_sent(16'h0040);
     links_down(16'h0088);
@@ -870,6 +965,7 @@ module ecm_allocator_tb;
     test_mixed_rates();
     test_recheck();
     test_break_before_frame();
+    test_port_change();
     test_break_after_close();
     test_source_down();
     test_fifo();

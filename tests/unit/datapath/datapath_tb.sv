@@ -29,6 +29,8 @@ module datapath_tb;
   logic [NUM_PHYS-1:0]         break_mask = '0;
   logic [NUM_PHYS-1:0]         break_hold = '0;
   logic [NUM_PHYS-1:0]         break_close = '0;
+  logic [NUM_PHYS-1:0]         break_close_shown = '0;
+  logic [NUM_PHYS-1:0]         frame_shown;
   logic                        fwd_valid = 1'b0;
   logic [PHY_W-1:0]            fwd_phy = '0;
   logic [DWORD_W-1:0]          fwd_dword = '0;
@@ -80,8 +82,10 @@ module datapath_tb;
     .flush      (break_mask),
     .hold       (break_hold),
     .send_close (break_close),
+    .close_if_shown (break_close_shown),
     .accept_wait(accept_wait),
     .close_sent (close_sent),
+    .frame_shown (frame_shown),
     .tx_valid   (tx_valid),
     .tx_data    (tx_data),
     .tx_tag     (tx_tag),
@@ -329,9 +333,11 @@ module datapath_tb;
           tx_quiet[phy] = !break_hold[phy] || connection_closes[phy] != 0;
           idle_held[phy] = break_hold[phy];
           if (break_hold[phy] && connection_closes[phy] == 0) begin
+            check(frame_shown[phy] == data_shown[phy],
+                  $sformatf("phy %0d reports frame_shown %0d at the break, %0d seen on tx", phy, frame_shown[phy], data_shown[phy]));
             if (waiting && held != {TAG_IDLE, 32'd0})
               expected[phy].push_back(held);
-            if ((break_close[phy] || data_shown[phy]) && !(waiting && held == {TAG_CLOSE, 32'd0}))
+            if ((break_close[phy] || (break_close_shown[phy] && data_shown[phy])) && !(waiting && held == {TAG_CLOSE, 32'd0}))
               expected[phy].push_back({TAG_CLOSE, 32'd0});
           end
         end
@@ -371,19 +377,21 @@ module datapath_tb;
   endtask
 
   // Break a connection as the allocator does. A partner whose link is up
-  // holds its transmit register, gets a close unless it never saw the frame,
-  // and may drain its own direction.
+  // holds its transmit register and may drain its own direction. It gets a
+  // close, or with with_close 0 a close only if a data dword has shown on tx.
   task automatic break_link(int phy, bit partner_up, bit with_close = 1'b1, bit drain = 1'b0);
     @(negedge clk);
     break_mask[phy] <= 1'b1;
     break_mask[partner[phy]] <= 1'b1;
     break_hold[partner[phy]] <= partner_up;
     break_close[partner[phy]] <= partner_up && with_close;
+    break_close_shown[partner[phy]] <= partner_up && !with_close;
     rx_drop[partner[phy]] <= drain;
     @(negedge clk);
     break_mask <= '0;
     break_hold <= '0;
     break_close <= '0;
+    break_close_shown <= '0;
   endtask
 
   // Reset the design and the scoreboard
@@ -664,8 +672,8 @@ module datapath_tb;
   endtask
 
   // Break the source while its frame is partly on tx of the target. The
-  // allocator orders no close, because the frame has not been forwarded
-  // in full, so the rate matcher must close the part that left.
+  // allocator orders a close only if a frame dword has shown, so the rate
+  // matcher must close the part that left.
   task automatic test_partial();
     int failed_before = checks_failed;
     int start_count;
