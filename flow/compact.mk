@@ -1,10 +1,10 @@
 # allier_ecm compact derivative
 
 # Outline
-# The derivative's outline is derived from the frozen netlist at its own utilization, not frozen by size.
-# At 62% the die comes out near 195 x 140 um, under the derivative's 28,000 um2.
+# The outline was derived from the release 1.1 netlist at 62% and is frozen since, so that the keep-out,
+# the bump columns, the SRAM blocks between them and the pins stay where chip integration has them.
 export CORE_TARGET_UTILIZATION = 0.62
-export FROZEN_DIE_SIZE =
+export FROZEN_DIE_SIZE = 195.372 139.590
 export DIE_AREA_LIMIT = 28000
 
 # Macros
