@@ -860,8 +860,15 @@ module ecm_allocator
   assign break_close = break_close_q;
   assign rx_drop = draining_q;
   assign accept_wait = accept_wait_q;
-  assign status_connected = connected_q;
+  assign status_connected = connected_q & ~(fresh_sources | fresh_destinations);
   assign status_partner = partner_q;
+
+  // Show a phy as not connected in the cycle its partner is written, so that
+  // a connected phy in the status always shows its current partner
+  for (genvar phy = 0; phy < 16; phy++) begin : g_status
+    a_status_partner_current : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      status_connected[phy] |=> $stable(status_partner[4*phy +: 4]));
+  end
 
   // Invariants of the phy state table
 
