@@ -183,18 +183,21 @@ module ecm_apb
   logic                status_acknowledge_core;
   logic [STATUS_W-1:0] status_hold;
 
+  // Leave the core half of the handshake out of the core reset. A core reset
+  // alone must neither move the toggle nor load the hold while apb may be
+  // copying it. The snapshots taken during the reset carry the reset state.
   ecm_sync u_status_acknowledge_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (status_acknowledge),
     .q   (status_acknowledge_core)
   );
 
+  // Toggle to the inverse of the acknowledge, which flips the toggle exactly
+  // when apb has acknowledged it and needs no reset. The APB reset clears
+  // the acknowledge and so starts the handshake.
   always_ff @(posedge clk) begin
-    if (rst)
-      status_toggle <= 1'b0;
-    else if (status_toggle == status_acknowledge_core)
-      status_toggle <= ~status_toggle;
+    status_toggle <= ~status_acknowledge_core;
   end
 
   always_ff @(posedge clk) begin
@@ -205,6 +208,7 @@ module ecm_apb
   // Status snapshot, APB side
   logic                      status_toggle_apb;
   logic                      status_take;
+  logic                      status_seen;
   logic [NUM_PHYS-1:0]       connected_q;
   logic [NUM_PHYS*PHY_W-1:0] partner_q;
   logic [NUM_PHYS-1:0]       pending_q;
@@ -219,16 +223,21 @@ module ecm_apb
 
   assign status_take = status_toggle_apb ^ status_acknowledge;
 
+  // Acknowledge the first toggle after the APB reset without copying it.
+  // Its snapshot may predate the reset, or was never loaded at power-on.
   always_ff @(posedge pclk) begin
     if (prst) begin
       status_acknowledge <= 1'b0;
+      status_seen <= 1'b0;
       connected_q <= '0;
       partner_q <= '0;
       pending_q <= '0;
       framing_errors_q <= '0;
     end else if (status_take) begin
       status_acknowledge <= status_toggle_apb;
-      {framing_errors_q, pending_q, partner_q, connected_q} <= status_hold;
+      status_seen <= 1'b1;
+      if (status_seen)
+        {framing_errors_q, pending_q, partner_q, connected_q} <= status_hold;
     end
   end
 
@@ -257,5 +266,11 @@ module ecm_apb
   // Core invariants. The reset is unknown for the first edges of a
   // four-state simulation, so only a known low reset enables the check.
   a_applied_only_when_valid : assert property (@(posedge clk) disable iff (rst !== 1'b0) cfg_applied |-> cfg_valid);
+
+  // Snapshot invariant. apb may copy the hold while its acknowledge differs
+  // from the toggle or from its synchronized copy of the toggle, so the hold
+  // must not change then. The APB reset stops the copy and so disables the check.
+  a_hold_stable_while_copied : assert property (@(posedge clk) disable iff (prst !== 1'b0)
+    status_hold !== $past(status_hold) |-> $past(status_acknowledge == status_toggle && status_acknowledge == status_toggle_apb));
 
 endmodule

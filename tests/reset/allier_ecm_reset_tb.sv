@@ -67,6 +67,25 @@ module allier_ecm_reset_tb;
     end
   endtask
 
+  // Read a status register, which must be 0 with no traffic
+  task automatic check_status_read(input logic [11:0] address);
+    @(negedge pclk);
+    apb_paddr = address;
+    apb_psel = 1'b1;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    #1;
+    if (apb_prdata !== 32'b0) begin
+      failed++;
+      $display("FAIL status read %03h after reset: %h", address, apb_prdata);
+    end else begin
+      passed++;
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
   initial begin
     // Hold both resets for 8 cycles of the slower clock
     $display("reset check: both resets low from an unknown start");
@@ -79,14 +98,24 @@ module allier_ecm_reset_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     $display("reset check: resets released");
-    repeat (40) begin
-      @(negedge clk);
-      check_core("after core reset");
-    end
-    repeat (4) begin
-      @(negedge pclk);
-      check_apb("after apb reset");
-    end
+    fork
+      begin
+        repeat (40) begin
+          @(negedge clk);
+          check_core("after core reset");
+        end
+        repeat (4) begin
+          @(negedge pclk);
+          check_apb("after apb reset");
+        end
+      end
+
+      // Read the status through its first snapshots
+      repeat (8) begin
+        check_status_read(12'h080);
+        check_status_read(12'h0C0);
+      end
+    join
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

@@ -8,6 +8,9 @@ PYTHON ?= python3
 # Verilator is built and run with two threads at most
 TOP_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2
 
+# The APB unit test also runs the block's assertions
+TOP_APB_VERILATOR_FLAGS = $(TOP_VERILATOR_FLAGS) --assert
+
 TOP_GATE_FILES = \
   rtl/ecm_clock_gate.sv \
   tests/models/ICGx1_ASAP7_75t_R.v \
@@ -60,7 +63,7 @@ top-gate-sim: top-sim-check | $(TOP_BUILD)
 
 top-unit-verilator: | $(TOP_BUILD)
 	@echo "building the ecm_apb unit test in Verilator"
-	cd $(PROJECT_ROOT) && $(VERILATOR) $(TOP_VERILATOR_FLAGS) --top-module ecm_apb_tb --Mdir $(TOP_BUILD)/apb_verilator $(TOP_APB_FILES) > $(TOP_BUILD)/apb_verilator_build.log 2>&1 || { cat $(TOP_BUILD)/apb_verilator_build.log; exit 1; }
+	cd $(PROJECT_ROOT) && $(VERILATOR) $(TOP_APB_VERILATOR_FLAGS) --top-module ecm_apb_tb --Mdir $(TOP_BUILD)/apb_verilator $(TOP_APB_FILES) > $(TOP_BUILD)/apb_verilator_build.log 2>&1 || { cat $(TOP_BUILD)/apb_verilator_build.log; exit 1; }
 	$(call top_run,apb_verilator,$(TOP_BUILD)/apb_verilator/Vecm_apb_tb)
 
 top-unit-sim: top-sim-check | $(TOP_BUILD)

@@ -227,7 +227,17 @@ module ecm_apb_tb;
     end
   endtask
 
-  // Status inputs, driven in the core domain
+  // Status inputs, driven in the core domain. They clear at the first core
+  // edge in reset, as the allocator's registers do.
+  bit status_counting = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      {status_framing_errors, status_pending, status_partner, status_connected} <= '0;
+    else if (status_counting)
+      status_framing_errors <= status_framing_errors + 16'd1;
+  end
+
   task automatic drive_status(input logic [STATUS_W-1:0] value);
     @(posedge clk);
     {status_framing_errors, status_pending, status_partner, status_connected} <= value;
@@ -262,6 +272,61 @@ module ecm_apb_tb;
       @(posedge pclk);
     check(live_ready, "the core was not configured again after its reset");
     wait_applied();
+  endtask
+
+  // Core reset alone, started at an offset from a snapshot toggle. Count the
+  // pclk edges until the copy in apb shows the reset state.
+  localparam int OFFSET_STEPS = 128;
+  localparam realtime OFFSET_STEP = 0.35ns;
+  int zero_edges_max = 0;
+
+  task automatic core_reset_at(input int steps);
+    int edges = 0;
+    random_status();
+    @(dut.status_toggle);
+    repeat (steps) #(OFFSET_STEP);
+    fork
+      begin
+        rst_n = 1'b0;
+        @(posedge rst);
+        repeat (4) @(posedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        while (edges < 40 && {dut.framing_errors_q, dut.pending_q, dut.partner_q, dut.connected_q} != '0) begin
+          @(negedge pclk);
+          edges++;
+        end
+      end
+    join
+    check({dut.framing_errors_q, dut.pending_q, dut.partner_q, dut.connected_q} == '0,
+          $sformatf("status not 0 within %0d pclk edges of a core reset at offset %0d", edges, steps));
+    if (edges > zero_edges_max)
+      zero_edges_max = edges;
+    wait (rst === 1'b0);
+    for (int n = 0; n < 100 && !live_ready; n++)
+      @(posedge pclk);
+    check(live_ready, "the core was not configured again after its reset");
+    wait_applied();
+    check_status();
+  endtask
+
+  // Age of the copy in apb, in core cycles, with a count on the framing
+  // error input. The limit is 6 pclk and 4 core cycles.
+  localparam int AGE_LIMIT = int'($ceil(6 * APB_PERIOD / CORE_PERIOD)) + 4;
+  int age_max = 0;
+
+  task automatic measure_age(input int cycles);
+    status_counting = 1'b1;
+    repeat (20) @(posedge pclk);
+    for (int n = 0; n < cycles; n++) begin
+      int age;
+      @(negedge pclk);
+      age = int'(status_framing_errors - dut.framing_errors_q);
+      if (age > age_max)
+        age_max = age;
+    end
+    status_counting = 1'b0;
   endtask
 
   // Test sequence
@@ -354,6 +419,20 @@ module ecm_apb_tb;
     end
     finish_test("core_reset", failed_before);
 
+    // Core reset alone at many offsets from a snapshot toggle
+    failed_before = checks_failed;
+    for (int step = 0; step < OFFSET_STEPS; step++)
+      core_reset_at(step);
+    $display("  %0d core resets, status 0 in apb within %0d pclk edges", OFFSET_STEPS, zero_edges_max);
+    finish_test("core_reset_offsets", failed_before);
+
+    // Snapshot age
+    failed_before = checks_failed;
+    measure_age(400);
+    $display("  snapshot age at most %0d core cycles, limit %0d", age_max, AGE_LIMIT);
+    check(age_max <= AGE_LIMIT, $sformatf("snapshot %0d core cycles old", age_max));
+    finish_test("snapshot_age", failed_before);
+
     // APB reset alone, with a read in the first cycle after it
     failed_before = checks_failed;
     write_random_config(10);
@@ -419,7 +498,7 @@ module ecm_apb_tb;
 
   // Watchdog
   initial begin
-    #2ms;
+    #5ms;
     $fatal(1, "watchdog: the test did not finish");
   end
 
