@@ -329,6 +329,19 @@ module ecm_apb_tb;
     status_counting = 1'b0;
   endtask
 
+  // Count the pclk edges from the end of the APB reset until the status is
+  // copied. The first copy is due at the 6th edge.
+  localparam int FIRST_COPY_LIMIT = 7;
+  int first_copy_edges = 0;
+
+  task automatic count_first_copy();
+    first_copy_edges = 0;
+    while (first_copy_edges < 40 && dut.framing_errors_q != status_framing_errors) begin
+      @(negedge pclk);
+      first_copy_edges++;
+    end
+  endtask
+
   // Test sequence
   int failed_before;
 
@@ -445,12 +458,18 @@ module ecm_apb_tb;
     check(apb_pready === 1'b0, "pready high during the APB reset");
     presetn <= 1'b1;
     @(negedge prst);
+    fork
+      count_first_copy();
+    join_none
     apb_read(12'h044, 32'h1);
     apb_read(12'h00C, phy_config[3]);
     wait_applied();
     check_registers();
     repeat (8) @(posedge pclk);
     check_status();
+    $display("  status copied %0d pclk edges after the APB reset, limit %0d", first_copy_edges, FIRST_COPY_LIMIT);
+    check(status_framing_errors != 16'd0, "no count to copy after the APB reset");
+    check(first_copy_edges <= FIRST_COPY_LIMIT, "status copied late after the APB reset");
     finish_test("apb_reset", failed_before);
 
     // APB reset while a slow core still serves an update
