@@ -5,6 +5,7 @@
 # the bump columns, the SRAM blocks between them and the pins stay where chip integration has them.
 export CORE_TARGET_UTILIZATION = 0.62
 export FROZEN_DIE_SIZE = 195.372 139.590
+export FROZEN_UTILIZATION = 0.651
 export DIE_AREA_LIMIT = 28000
 
 # Macros

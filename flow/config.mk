@@ -39,6 +39,9 @@ export DIE_ASPECT_RATIO = 1.4
 export CORE_MARGIN = 2.16
 # The outline was fixed at RTL freeze from the 48% target and stays, whatever later netlists need
 export FROZEN_DIE_SIZE = 221.184 158.220
+# The current netlist's share of the frozen core beside the keep-out at the floorplan. The floorplan check
+# holds the placed and final layouts to it, and the floorplan stops when a netlist moves it by over a point.
+export FROZEN_UTILIZATION = 0.505
 export PRE_FLOORPLAN_TCL = $(HOOKS)/die_size.tcl
 
 # Keep-out, macros and pins

@@ -342,16 +342,20 @@ def check_utilization(report, design, settings, cells, final):
         if "WELLTAP" not in kind and "ENDCAP" not in kind and "SPACER" not in kind:
             area += width * height
     utilization = area / usable
-    target = setting(settings, "CORE_TARGET_UTILIZATION", float)
+    # A frozen outline is held to the share of its core that the current netlist takes at the floorplan
+    if setting(settings, "FROZEN_DIE_SIZE").strip():
+        target = setting(settings, "FROZEN_UTILIZATION", float)
+    else:
+        target = setting(settings, "CORE_TARGET_UTILIZATION", float)
     if final:
         report.item("utilization", target - UTILIZATION_BELOW <= utilization <= target * (1 + FINAL_GROWTH),
                     f"{utilization * 100:.1f}% of the core beside the keep-out ({area:.0f} of {usable:.0f} um2),"
-                    f" target {target * 100:.0f}% less {UTILIZATION_BELOW * 100:.0f} points or more {FINAL_GROWTH * 100:.0f}%"
+                    f" target {target * 100:.1f}% less {UTILIZATION_BELOW * 100:.0f} points or more {FINAL_GROWTH * 100:.0f}%"
                     f" after the tree and repair")
     else:
         report.item("utilization", target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
                     f"{utilization * 100:.1f}% of the core beside the keep-out ({area:.0f} of {usable:.0f} um2),"
-                    f" target {target * 100:.0f}% less {UTILIZATION_BELOW * 100:.0f} or more {UTILIZATION_ABOVE * 100:.0f} points")
+                    f" target {target * 100:.1f}% less {UTILIZATION_BELOW * 100:.0f} or more {UTILIZATION_ABOVE * 100:.0f} points")
     narrow = [(x, y) for x, y, count, step in design["rows"] if count * step < setting(settings, "ROW_MIN_WIDTH", float) * dbu]
     report.item("rows", not narrow, f"{len(design['rows'])} rows, {len(narrow)} narrower than {settings['ROW_MIN_WIDTH']} um")
 

@@ -73,8 +73,15 @@ if {[info exists ::env(FROZEN_DIE_SIZE)] && $::env(FROZEN_DIE_SIZE) ne ""} {
     }
     set height [expr {$die_height}]
     set aspect [expr {$die_width / $die_height}]
+    set frozen_utilization [expr {($cell_area + $macro_area) / [usable_area $die_height]}]
     puts [format "die_size: frozen outline, %.1f%% utilization of the core beside the keep-out" \
-        [expr {100 * ($cell_area + $macro_area) / [usable_area $die_height]}]]
+        [expr {100 * $frozen_utilization}]]
+
+    # Stop when the netlist has moved away from the share that the floorplan check holds the layout to
+    if {abs($frozen_utilization - $::env(FROZEN_UTILIZATION)) > 0.01} {
+        error [format "die_size: the netlist takes %.1f%% of the frozen core, FROZEN_UTILIZATION is %.1f%%" \
+            [expr {100 * $frozen_utilization}] [expr {100 * $::env(FROZEN_UTILIZATION)}]]
+    }
 }
 
 # Hold a derived outline to its area limit, where the variant sets one
