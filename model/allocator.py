@@ -108,10 +108,10 @@ def wavefront(requests, diagonal, size=NUM_PHYS):
 
 
 def allocation_pass(rows, phys, diagonal=0):
-    """rows are the window slots in rank order (None for an empty slot).
+    """rows are the ranked window slots in rank order (None for an empty slot).
 
     phys[p].reserved and phys[p].pending_row hold row numbers of this pass,
-    pending_row None meaning that the phy's OPEN is still in the queue.
+    pending_row None meaning that the phy's OPEN is not yet ranked.
     """
     result = PassResult()
 
@@ -125,9 +125,10 @@ def allocation_pass(rows, phys, diagonal=0):
     def usable(row, phy):
         return could_use(row, phy) and not phys[phy].pending
 
+    # An OPEN that is not yet ranked cannot be claimed
     def ranks_below(phy, row):
         other = phys[phy].pending_row
-        return other is None or other > row
+        return other is not None and other > row
 
     # Take part only with an idle source
     taking_part = [row for row, request in enumerate(rows)
@@ -136,13 +137,12 @@ def allocation_pass(rows, phys, diagonal=0):
 
     # Mask rows per port
     requests = {}
-    claimants = []
-    candidates = {}
+    usable_sets = {}
     for port in sorted({rows[row].port for row in taking_part}):
         port_rows = [row for row in taking_part if rows[row].port == port]
-        usable_sets = {row: frozenset(p for p in range(len(phys)) if usable(row, p))
-                       for row in port_rows}
-        union = frozenset().union(*usable_sets.values())
+        for row in port_rows:
+            usable_sets[row] = frozenset(p for p in range(len(phys)) if usable(row, p))
+        union = frozenset().union(*(usable_sets[row] for row in port_rows))
         if all(usable_sets[row] == union for row in port_rows):
             for row in port_rows[:len(union)]:
                 requests[row] = union
@@ -151,17 +151,6 @@ def allocation_pass(rows, phys, diagonal=0):
             if first is not None:
                 requests[first] = usable_sets[first]
 
-        # Pick the port's claimant
-        for row in port_rows:
-            if usable_sets[row]:
-                continue
-            victims = frozenset(p for p in range(len(phys))
-                                if phys[p].pending and could_use(row, p) and ranks_below(p, row))
-            if victims:
-                claimants.append(row)
-                candidates[row] = victims
-                break
-
     size = max(len(phys), len(rows))
     result.grants = wavefront(requests, diagonal, size)
     for row in requests:
@@ -169,20 +158,26 @@ def allocation_pass(rows, phys, diagonal=0):
             raise AssertionError(f"row {row} requested and was not granted")
         result.grant_masks[row] = requests[row]
 
-    # Resolve claims in rank order; a granted victim keeps its grant
-    claimed = set()
-    granted_sources = {rows[row].source for row in result.grants}
-    for row in sorted(claimants):
-        if rows[row].source in claimed:
+    # Pick one claimant over the whole window
+    claimant = None
+    for row in taking_part:
+        if usable_sets[row]:
             continue
-        left = candidates[row] - claimed - granted_sources
-        if not left:
-            continue
-        victim = min(left)
-        claimed.add(victim)
-        result.claims[row] = victim
-        result.claim_masks[row] = left
-        result.retries.append(victim)
+        victims = frozenset(p for p in range(len(phys))
+                            if phys[p].pending and could_use(row, p) and ranks_below(p, row))
+        if victims:
+            claimant = row
+            break
+
+    # Keep a granted victim's grant; the claimant then waits for the next pass
+    if claimant is not None:
+        granted_sources = {rows[row].source for row in result.grants}
+        left = victims - granted_sources
+        if left:
+            victim = min(left)
+            result.claims[claimant] = victim
+            result.claim_masks[claimant] = left
+            result.retries.append(victim)
     return result
 
 
@@ -200,9 +195,15 @@ class Response:
 class Switch:
     """Connection protocol at the level of OPENs, passes and connection events."""
 
+    # The window has a slot for every phy. RANK_SLOTS (slots) sets only how
+    # many cycles the ranking of a loaded OPEN takes, and at 8 and at 16 the
+    # OPEN is ranked for the next pass, so passes do not depend on it.
     def __init__(self, slots=RANK_SLOTS, phys=NUM_PHYS, release=RELEASE):
+        if not 8 <= slots <= 16:
+            raise ValueError(f"RANK_SLOTS {slots} is outside 8 to 16")
         self.slots = slots
         self.release = release
+        self.loads_held = False
         self.phys = [Phy(port=p) for p in range(phys)]
         self.queues = {}
         self.window = []
@@ -278,14 +279,19 @@ class Switch:
         self.queues.setdefault(port, []).append(request)
         self.phys[source].pending = True
         self.pending_opens[source] = request
+
+        # End a reservation of the source, so that its OPEN meets the claimant by rank
+        self.reservations.pop(source, None)
         return request
 
-    def load_window(self):
+    # Move queued OPENs into the window, where they are ranked for the next pass
+    def load_window(self, limit=None):
         ports = sorted(self.queues)
         if not ports:
             return
         turns = 0
-        while len(self.window) < self.slots and any(self.queues[p] for p in ports):
+        loaded = 0
+        while (limit is None or loaded < limit) and any(self.queues[p] for p in ports):
             port = ports[(self.load_pointer + turns) % len(ports)]
             if self.queues[port]:
                 # Check a deferred OPEN before it enters the window
@@ -293,6 +299,7 @@ class Switch:
                 if request in self.unchecked and self.recheck([request]):
                     continue
                 self.window.append(self.queues[port].pop(0))
+                loaded += 1
             turns += 1
         self.load_pointer = (self.load_pointer + turns) % max(len(ports), 1)
 
@@ -327,9 +334,11 @@ class Switch:
     def recheck_queue(self):
         return self.recheck(self.unchecked)
 
-    # Run one pass over the window
+    # Run one pass over the window. While loads are held (a recheck walk runs)
+    # the pass sees only the OPENs already ranked.
     def allocate(self, diagonal=0):
-        self.load_window()
+        if not self.loads_held:
+            self.load_window()
         rows = rank_order(self.window)
         row_of = {id(request): row for row, request in enumerate(rows)}
         view = []
@@ -350,11 +359,14 @@ class Switch:
             self.connect(request.source, phy)
             self.respond(ACCEPT, request, phy)
 
-        # Apply claims
+        # Apply the claim, which ends the claimant's earlier reservation
         for row, victim in result.claims.items():
             loser = self.pending_opens[victim]
             self.forget(loser)
             self.respond(RETRY, loser)
+            for phy, holder in list(self.reservations.items()):
+                if holder is rows[row]:
+                    del self.reservations[phy]
             self.reservations[victim] = rows[row]
         self.check()
         return rows, result
@@ -398,6 +410,10 @@ class Switch:
         for phy, holder in self.reservations.items():
             if holder.source not in self.pending_opens:
                 raise AssertionError(f"phy {phy} reserved for an answered OPEN")
+            if phy in self.pending_opens:
+                raise AssertionError(f"phy {phy} is reserved and a pending source")
+        if len(self.window) > len(self.phys):
+            raise AssertionError("window holds more OPENs than there are phys")
 
 
 # A granted phy that a break meets in mid-frame closes only the part of the
@@ -405,6 +421,16 @@ class Switch:
 # layer never saw the OPEN, so it gets nothing (finding M2).
 def break_close_owed(link_up, direction_ended, frame_dwords_shown):
     if not link_up or direction_ended:
+        return False
+    if frame_dwords_shown is None:
+        return True
+    return frame_dwords_shown > 0
+
+
+# The partner whose link layer saw the connection drains: it takes and drops
+# its own dwords up to its close, and is idle only once both directions end.
+def break_drain_owed(link_up, direction_ended, close_taken, frame_dwords_shown):
+    if not link_up or (direction_ended and close_taken):
         return False
     if frame_dwords_shown is None:
         return True

@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from allocator import (NUM_PHYS, RANK_SLOTS, KEY_MODULO, Open, Phy,
+from allocator import (NUM_PHYS, KEY_MODULO, Open, Phy,
                        allocation_pass, rank_order)
 
 RATES = (0x8, 0x9, 0xA, 0xB, 0xC)
@@ -25,15 +25,15 @@ HEADER = """\
 #   phy PHY LINK_UP RATE PORT IDLE PENDING PENDING_ROW RESERVED_ROW    16 lines, phys 0 to 15
 #   row ROW VALID SOURCE PORT RATE KEY SAS                             16 lines, rows 0 to 15
 #   grant ROW PHY ALLOWED                                              one line a grant
-#   claim ROW VICTIM ALLOWED                                           one line a claim
+#   claim ROW VICTIM ALLOWED                                           at most one line
 #   end INDEX GRANTS CLAIMS
 #
 # DIAGONAL is the priority diagonal of the array, which visits the cells with
 # (row + phy) mod 16 equal to DIAGONAL first. RATE is the 4-bit rate code (8h to
 # Ch). IDLE is 1 when the phy is in no connection. PENDING is 1 when the phy is a
 # pending source. PENDING_ROW is the row that holds its OPEN, or -1 when that
-# OPEN is still in the queue or the phy is not pending. RESERVED_ROW is the row
-# of the OPEN for which the phy is reserved, or -1.
+# OPEN is not yet ranked in the window or the phy is not pending. RESERVED_ROW
+# is the row of the OPEN for which the phy is reserved, or -1.
 #
 # Rows are the window slots in rank order, row 0 highest. An empty row has VALID
 # 0 and every other field 0. KEY (7 hex digits) and SAS (16 hex digits) are the
@@ -41,9 +41,9 @@ HEADER = """\
 #
 # A grant line gives the phy that the wrapped-diagonal array picks with this
 # diagonal, and ALLOWED (4 hex digits, bit p for phy p) holds every phy that the
-# rules allow for that row. A claim line gives the claimed phy, whose OPEN is
-# answered with a retry reject, and ALLOWED holds every phy the claimant could
-# have taken. A row with no grant or claim line waits. GRANTS and CLAIMS count
+# rules allow for that row. The claim line, if any, gives the pass's one claimed
+# phy, whose OPEN is answered with a retry reject, and ALLOWED holds every phy
+# the claimant could have taken. A row with no grant or claim line waits. GRANTS and CLAIMS count
 # the lines of the case.
 """
 
@@ -75,7 +75,7 @@ class Case:
 
     def solve(self):
         rows = rank_order(self.window)
-        rows += [None] * (RANK_SLOTS - len(rows))
+        rows += [None] * (NUM_PHYS - len(rows))
         row_of = {id(request): row for row, request in enumerate(rows) if request is not None}
         pending_row = {request.source: row_of[id(request)] for request in self.window}
         reserved = self.reserved
@@ -161,7 +161,7 @@ def directed_cases():
             case.add(source, (source + 1) % 4, key=500 + order)
         cases.append(case)
 
-    # Window OPEN for a phy whose own OPEN waits in the queue (DR-2)
+    # Window OPEN for a phy whose own OPEN is not yet ranked, so no claim
     case = Case(3)
     case.add(6, 4, key=600)
     case.add(4, 9, key=550, queued=True)
@@ -205,7 +205,7 @@ def directed_cases():
     case.add(6, 10, key=1101)
     cases.append(case)
 
-    # Two crossing pairs, so claimants in two ports
+    # Two crossing pairs: claimants in two ports, one claim
     case = Case(0)
     case.add(0, 2, key=1200)
     case.add(1, 3, key=1201)
@@ -259,7 +259,7 @@ def random_case(generator):
         rate = generator.choice([r for r in RATES if r <= top])
         key = base + generator.randrange(40)
         sas = 0x5000_0000_0000_0000 | generator.randrange(4)
-        queued = len(case.window) >= RANK_SLOTS or generator.random() < 0.2
+        queued = generator.random() < 0.2
         case.add(source, port[0], rate, key, sas, queued)
 
     # Reserve an idle phy for a window OPEN now and then

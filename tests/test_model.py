@@ -166,12 +166,16 @@ def test_dr2_cycle_of_four():
         switch.time_us = source
         switch.arrive(source, (source + 1) % 4, 0xC)
     switch.allocate()
-    assert sorted(results(switch)) == [(RETRY, 1, 0), (RETRY, 3, 0)]
+    assert results(switch) == [(RETRY, 1, 0)]
 
-    # Grant the claimants, then send the retried OPENs again
+    # Grant the first claimant while the next one claims
+    switch.allocate()
+    assert results(switch)[1:] == [(ACCEPT, 0, 1), (RETRY, 3, 0)]
     switch.allocate()
     accepts = [(source, granted) for result, source, granted in results(switch) if result == ACCEPT]
     assert sorted(accepts) == [(0, 1), (2, 3)]
+
+    # Send the retried OPENs again
     switch.arrive(1, 2, 0xC)
     switch.arrive(3, 0, 0xC)
     switch.allocate()
@@ -179,14 +183,193 @@ def test_dr2_cycle_of_four():
     assert len(switch.responses) == 4
 
 
-def test_dr2_victim_waiting_in_the_queue():
-    switch = full_switch(slots=1)
+def phy_4_sends_while_loads_held(wait):
+    # Phy 6 waits for phy 4, which is in a connection
+    switch = full_switch()
+    switch.arrive(4, 13, 0xC)
+    switch.arrive(9, 12, 0xC)
+    switch.allocate()
     switch.arrive(6, 4, 0xC, wait=20)
-    switch.arrive(4, 9, 0xC, wait=30)
     switch.allocate()
-    assert results(switch) == [(RETRY, 4, 0)]
+
+    # Phy 4 closes and sends an OPEN for the busy phy 12 while loads are held
+    switch.loads_held = True
+    switch.end_direction(4)
+    switch.end_direction(13)
+    switch.arrive(4, 12, 0xC, wait=wait)
+    rows, result = switch.allocate()
+    assert not result.claims
+    assert results(switch) == [(ACCEPT, 4, 13), (ACCEPT, 9, 12)]
+    assert switch.queues[12] == [switch.pending_opens[4]]
+    switch.loads_held = False
+    return switch
+
+
+def test_victim_is_claimed_only_once_ranked():
+    switch = phy_4_sends_while_loads_held(10)
     switch.allocate()
-    assert results(switch)[1] == (ACCEPT, 6, 4)
+    assert results(switch)[2:] == [(RETRY, 4, 0)]
+    switch.allocate()
+    assert results(switch)[3] == (ACCEPT, 6, 4)
+
+
+def test_higher_ranked_open_on_its_way_keeps_its_phy():
+    switch = phy_4_sends_while_loads_held(30)
+    switch.allocate()
+    assert len(switch.responses) == 2 and not switch.reservations
+
+    # Phy 4 goes first once phy 12 is free
+    switch.end_direction(9)
+    switch.end_direction(12)
+    run_passes(switch)
+    assert results(switch)[2:] == [(ACCEPT, 4, 12)]
+
+
+def test_one_claim_a_pass():
+    rows = [Open(source, port, 0xC, key) for key, (source, port) in
+            enumerate(((0, 2), (1, 3), (2, 0), (3, 1)))] + [None] * 12
+    phys = [Phy(link_up=True, rate=0xC, port=p) for p in range(16)]
+    for row in range(4):
+        phys[row].pending = True
+        phys[row].pending_row = row
+    result = allocation_pass(rows, phys, 0)
+    assert result.claims == {0: 2} and not result.grants
+
+
+def test_claimant_whose_victim_is_granted_claims_nothing():
+    # Row 0 can claim only phy 6, which row 1 is granted; row 2 could claim phy 8
+    rows = [Open(4, 6, 0xC, 0), Open(6, 10, 0xC, 1), Open(7, 8, 0xC, 2), Open(8, 12, 0xC, 3)]
+    rows += [None] * 12
+    phys = [Phy(link_up=True, rate=0xC, port=p) for p in range(16)]
+    phys[12].partner, phys[13].partner = 13, 12
+    for row, request in enumerate(rows[:4]):
+        phys[request.source].pending = True
+        phys[request.source].pending_row = row
+    result = allocation_pass(rows, phys, 0)
+    assert result.grants == {1: 10}
+    assert not result.claims
+
+
+def test_second_claim_ends_the_first_reservation():
+    switch = full_switch()
+    switch.update_config({9: {"port": 5}})
+    switch.arrive(12, 13, 0xC)
+    switch.allocate()
+    switch.arrive(5, 12, 0xC, wait=10)
+    switch.arrive(9, 12, 0xC, wait=10)
+    switch.arrive(3, 5, 0xC, wait=50)
+    switch.allocate()
+    claimant = switch.pending_opens[3]
+    assert switch.reservations == {5: claimant}
+
+    # Phy 5 goes down, so the claimant claims phy 9
+    switch.update_config({5: {"link_up": False}})
+    switch.allocate()
+    assert switch.reservations == {9: claimant}
+    switch.allocate()
+    assert results(switch)[-1] == (ACCEPT, 3, 9)
+
+
+# Reservation and a new OPEN of the reserved phy
+
+def reserve_phy_4():
+    # Port 7 holds phys 2, 4 and 8: 2 is in a connection, 8 is down
+    switch = full_switch()
+    switch.update_config({2: {"port": 7}, 4: {"port": 7}, 7: {"port": 3},
+                          8: {"port": 7, "link_up": False}})
+    switch.arrive(2, 3, 0xC)
+    switch.arrive(6, 11, 0xC)
+    switch.allocate()
+    switch.arrive(4, 6, 0xC)
+    switch.arrive(15, 7, 0xC, wait=53)
+    switch.allocate()
+    assert results(switch)[-1] == (RETRY, 4, 0)
+    assert switch.reservations == {4: switch.pending_opens[15]}
+    return switch
+
+
+def run_passes(switch, count=8):
+    for _ in range(count):
+        if not switch.pending_opens:
+            break
+        switch.allocate()
+
+
+def test_new_open_above_claimant_ends_reservation():
+    switch = reserve_phy_4()
+
+    # The new OPEN of phy 4 ranks above the claimant and its phy is free
+    switch.arrive(4, 5, 0xB, wait=14918)
+    assert not switch.reservations
+    run_passes(switch)
+    assert results(switch)[-1] == (ACCEPT, 4, 5)
+    assert switch.pending_opens.keys() == {15}
+
+    # The claimant gets phy 4 once that connection ends
+    switch.end_direction(4)
+    switch.end_direction(5)
+    run_passes(switch)
+    assert results(switch)[-1] == (ACCEPT, 15, 4)
+    assert not switch.pending_opens
+
+
+def test_new_open_above_claimant_claims_its_source():
+    switch = reserve_phy_4()
+    switch.arrive(4, 15, 0xC, wait=14918)
+    run_passes(switch)
+    assert results(switch)[-2:] == [(RETRY, 15, 0), (ACCEPT, 4, 15)]
+    assert not switch.pending_opens
+
+
+def test_new_open_below_claimant_is_claimed_again():
+    switch = reserve_phy_4()
+    switch.arrive(4, 6, 0xC)
+    assert not switch.reservations
+    switch.allocate()
+    assert results(switch)[-1] == (RETRY, 4, 0)
+    switch.allocate()
+    assert results(switch)[-1] == (ACCEPT, 15, 4)
+
+
+# Every pending OPEN ranked
+
+def test_open_for_free_phy_passes_eight_waiting_opens():
+    for slots in (8, 16):
+        switch = full_switch(slots)
+        switch.arrive(0, 1, 0xC)
+        switch.allocate()
+        for order in range(8):
+            switch.arrive(2 + order, 1, 0xC, wait=10 + order)
+        run_passes(switch, 3)
+        switch.time_us = 60
+        switch.arrive(10, 11, 0xC, wait=20000)
+        switch.allocate()
+        print(f"  RANK_SLOTS {slots}: {results(switch)[-1]}")
+        assert results(switch)[1:] == [(ACCEPT, 10, 11)], slots
+
+
+def test_grants_follow_rank_with_fourteen_waiting():
+    generator = random.Random(3)
+    for slots in (8, 16):
+        switch = full_switch(slots)
+        switch.arrive(0, 1, 0xC)
+        switch.allocate()
+        waits = [generator.randrange(1, 2000) for _ in range(14)]
+        for order, source in enumerate(range(2, 16)):
+            switch.time_us = 10 * order
+            switch.arrive(source, 1, 0xC, wait=waits[order])
+            switch.allocate()
+        expected = [request.source for request in rank_order(switch.pending_opens.values())]
+        switch.end_direction(0)
+        switch.end_direction(1)
+        granted = []
+        while switch.pending_opens:
+            switch.allocate()
+            source = switch.phys[1].partner
+            granted.append(source)
+            switch.end_direction(source)
+            switch.end_direction(1)
+        assert granted == expected, (slots, granted, expected)
 
 
 def test_granted_victim_keeps_its_grant():
@@ -265,6 +448,17 @@ def test_close_frees_both_phys():
     assert switch.phys[1].partner == 2
     switch.end_direction(1)
     assert switch.phys[1].partner is None and switch.phys[2].partner is None
+
+
+def test_break_drains_only_a_partner_that_saw_the_connection():
+    # A close of a shown frame dword starts the drain; no dword shown, no drain
+    assert allocator.break_drain_owed(True, False, False, 1)
+    assert not allocator.break_drain_owed(True, False, False, 0)
+    assert allocator.break_drain_owed(True, False, False, None)
+    assert allocator.break_drain_owed(True, True, False, None)
+    assert allocator.break_drain_owed(True, False, True, None)
+    assert not allocator.break_drain_owed(True, True, True, None)
+    assert not allocator.break_drain_owed(False, False, False, 2)
 
 
 def test_m2_break_closes_only_a_frame_that_has_shown():
@@ -349,11 +543,12 @@ def test_update_moves_window_source_into_its_port():
 
 
 def test_update_moves_queued_source_into_its_port():
-    switch = full_switch(slots=1)
+    switch = full_switch()
     switch.arrive(2, 5, 0xC)
     switch.allocate()
     switch.arrive(1, 5, 0xC, wait=50)
     switch.allocate()
+    switch.loads_held = True
     switch.arrive(6, 5, 0xC, wait=10)
     assert switch.queues[5] == [switch.pending_opens[6]]
     switch.update_config({6: {"port": 5}}, defer_queue=True)
@@ -364,49 +559,54 @@ def test_update_moves_queued_source_into_its_port():
 
 
 def test_update_with_source_link_down_is_a_retry():
-    switch = full_switch(slots=1)
+    switch = full_switch()
     switch.arrive(2, 5, 0xC)
     switch.allocate()
     switch.arrive(6, 5, 0xC, wait=50)
     switch.allocate()
+    switch.loads_held = True
     switch.arrive(7, 5, 0xC, wait=10)
     assert switch.pending_opens[6] in switch.window and switch.queues[5]
     switch.update_config({6: {"port": 5, "link_up": False}, 7: {"port": 5, "link_up": False}})
     assert results(switch)[1:] == [(RETRY, 6, 0), (RETRY, 7, 0)]
 
 
-def test_claim_of_moved_source_wins_over_its_recheck():
-    switch = full_switch(slots=1)
+def test_queued_moved_source_gets_its_recheck_not_a_claim():
+    switch = full_switch()
     switch.arrive(2, 5, 0xC)
     switch.allocate()
     switch.arrive(1, 5, 0xC, wait=50)
     switch.allocate()
+    switch.loads_held = True
     switch.arrive(6, 5, 0xC, wait=10)
     switch.update_config({6: {"port": 5}}, defer_queue=True)
     assert switch.phys[6].pending
 
-    # Phy 5 is connected, so the window OPEN of phy 1 is starved and claims phy 6
+    # Phy 5 is connected and phy 6 is not yet ranked, so phy 1 waits
     rows, result = switch.allocate()
-    assert result.claims == {0: 6}
-    assert switch.recheck_queue() == 0
+    assert not result.claims and switch.phys[1].pending
+    assert switch.recheck_queue() == 1
+    switch.loads_held = False
     switch.allocate()
-    assert results(switch) == [(ACCEPT, 2, 5), (RETRY, 6, 0), (ACCEPT, 1, 6)]
+    assert results(switch) == [(ACCEPT, 2, 5), (allocator.BAD_DESTINATION, 6, 0), (ACCEPT, 1, 6)]
 
 
 def test_recheck_reaches_queued_open_at_load():
-    switch = full_switch(slots=1)
+    switch = full_switch()
     switch.arrive(2, 3, 0xC)
-    switch.arrive(6, 5, 0xC)
     switch.load_window()
+    switch.loads_held = True
+    switch.arrive(6, 5, 0xC)
     switch.update_config({6: {"port": 5}}, defer_queue=True)
     switch.allocate()
     assert switch.phys[6].pending
+    switch.loads_held = False
     switch.allocate()
     assert results(switch) == [(ACCEPT, 2, 3), (allocator.BAD_DESTINATION, 6, 0)]
 
 
 def test_apb_reset_retries_every_pending_open():
-    switch = full_switch(slots=2)
+    switch = full_switch()
     switch.update_config({6: {"port": 7}, 7: {"port": 6}})
     switch.arrive(0, 1, 0xC)
     switch.allocate()
@@ -414,7 +614,7 @@ def test_apb_reset_retries_every_pending_open():
     switch.arrive(3, 1, 0xC)
     switch.arrive(4, 1, 0xC)
     switch.arrive(5, 1, 0xC)
-    switch.load_window()
+    switch.load_window(limit=2)
     assert len(switch.window) == 2 and switch.queues[1]
     switch.apb_reset()
     assert sorted(results(switch)[1:]) == [(RETRY, 3, 0), (RETRY, 4, 0), (RETRY, 5, 0),
