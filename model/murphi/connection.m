@@ -13,6 +13,10 @@ const
   -- Set to true for releases 1.0 and 1.1, which have no bad destination
   -- check and accept an OPEN into the source's own wide port.
   LOOPBACK_ACCEPTED: false;
+  -- Set to true to keep a reservation when the reserved phy sends a new
+  -- OPEN, as before the repair. A new OPEN that ranks above the claimant
+  -- then leaves both waiting.
+  KEPT_RESERVATION: false;
 
 type
   phy_t: 0..PHY_COUNT-1;
@@ -92,6 +96,9 @@ var
   link: array [phy_t] of link_t;
   tx: array [phy_t] of tx_t;
   responses: array [phy_t] of responses_t;
+  -- Set once links and rates change no more, so that the deadlock check
+  -- cannot lean on a later change
+  changes_stopped: boolean;
 
 
 -- Phy 0 is a narrow port, phys 1 and 2 form wide port 1
@@ -365,10 +372,10 @@ var
   granted: array [phy_t] of boolean;
   grant_phy: array [phy_t] of phy_t;
   taken: array [phy_t] of boolean;
-  victims: array [phy_t] of array [phy_t] of boolean;
-  claimant: array [phy_t] of boolean;
-  claimed: array [phy_t] of boolean;
-  claim_phy: array [phy_t] of phy_t;
+  victims: array [phy_t] of boolean;
+  claimant: phy_t;
+  claiming: boolean;
+  claim_phy: phy_t;
   left: array [phy_t] of boolean;
   any_left: boolean;
   changed: boolean;
@@ -380,8 +387,6 @@ begin
     part[phy] := takes_part(phy);
     granted[phy] := false;
     taken[phy] := false;
-    claimant[phy] := false;
-    claimed[phy] := false;
   end;
   for position: phy_t do
     found := false;
@@ -459,59 +464,49 @@ begin
         end;
       end;
     end;
-
-    -- Find the port's claimant
-    found := false;
-    for row: phy_t do
-      if row < rows & !found then
-        if table[order[row]].port = port then
-          empty := true;
-          any_left := false;
-          for phy: phy_t do
-            if mask[order[row]][phy] then
-              empty := false;
-            end;
-            victims[order[row]][phy] := table[phy].pending & could_use(order[row], phy)
-                                        & ranks_higher(order[row], phy);
-            if victims[order[row]][phy] then
-              any_left := true;
-            end;
-          end;
-          if empty & any_left then
-            claimant[order[row]] := true;
-            found := true;
-          end;
-        end;
-      end;
-    end;
   end;
 
-  -- Resolve claims in rank order; a granted victim keeps its grant
+  -- Pick one claimant for the pass: the highest row with no usable phy and
+  -- a victim that ranks below it
+  found := false;
   for row: phy_t do
-    if row < rows then
-      if claimant[order[row]] & !claimed[order[row]] then
-        any_left := false;
-        for phy: phy_t do
-          left[phy] := victims[order[row]][phy] & !claimed[phy] & !granted[phy];
-          if left[phy] then
-            any_left := true;
-          end;
+    if row < rows & !found then
+      empty := true;
+      any_left := false;
+      for phy: phy_t do
+        if usable(order[row], phy) then
+          empty := false;
         end;
-        if any_left then
-          claim_phy[order[row]] := pick(left, high);
-          claimed[claim_phy[order[row]]] := true;
-        else
-          claimant[order[row]] := false;
+        victims[phy] := table[phy].pending & could_use(order[row], phy)
+                        & ranks_higher(order[row], phy);
+        if victims[phy] then
+          any_left := true;
         end;
-      else
-        claimant[order[row]] := false;
+      end;
+      if empty & any_left then
+        claimant := order[row];
+        found := true;
       end;
     end;
   end;
 
-  changed := false;
+  -- A granted victim keeps its grant, and the claimant then waits
+  claiming := false;
+  if found then
+    for phy: phy_t do
+      left[phy] := victims[phy] & !granted[phy];
+      if left[phy] then
+        claiming := true;
+      end;
+    end;
+    if claiming then
+      claim_phy := pick(left, high);
+    end;
+  end;
+
+  changed := claiming;
   for phy: phy_t do
-    if granted[phy] | claimant[phy] then
+    if granted[phy] then
       changed := true;
     end;
   end;
@@ -519,19 +514,23 @@ begin
     return changed;
   end;
 
-  -- Apply grants, then claims
+  -- Apply grants, then the claim, which ends the claimant's earlier reservation
   for phy: phy_t do
     if granted[phy] then
       connect(phy, grant_phy[phy]);
     end;
   end;
-  for phy: phy_t do
-    if claimant[phy] then
-      clear_open(claim_phy[phy]);
-      respond(claim_phy[phy], RETRY, 0);
-      table[claim_phy[phy]].reserved := true;
-      table[claim_phy[phy]].claimant := phy;
+  if claiming then
+    clear_open(claim_phy);
+    respond(claim_phy, RETRY, 0);
+    for phy: phy_t do
+      if table[phy].reserved & table[phy].claimant = claimant then
+        table[phy].reserved := false;
+        undefine table[phy].claimant;
+      end;
     end;
+    table[claim_phy].reserved := true;
+    table[claim_phy].claimant := claimant;
   end;
   return changed;
 end;
@@ -705,6 +704,7 @@ begin
     responses[phy].count := 0;
     undefine responses[phy].entry;
   end;
+  changes_stopped := false;
 end;
 
 
@@ -727,6 +727,12 @@ ruleset source: phy_t; port: port_t; rate: rate_t; rank: rank_t do
         table[source].port := port;
         table[source].rate := rate;
         table[source].rank := rank;
+
+        -- End a reservation of the source, so that it meets its claimant by rank
+        if !KEPT_RESERVATION then
+          table[source].reserved := false;
+          undefine table[source].claimant;
+        end;
       else
         respond(source, result, 0);
       end;
@@ -807,7 +813,7 @@ ruleset phy: phy_t do
   end;
 
   rule "link down"
-    config[phy].link_up
+    config[phy].link_up & !changes_stopped
   ==>
   begin
     config[phy].link_up := false;
@@ -819,7 +825,7 @@ ruleset phy: phy_t do
 
   -- A link reset outlasts the responses still queued for its phy
   rule "link up"
-    !config[phy].link_up & responses[phy].count = 0
+    !config[phy].link_up & responses[phy].count = 0 & !changes_stopped
   ==>
   begin
     config[phy].link_up := true;
@@ -827,13 +833,32 @@ ruleset phy: phy_t do
   end;
 
   rule "change rate"
-    phy = RATE_PHY
+    phy = RATE_PHY & !changes_stopped
   ==>
   begin
     config[phy].rate := 1 - config[phy].rate;
     recheck();
   end;
 end;
+
+
+-- Keep a link up, because with every link down and nothing left to change
+-- no rule could fire
+rule "links and rates stop changing"
+  !changes_stopped & exists phy: phy_t do config[phy].link_up end
+==>
+begin
+  changes_stopped := true;
+end;
+
+
+-- A reserved phy can send an OPEN that ranks above its claimant's
+cover "reserved phy free to send a higher-ranked OPEN"
+  exists phy: phy_t do
+    table[phy].reserved & config[phy].link_up & !link[phy].waiting & !link[phy].connected
+    & responses[phy].count = 0
+    & (table[table[phy].claimant].rank = 0 | phy < table[phy].claimant)
+  end;
 
 
 -- Ownership

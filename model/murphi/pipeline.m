@@ -2,12 +2,17 @@
 
 const
   PHY_COUNT: 3;
-  SLOT_COUNT: 2;
-  -- Either switch set to true brings back a fault that the model found:
-  -- LATE_WRITE writes a pass at the next pass's read edge (DR-6), and
-  -- PENDING_WITH_RESPONSE clears pending bits with the response word.
+  -- The window has a slot for every phy
+  SLOT_COUNT: PHY_COUNT;
+  -- Each switch set to true brings back a fault: LATE_WRITE writes a pass
+  -- at the next pass's read edge (DR-6), PENDING_WITH_RESPONSE clears
+  -- pending bits with the response word, QUEUED_VICTIM lets a claim take a
+  -- phy whose OPEN is not yet in the window, and KEPT_RESERVATION keeps a
+  -- reservation when the reserved phy sends a new OPEN.
   LATE_WRITE: false;
   PENDING_WITH_RESPONSE: false;
+  QUEUED_VICTIM: false;
+  KEPT_RESERVATION: false;
   -- Set to true for releases 1.0 and 1.1, which have no bad destination
   -- check and accept an OPEN into the source's own wide port.
   LOOPBACK_ACCEPTED: false;
@@ -83,6 +88,9 @@ var
   outstanding: array [phy_t] of boolean;
   arrival: arrival_t;
   config_request: config_request_t;
+  -- Set once the APB side writes no more, so that the deadlock check
+  -- cannot lean on a later write
+  writes_stopped: boolean;
 
 
 function port_of(phy: phy_t): port_t;
@@ -318,13 +326,33 @@ begin
   return could_use(slot, phy) & !table[phy].pending;
 end;
 
--- A victim ranks lower when it is in the queue or in a lower slot
+-- A victim must be ranked in the window, below the claimant
 function victim_below(slot: slot_t; phy: phy_t): boolean;
 begin
   if !in_window(phy) then
-    return true;
+    return QUEUED_VICTIM;
   end;
   return row_higher(slot, slot_of(phy));
+end;
+
+-- Compare a claimant with its victim's OPEN wherever that OPEN is
+function victim_ranks_higher(slot: slot_t; phy: phy_t): boolean;
+var
+  entry: open_t;
+begin
+  if in_window(phy) then
+    return row_higher(slot_of(phy), slot);
+  end;
+  for port: port_t do
+    for index: queue_index_t do
+      if index < queues[port].count then
+        if queues[port].entry[index].source = phy then
+          entry := queues[port].entry[index];
+        end;
+      end;
+    end;
+  end;
+  return ranks_higher(entry, slots[slot]);
 end;
 
 function count_usable(slot: slot_t): 0..PHY_COUNT;
@@ -347,7 +375,6 @@ var
   wanted: 0..PHY_COUNT;
   given: 0..PHY_COUNT;
   taken: array [phy_t] of boolean;
-  claimed: array [phy_t] of boolean;
   granted_source: array [phy_t] of boolean;
   found: boolean;
   choice: phy_t;
@@ -363,7 +390,6 @@ begin
   end;
   for phy: phy_t do
     taken[phy] := false;
-    claimed[phy] := false;
     granted_source[phy] := false;
   end;
 
@@ -439,45 +465,36 @@ begin
     end;
   end;
 
-  -- Claim in rank order, one claimant a port
-  for port: port_t do
-    found := false;
-    for row: slot_t do
-      if row < rows & !found then
-        if slots[order[row]].port = port & count_usable(order[row]) = 0 then
-          if exists phy: phy_t do
-               table[phy].pending & could_use(order[row], phy) & victim_below(order[row], phy)
-             end then
-            found := true;
-            pass_row[order[row]].claimed := true;
-          end;
-        end;
+  -- Pick one claimant for the pass: the highest row with no usable phy
+  -- and a victim. When every victim is granted now, nobody claims.
+  found := false;
+  for row: slot_t do
+    if row < rows & !found then
+      if count_usable(order[row]) = 0
+         & exists phy: phy_t do
+             table[phy].pending & could_use(order[row], phy) & victim_below(order[row], phy)
+           end then
+        found := true;
+        best := order[row];
       end;
     end;
   end;
-  for row: slot_t do
-    if row < rows then
-      if pass_row[order[row]].claimed then
-        if claimed[slots[order[row]].source] then
-          pass_row[order[row]].claimed := false;
-        else
-          found := false;
-          for phy: phy_t do
-            if table[phy].pending & could_use(order[row], phy) & victim_below(order[row], phy)
-               & !claimed[phy] & !granted_source[phy] & (high | !found) then
-              choice := phy;
-              found := true;
-            end;
-          end;
-          if found then
-            claimed[choice] := true;
-            pass_row[order[row]].victim := choice;
-            pass_row[order[row]].source := slots[order[row]].source;
-          else
-            pass_row[order[row]].claimed := false;
-          end;
-        end;
+  if found then
+    found := false;
+    for phy: phy_t do
+      if table[phy].pending & could_use(best, phy) & victim_below(best, phy)
+         & !granted_source[phy] & (high | !found) then
+        choice := phy;
+        found := true;
       end;
+    end;
+    if found then
+      if victim_ranks_higher(best, choice) then
+        error "claim took an OPEN that ranks above its claimant";
+      end;
+      pass_row[best].claimed := true;
+      pass_row[best].victim := choice;
+      pass_row[best].source := slots[best].source;
     end;
   end;
 end;
@@ -525,6 +542,7 @@ begin
       end;
       remove_queued(victim);
       release_reservations(victim);
+      release_reservations(pass_row[slot].source);
       table[victim].reserved := true;
       table[victim].claimant := pass_row[slot].source;
       answer_due[victim] := RETRIED;
@@ -581,13 +599,18 @@ end;
 procedure apply_config(phy: phy_t);
 var
   partner: phy_t;
+  forwarded: boolean;
 begin
   link_up[phy] := !link_up[phy];
   if !link_up[phy] then
     if table[phy].connected then
       partner := table[phy].partner;
+      forwarded := !table[partner].frame_due;
       make_idle(partner);
-      if link_up[partner] then
+
+      -- Drain a partner whose link layer can have seen the connection. A
+      -- granted phy whose frame was never forwarded has shown nothing on tx.
+      if link_up[partner] & forwarded then
         table[partner].draining := true;
       end;
     end;
@@ -597,21 +620,22 @@ begin
 end;
 
 
--- Store a checked frame in the slot chosen before the edge, or in the queue
-procedure store_arrival(direct: boolean; slot: slot_t);
+-- Store a checked frame until the window loads it. A new OPEN of a
+-- reserved phy ends the reservation, so that it meets its claimant by rank.
+procedure store_arrival();
 var
   entry: open_t;
 begin
   table[arrival.source].pending := true;
+  if !KEPT_RESERVATION then
+    table[arrival.source].reserved := false;
+    undefine table[arrival.source].claimant;
+  end;
   entry.valid := true;
   entry.source := arrival.source;
   entry.port := arrival.port;
   entry.rank := arrival.rank;
-  if direct then
-    load_slot(slot, entry);
-  else
-    push_queue(entry);
-  end;
+  push_queue(entry);
 end;
 
 procedure clear_arrival();
@@ -650,6 +674,7 @@ begin
   undefine arrival.rank;
   config_request.valid := false;
   undefine config_request.phy;
+  writes_stopped := false;
 end;
 
 
@@ -664,8 +689,6 @@ ruleset high: boolean do
     write_now: boolean;
     take: boolean;
     accept: boolean;
-    direct: boolean;
-    arrival_slot: slot_t;
     load: boolean;
     load_slot_index: slot_t;
     load_port: port_t;
@@ -677,22 +700,22 @@ ruleset high: boolean do
     -- arrival check see the same configuration and no load races a reject
     stall := phase = 0 & config_request.valid;
 
-    -- Decide the frame SRAM access: frame write, window load, forwarder read
+    -- Take a frame at any edge but an update edge
     take := arrival.valid & !stall;
     accept := false;
-    direct := false;
     if take then
       if table[arrival.source].pending then
         error "a link layer sent a second OPEN";
       end;
       accept := passes_checks(arrival.source, arrival.port);
-      direct := queues[arrival.port].count = 0 & free_slot_exists();
-      if direct then
-        arrival_slot := first_free_slot();
-      end;
     end;
-    load := !take & !stall & any_queued() & free_slot_exists();
+
+    -- Load one stored OPEN into the window at a pass's read edge
+    load := phase = 0 & !stall & any_queued();
     if load then
+      if !free_slot_exists() then
+        error "an OPEN waits for a full window";
+      end;
       load_slot_index := first_free_slot();
       load_port := load_pointer;
       if queues[load_port].count = 0 then
@@ -739,10 +762,10 @@ ruleset high: boolean do
       undefine config_request.phy;
     end;
 
-    -- Write the frame SRAM side
+    -- Store the frame and load the window
     if take then
       if accept then
-        store_arrival(direct, arrival_slot);
+        store_arrival();
       else
         respond(arrival.source);
       end;
@@ -798,13 +821,31 @@ ruleset phy: phy_t do
   end;
 
   rule "configuration write"
-    !config_request.valid
+    !config_request.valid & !writes_stopped
   ==>
   begin
     config_request.valid := true;
     config_request.phy := phy;
   end;
 end;
+
+
+rule "APB writes stop"
+  !writes_stopped
+==>
+begin
+  writes_stopped := true;
+end;
+
+
+-- A reserved phy sends an OPEN that ranks above its claimant's
+cover "new OPEN of a reserved phy ranks above its claimant"
+  arrival.valid & table[arrival.source].reserved
+  & exists slot: slot_t do
+      slots[slot].valid & slots[slot].source = table[arrival.source].claimant
+      & (arrival.rank > slots[slot].rank
+         | (arrival.rank = slots[slot].rank & arrival.source < slots[slot].source))
+    end;
 
 
 -- Ownership
