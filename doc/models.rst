@@ -20,7 +20,7 @@ Running the models
      - time
    * - ``make model``
      - both Murphi models, verifiers in ``build/model``
-     - about 4 min
+     - about 3 min
    * - ``python3 tests/test_model.py``
      - the reference model's self-test (``python3 -m pytest tests/test_model.py`` works too)
      - 2 s
@@ -46,10 +46,22 @@ Model size
 
 Both Murphi models have three phys. Phy 0 forms port 0, and phys 1 and 2 form the wide port 1.
 At this size two OPENs can cross, a wide port can offer two phys, two OPENs can contend for one
-phy, and a claim can hit an OPEN in either port. The pipeline model has two window slots and a
-queue, so a claim can also hit an OPEN that waits in the queue. An OPEN's rank has two levels,
-with the source phy as the last key. That gives every order of three OPENs except 2, 1, 0, which
-is the mirror of 1, 2, 0 with the two phys of the wide port swapped.
+phy, a claim can hit an OPEN in either port, and two claimants in different ports compete for
+the pass's one claim. The pipeline model has a window slot for each phy and a queue in front of
+it, so a claim can meet a pending source whose OPEN is not yet ranked. An OPEN's rank has two
+levels, with the source phy as the last key. That gives every order of three OPENs except 2, 1,
+0, which is the mirror of 1, 2, 0 with the two phys of the wide port swapped.
+
+Both models follow the allocator's claim rules. A pass makes at most one claim, for the
+highest-ranked OPEN that takes part, has no usable phy and has a pending source that it could use
+whose OPEN is ranked below it. When every such phy is granted in the same pass, nobody claims. A
+claim ends the claimant's earlier reservation. A reservation also ends when the reserved phy's
+new OPEN arrives, so that the two OPENs meet by rank again.
+
+The deadlock check asks that every state can drain to idle. Because a configuration write can
+answer any waiting OPEN, each model has a rule that stops the writes (link and rate changes in
+the message model, which keeps at least one link up) for good, and the check must then succeed
+without them. Otherwise a deadlock that only a later write frees would pass.
 
 Message model
 -------------
@@ -88,11 +100,21 @@ The model also checks:
      - a link layer that holds the first part of a frame has its phy connected or draining, so a
        close is still to come
    * - every state can drain to idle
-     - from every state, all OPENs can be answered and all connections closed (deadlock)
+     - from every state, once links and rates stop changing, all OPENs can be answered and all
+       connections closed (deadlock)
+
+The rule at a break rests on what has left ``tx`` of the granted phy. When a part of its frame has
+left, the phy gets the close and then drains. When none has, its link layer never saw the OPEN,
+so it gets no close and is idle at once.
+
+The cover ``reserved phy free to send a higher-ranked OPEN`` must be hit, which shows that the
+run reaches states in which a claimed phy can send an OPEN that ranks above its claimant.
 
 The constant ``CLOSE_AFTER_WHOLE_FRAME`` brings back the first fix of M2, which closes a granted
 phy only once its whole frame has left ``tx``. The model then leaves a link layer with the first
-part of a frame and its phy idle.
+part of a frame and its phy idle. ``KEPT_RESERVATION`` keeps a reservation when the reserved phy
+sends a new OPEN. In the trace that follows, phy 2's OPEN claims phy 0, phy 0 sends a new OPEN
+that ranks above phy 2's, and the two wait for each other with nothing left to fire.
 
 Pipeline model
 --------------
@@ -101,21 +123,45 @@ Pipeline model
 every decision at an edge reads the state before it. A pass reads the phy state table, the
 pending-source vector, the reservations, the slot valid bits and the precedence matrix at an
 even edge, and writes them at the next odd edge. The answers of the pass are queued at the edge
-after that. The frame SRAM port serves a frame write, a window load and a forwarder read, in that
-priority. A configuration update takes the slot of one pass. Arrivals, closes and the end of a
-partner's drain happen at any edge.
+after that. A checked OPEN waits in its port's queue until the window loads it, one OPEN at each
+even edge, so it takes part from the next pass on. Loading waits at an update edge. A forwarder
+read takes an edge with no frame write and no load. A configuration update takes the slot of one
+pass. Arrivals, closes and the end of a partner's drain happen at any edge. A break makes its
+partner drain, except a granted phy whose frame has not been forwarded, which is idle at once.
 
 Besides the ownership properties and the deadlock property of the message model, the pipeline
 model checks that no pass grants from a stale state: at its write edge, a pass must find its
 rows still valid and holding the same OPEN, and both phys of each grant still idle. It also
 checks that every OPEN gets exactly one response, that every stored OPEN is pending, unanswered
-and still has a destination, and that no source's ``rx_ready`` opens before its frame has been
-forwarded.
+and still has a destination, that no source's ``rx_ready`` opens before its frame has been
+forwarded, that no claim takes an OPEN that ranks above its claimant, and that a free slot
+exists for every load. The cover ``new OPEN of a reserved phy ranks above its claimant`` must be
+hit. It holds when the arrival register holds that OPEN, before the edge that stores it.
 
-Two constants bring back faults for you to see. ``LATE_WRITE`` writes a pass at the next pass's
-read edge, as in the first plan, and the model then grants one OPEN twice (DR-6).
-``PENDING_WITH_RESPONSE`` clears the pending bits with the response word, and the model then
-answers one OPEN twice.
+Four constants bring back faults for you to see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - constant
+     - what the model then reports
+   * - ``LATE_WRITE``
+     - a pass written at the next pass's read edge, as in the first plan, grants a slot that is
+       no longer valid (DR-6)
+   * - ``PENDING_WITH_RESPONSE``
+     - no error now. Pending bits cleared with the response word used to let the next pass claim
+       the same phy again (P4), but a claim takes only a phy whose OPEN is in the window, and
+       the claim's own write removes it from there
+   * - ``QUEUED_VICTIM``
+     - a claim that may take a phy whose OPEN is still queued takes an OPEN that ranks above
+       its claimant
+   * - ``KEPT_RESERVATION``
+     - with the reservation kept at a new OPEN, phy 2 claims phy 0, phy 0's new OPEN ranks
+       above phy 2's, and the two can never be answered once the writes stop
+
+With ``SLOT_COUNT`` set to 2, fewer slots than phys, the model reports an OPEN that waits for a
+full window.
 
 Findings
 --------
@@ -213,34 +259,46 @@ What the writer had to decide
 The interface leaves these points open or does not cover them. The models and the reference model
 decide them as follows.
 
-- A claim whose victim is granted in the same pass is dropped, and the claimant waits.
-- A reserved phy is not usable while it is a pending source, so a claimant whose reserved phy has
-  already sent a new OPEN claims it again.
+- A claim whose victim is granted in the same pass is dropped, and the claimant waits. No other
+  claimant takes its turn in that pass.
 - A port whose rows differ only through a reservation counts as a port of mixed rates. Only its
   highest-ranked row with a usable phy is granted, even when another row's reserved phy is free.
-- Claims are resolved per port, in rank order over the ports. A claimant whose own phy has just
-  been claimed does not claim.
+- One claim is made a pass over the whole window, as the allocator does. *allier-ecm interface*
+  (Allocation) still gives one claimant a port and ranks a queued OPEN below every window OPEN.
 - After a break, a link layer that has received a close and still holds its own direction ends
   only by sending its close, which the draining phy takes.
 
 What the models leave out
 -------------------------
 
-The message model leaves out the queue and the window (every pending OPEN is ranked directly),
-the frame SRAM, the data path timing, map changes, resets and the APB side. Rates change only on
-phy 2, and every direction carries at most one data dword before its close. The frame has two
-parts rather than eight dwords, which is enough to place a break between a part that has left
-``tx`` and one that has not. The pipeline model leaves out link rates and rate changes, map
-changes, the response FIFO's depth and ``open_ready``, resets, the data path and the forwarder's
-eight dwords. Neither model covers more than three phys, more than one wide port, or the
-half-passes at 8 to 15 slots.
+The message model leaves out the queue and the window (every pending OPEN is ranked at once, so
+it never meets an OPEN that is not yet ranked), the frame SRAM, the data path timing, map
+changes, resets and the APB side. Rates change only on phy 2, and every direction carries at most
+one data dword before its close. The frame has two parts rather than eight dwords, which is
+enough to place a break between a part that has left ``tx`` and one that has not. Because map
+changes are left out, the transmit register that a phy with a changed ``PORT`` must hold is not
+checked.
+
+The pipeline model leaves out link rates and rate changes, map changes, the response FIFO's depth
+and ``open_ready``, resets, the data path, the forwarder's eight dwords and frame drops. The
+ranker's steps are left out, because at both 8 and 16 ``RANK_SLOTS`` a loaded OPEN is ranked in
+time for the next pass. The recheck walk takes one pass slot instead of 16 cycles, which is
+enough to put a new OPEN of a claimed phy ahead of its claimant's grant. Every partner of a
+forwarded frame drains, since the model has no ``tx``. The close at a break is checked in the
+message model alone.
+
+Neither model covers more than three phys or more than one wide port, and neither checks the
+status path. The deadlock check shows that every state can drain, not that it must, so a round
+of retries that repeats for as long as the updates go on is not ruled out.
 
 Reference model
 ---------------
 
 ``model/allocator.py`` holds the arrival checks, the rank key, the allocation pass with its
-per-port masking and claims, closes, link-down and the configuration recheck. A ``Switch`` object
-runs them over OPENs, passes and configuration updates. ``model/gen_allocator_cases.py`` writes
+per-port masking and its one claim, closes, link-down and the configuration recheck. A ``Switch``
+object runs them over OPENs, passes and configuration updates. Its window has a slot for every
+phy and loads every queued OPEN ahead of a pass. Set ``loads_held`` to keep new OPENs in the
+queue, as a recheck walk does, and they then take no part and cannot be claimed. ``model/gen_allocator_cases.py`` writes
 200 cases for the allocation pass (31 directed and 169 random) to
 ``tests/cases/allocator_cases.txt``, with their format at the top of the file. Each case gives
 the phy that the wrapped-diagonal array picks and the set of phys that the rules allow.
@@ -287,37 +345,71 @@ Last run
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 34 18 18 30
 
    * - model
      - states
-     - time (2 threads)
+     - time
      - result
    * - message model
-     - 2,109,740
-     - 173 s
-     - no error
+     - 774,318
+     - 93 s
+     - no error, cover hit 1,334 times
+   * - message model with ``KEPT_RESERVATION``
+     - 16,227
+     - 1 s
+     - deadlock (nothing left to fire)
    * - message model with ``CLOSE_AFTER_WHOLE_FRAME``
-     - 2,093
+     - 3,001
      - 0 s
      - error trace (partial frame)
    * - pipeline model
-     - 865,288
-     - 46 s
+     - 683,224
+     - 60 s
+     - no error, cover hit 12,752 times
+   * - pipeline model with ``KEPT_RESERVATION``
+     - 736,536
+     - 111 s
+     - drain to idle violated
+   * - pipeline model with ``KEPT_RESERVATION`` and writes that never stop
+     - 368,268
+     - 41 s
      - no error
+   * - pipeline model with ``LATE_WRITE``
+     - 15,512
+     - 1 s
+     - error trace (slot no longer valid)
+   * - pipeline model with ``PENDING_WITH_RESPONSE``
+     - 723,808
+     - 103 s
+     - no error
+   * - pipeline model with ``QUEUED_VICTIM``
+     - 4,040
+     - 0 s
+     - error trace (claim above its claimant)
+   * - pipeline model with ``SLOT_COUNT`` 2
+     - 14,959
+     - 1 s
+     - error trace (full window)
    * - reference model self-test
-     - 25 checks
+     - 48 checks
      - 2 s
-     - 25 passed
+     - 48 passed
 
-The two Murphi models passed in one run of ``make model``, which took 3 min 47 s. The run with
-``CLOSE_AFTER_WHOLE_FRAME`` set used the same flags and stopped at its first error trace.
-Splitting the frame raised the message model from 1,609,274 to 2,109,740 states. On the same
-machine the model took 162 s before the split, and after it between 173 s and 203 s as the load
-varied, which is within the 300 s limit.
+The two models passed in one run of ``make model`` with two threads, which took 2 min 55 s. The
+other rows were each run with one thread and stopped at their first error. The run in which the
+writes never stop shows why the writes must stop: with the old reservation rule the deadlock
+check then passes, because a later write frees every waiting OPEN. Before these rules the models
+reached 391,978 states in 37 s (message model) and 215,024 states in 12 s (pipeline model) on the
+same machine. The stop rule doubled the message model. The pipeline model grew by the stop rule
+and the third slot together.
 
-These were run with rumur 2025.02.02 and GCC 12.4. The message model with three rank levels and
-rate changes on every phy reached 10.1 million states and ran past ten minutes, which is why it
-was cut as described above. The allocation pass unit test was run once on the present RTL against
-the 200 cases, with no failure. It checks only the first claim of a case, because the RTL makes
-one claim a pass, where the interface asks for one a port. 26 cases have more than one claim.
+These were run with rumur 2025.02.02 and GCC 12.4. Of the 48 self-test checks, 16 fail on the
+reference model as it was before these rules: the new cases, the cases whose setup now holds the
+or limits the loads (their queue no longer fills), the cycle of four (one claim a pass) and the
+case file.
+
+The allocation pass unit test does not build against the present RTL, because its bench still
+connects the removed ``pending_now`` input. With that one connection taken out, it passed all 200
+cases at 16 rows and the 172 that fit at 8 rows, and failed 20 of the cases written before these
+rules, each a claim of a phy whose OPEN was still queued.
