@@ -14,14 +14,14 @@ says "release 1.2", releases 1.0 and 1.1 behave as the text beside it states.
 Conventions
 -----------
 
-Phy ``i`` owns bits ``[32i+31:32i]`` of a data bus, bits ``[2i+1:2i]`` of a tag bus and bit
-``i`` of the other per-phy buses. Every port except the APB ports and ``presetn`` is
-synchronous to ``clk`` (clock ``core``). A transfer follows valid/ready: a beat moves on a
-rising edge where valid and ready are both high. A sender must hold valid and its data
-unchanged until the beat moves. The block keeps that rule on ``tx_*`` and ``resp_*``, and it
-never makes a valid depend on a ready of the same cycle. The one exception is ``tx_valid`` of a
-phy whose link is written down, which drops at once because that phy's link layer is being reset. It does not rely on the rule on
-``rx_*`` and ``open_*``, where it takes whatever is present when it asserts ready.
+Phy ``i`` owns bits ``[32i+31:32i]`` of a data bus, bits ``[2i+1:2i]`` of a tag bus and bit ``i``
+of the other per-phy buses. Every port except the APB ports and ``presetn`` is synchronous to
+``clk`` (clock ``core``). A transfer follows valid/ready: a beat moves on a rising edge where valid
+and ready are both high. A sender must hold valid and its data unchanged until the beat moves. The
+block keeps that rule on ``tx_*`` and ``resp_*``, and it never makes a valid depend on a ready of
+the same cycle. The one exception is ``tx_valid`` of a phy whose link is written down, which drops
+at once because that phy's link layer is being reset. It does not rely on the rule on ``rx_*`` and
+``open_*``, where it takes whatever is present when it asserts ready.
 
 Ports
 -----
@@ -232,9 +232,9 @@ a source whose link is down.
 
 The window's OPENs are checked between the update and the next allocation pass, so an OPEN of
 the window never takes part in a pass under a configuration that it fails. An OPEN still in the
-queue is checked while passes go on, and its source phy stays a pending source until its answer
-is queued. A claim in that time can take the source phy (see Allocation), and the OPEN is then
-answered with a retry instead, in every release.
+queue is checked while passes go on, and no OPEN enters the window until those checks have ended.
+Its source phy stays a pending source until its answer is queued, and no claim can take that phy
+meanwhile, because its OPEN has not been ranked (see Allocation).
 
 ``core`` sees a link that is written down and then up again as down in at least one update,
 however close together the two writes are. A pending OPEN of that source is therefore answered
@@ -256,10 +256,12 @@ longest arbitration wait time is 32.8 s.
 Allocation
 ----------
 
-An allocation pass runs every 2 cycles, at any window size (``RANK_SLOTS``, 8 to 16). A phy is usable for an OPEN when it belongs to the
-OPEN's port, is not the source, has its link up at a link rate at least the requested rate, is
-idle (not in a connection and not reserved for another OPEN), and is not a pending source. An
-OPEN takes part in a pass only when its own source phy is idle.
+Every accepted OPEN moves into the allocator's window, which has room for every pending OPEN, and
+is ranked there against all the others. An allocation pass runs every 2 cycles over the whole
+window, at every ``RANK_SLOTS`` (8 to 16). A phy is usable for an OPEN when it belongs to the
+OPEN's port, is not the source, has its link up at a link rate at least the requested rate, is idle
+(not in a connection and not reserved for another OPEN), and is not a pending source. An OPEN takes
+part in the passes that start after it has been ranked, and only while its own source phy is idle.
 
 The binding rule is that no OPEN is left waiting while a lower-ranked OPEN takes a phy that it
 could have used. When every usable phy of a port can serve every OPEN of that port taking part
@@ -269,13 +271,22 @@ When the link rates of a port's usable phys differ so that some taking-part OPEN
 of them, the pass grants in that port only the highest-ranked taking-part OPEN that has a usable
 phy. Which of its usable phys a granted OPEN gets is free.
 
-When a port has no usable phy for an OPEN only because phys that it could otherwise use are
-pending sources, the highest-ranked such OPEN of the port claims one of those phys whose own
-OPEN ranks lower. An OPEN still in the queue ranks below every OPEN in the window. The lower
-OPEN is answered with a retry reject, and the claimed phy is reserved for the claimant until the
-claimant is granted or answered. Which phy is claimed, when there are several, is free. This
-resolves crossing OPENs and cycles of any length, because the highest-ranked OPEN of a cycle
+An OPEN that takes part and has no usable phy can claim a phy that it could otherwise use but
+that is a pending source, when that phy's own OPEN has been ranked, ranks lower and is not yet
+answered. A pass makes at most one claim, for the highest-ranked OPEN of the whole window that can
+claim, and the other OPENs that can claim wait for later passes. The pass does not claim a phy
+whose OPEN it grants, and then makes no claim if that leaves the claimant nothing to claim. Which
+phy is claimed, when there are several, is free. A phy whose OPEN has not yet been ranked, because
+the OPEN is still in the queue or on its way to the window, cannot be claimed until it has been.
+The claimed phy's OPEN is answered with a retry reject, and the phy is reserved for the claimant.
+This resolves crossing OPENs and cycles of any length, because the highest-ranked OPEN of a cycle
 always wins.
+
+A reservation ends when the claimant is granted or answered, or when it claims another phy. It
+also ends when the reserved phy sends a new OPEN that passes its arrival checks before the claimant
+has been granted the phy. The two OPENs then meet by rank again: the new OPEN takes part like any
+other, and if it ranks lower, the claimant can claim the phy again once the new OPEN has been
+ranked.
 
 A grant connects the source and the granted phy, each the other's partner, and queues an accept.
 Each connection holds two phys, so a pass grants at most 8 OPENs.
@@ -290,15 +301,15 @@ stays low until the frame's eight dwords have been written into ``d``'s buffer, 
 overtakes its frame.
 
 ``tx_valid`` of ``s`` stays low until the accept for its OPEN has moved on the response bus, and
-rises at the earliest in the cycle after. Until then ``d``'s dwords, and a close from a break,
-wait in the buffer of ``s``. The link layer of ``s`` therefore always sees its accept before any
-dword of the connection.
+rises in the cycle after the accept has moved, unless a change of its own link or port has broken
+the connection by then. Until then ``d``'s dwords, and a close from a break, wait in the buffer of
+``s``. The link layer of ``s`` therefore always sees its accept before any dword of the connection.
 
 Each transmitting phy has a rate matcher that buffers up to 120 dwords. While the connection is
-open and no dword is buffered, the transmit register is loaded with a deletable idle (tag 2,
-data 0) whenever it is empty or its dword is being taken. ``tx_valid`` is therefore high for
-the whole connection, from the accept on for a source phy, until the close dword has left. After that, ``tx_valid`` of that phy stays
-low until it has a new connection.
+open and no dword is buffered, the transmit register is loaded with a deletable idle (tag 2, data
+0) whenever it is empty or its dword is being taken. ``tx_valid`` is therefore high for the whole
+connection, from the cycle after its accept for a source phy, until the close dword has left. After
+that, ``tx_valid`` of that phy stays low until it has a new connection.
 
 ``rx_ready`` of a phy is a registered flag. It is high only when the phy is in a connection whose
 receive direction is open, the partner's rate matcher has room for every dword that can still be
@@ -312,18 +323,19 @@ ended, both phys become idle.
 
 A phy whose link goes down or whose port number changes breaks its connection at once, and both
 buffers are emptied. If its link went down, its own ``tx_valid`` drops at once, because its link
-layer is being reset. If only its port changed, a dword that its ``tx`` holds stays there until
-it is taken, and ``tx_valid`` then drops. Either way it gets no close dword, and its ``rx_ready``
-stays low until its next connection. The partner, if its link is still up and the
-direction into it has not ended, receives one close dword (tag 3, data 0) and then transmits
-nothing more. A granted phy that the break meets while its frame is being forwarded gets the
-close dword only if a dword of the frame has already appeared on its ``tx``. The frame is then
-cut short: the dwords of it that have not appeared are dropped, and the close dword is the first
-dword other than an idle after the last frame dword that appeared. A granted phy on whose ``tx`` no frame dword
-has appeared gets no close dword, because its link layer never saw the OPEN. The partner's own
-receive direction stays open after the break: the dwords that it still sends are taken and
-dropped, up to and including its close dword, and only then is it idle. This keeps a late close
-of the old connection out of the next one.
+layer is being reset. If only its port changed, a dword that its ``tx`` holds stays there until it
+is taken, and ``tx_valid`` then drops. Either way it gets no close dword, and its ``rx_ready``
+stays low until its next connection. The partner, if its link is still up and the direction into it
+has not ended, receives one close dword (tag 3, data 0) and then transmits nothing more. A granted
+phy that the break meets while its frame is being forwarded gets the close dword only if a dword of
+the frame has already appeared on its ``tx``. The frame is then cut short: the dwords of it that
+have not appeared are dropped, and the close dword is the first dword other than an idle after the
+last frame dword that appeared. A granted phy on whose ``tx`` no frame dword has appeared gets no
+close dword, because its link layer never saw the OPEN. An idle that its ``tx`` holds stays there
+until it is taken, and the phy is then idle, without draining. Any other partner keeps its own
+receive direction open after the break, unless it has ended: the dwords that it still sends are
+taken and dropped, up to and including its close dword, and only then is it idle. This keeps a late
+close of the old connection out of the next one.
 
 Response bus
 ------------
@@ -384,7 +396,8 @@ read-only register is ignored. Both complete with ``apb_pslverr`` high. Bits not
    * - 080h + 4i (i = 0 to 15)
      - ``PHY_STATUS[i]``
      - read-only
-     - 0 ``CONNECTED``, 7:4 ``PARTNER``, 8 ``PENDING`` (the phy is a pending source)
+     - 0 ``CONNECTED``, 7:4 ``PARTNER`` (the last partner while ``CONNECTED`` is 0), 8 ``PENDING``
+       (the phy is a pending source)
      - 0
    * - 0C0h
      - ``FRAMING_ERRORS``
@@ -394,8 +407,13 @@ read-only register is ignored. Both complete with ``apb_pslverr`` high. Bits not
 
 The configuration registers are sent to ``core`` as one bank. After a write, ``CONFIG_BUSY`` reads
 1 until ``core`` has applied the bank between two allocation passes, which takes at most 12
-``pclk`` cycles while ``core`` is out of reset. Poll it before relying on a new value. ``PHY_STATUS`` and ``FRAMING_ERRORS`` are
-snapshots taken in ``core`` and may be a few ``pclk`` cycles old.
+``pclk`` cycles while ``core`` is out of reset. Poll it before relying on a new value.
+
+``PHY_STATUS`` and ``FRAMING_ERRORS`` are snapshots of ``core``, all taken in one ``core`` cycle. A
+snapshot is at most 6 ``pclk`` cycles and 3 ``core`` cycles old when you read it (8 and 4 at the
+latest, when a synchronizer takes a change one edge late). After an ``apb`` reset both read 0 until
+the first snapshot taken after the reset arrives, at the 6th ``pclk`` edge after the ``apb`` domain
+leaves its reset (the 8th at the latest).
 
 Resets
 ------
@@ -413,7 +431,13 @@ domain enters its reset within 3 of its own clock cycles after the pin falls and
      - Empties the queue, the window and the response FIFO without responses, breaks every
        connection without close dwords, and holds ``rx_ready``, ``tx_valid``, ``open_ready`` and
        ``resp_valid`` low. The APB registers keep their values and are sent to ``core`` again
-       when its reset ends. ``open_ready`` rises once they have been applied.
+       when its reset ends. ``open_ready`` rises once they have been applied. A write made during
+       the reset, or one that ``CONFIG_BUSY`` still showed when it began, can be applied in a
+       later update than the one that raises ``open_ready``, and ``CONFIG_BUSY`` reads 1 until it
+       is. ``FRAMING_ERRORS`` and ``PHY_STATUS``, which are kept in ``core``, read 0 from the first
+       snapshot taken in the reset, which arrives within 6 ``pclk`` cycles and 7 ``core`` cycles
+       after ``rst_n`` falls (8 of each at the latest). Until then they read the last snapshot from
+       before the reset.
    * - ``apb`` reset alone
      - Returns every register to its reset value, so every link is down, and holds
        ``apb_pready`` low. ``core`` then applies the reset values as a configuration update:
@@ -436,7 +460,8 @@ Order where requests meet
      - ranking decides; the losers wait, or are answered with a retry if a claim takes their
        source phy
    * - an OPEN for a phy that is a pending source
-     - a claim by rank; the lower-ranked of the two OPENs is answered with a retry
+     - a claim by rank once the phy's own OPEN has been ranked; if that OPEN ranks lower, it is
+       answered with a retry, and otherwise the first OPEN waits
    * - a configuration update and a pass
      - the update is applied between passes; the next pass sees the new configuration
    * - a configuration update and a connection
@@ -451,19 +476,18 @@ Order where requests meet
      - the second is answered with a retry at once and is not stored
    * - a frame's last beat and a configuration update in the same cycle
      - the frame is checked against the new configuration
-   * - a claim and a window load of the claimed phy's own OPEN
-     - the claim wins; the OPEN is answered with a retry wherever it is
+   * - a claim and a phy whose own OPEN is still in the queue or on its way to the window
+     - the phy is not claimed until its OPEN has been ranked
    * - (release 1.2) a configuration update that puts a pending OPEN's source phy into the OPEN's
        destination port
      - the OPEN is answered with a bad destination, in the window before the next pass and in
        the queue when its recheck reaches it; a source whose link went down in the same update
        gets a retry
    * - (release 1.2) a configuration update that puts a queued OPEN's source phy into the OPEN's
-       destination port, and a claim of that phy by a higher-ranked OPEN of the port that is
-       starved
-     - the claim wins when its pass comes before the recheck reaches the OPEN; the moved OPEN
-       is then answered with a retry, not a bad destination, and the claimant is granted the
-       phy in a later pass
+       destination port, and a higher-ranked OPEN of the port that is starved
+     - no claim takes the phy, because its OPEN has not been ranked; the moved OPEN is answered
+       with a bad destination when its recheck reaches it, and the starved OPEN can be granted
+       the phy in a later pass
    * - a break and the forwarding of the connection's frame
      - the break wins and the rest of the frame is dropped; a granted phy whose link is still
        up gets a close dword after the frame dwords that have appeared on its ``tx``, and none
@@ -474,8 +498,8 @@ Order where requests meet
      - the grant stands when the pass read the phy before the OPEN arrived; the new OPEN then
        waits until that connection ends
    * - an accept on the response bus and the first dword on ``tx`` of its source
-     - the accept moves first; ``tx_valid`` of the source rises at the earliest in the next
-       cycle, so a close from a break also follows the accept
+     - the accept moves first; ``tx_valid`` of the source rises in the cycle after the accept
+       has moved, so a close from a break also follows the accept
    * - an OPEN and a full response FIFO
      - the OPEN waits (``open_ready`` low) until its reject can be queued; the FIFO never drops a
        response

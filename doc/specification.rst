@@ -26,7 +26,7 @@ The locked sign-off limits use these names, so they are fixed.
      - name
    * - level, top module and sign-off configuration
      - ``allier_ecm``, ``signoff/allier_ecm.toml`` including ``signoff/allier_ecm.limits.toml``
-   * - OPENs ranked per pass
+   * - window slots that the ranker compares a new OPEN with in one cycle
      - parameter ``RANK_SLOTS``, 8 to 16, planned 16, set to 8 after the first synthesis
    * - clocks (SDC name on port)
      - ``core`` on ``clk``, ``apb`` on ``pclk``
@@ -48,7 +48,7 @@ Units and data flow
      - module
      - content
      - planned cells
-     - synthesized cells
+     - synthesized cells, release 1.0 (run 10)
    * - OPEN queue
      - ``ecm_open_queue``
      - frame assembly, frame SRAM, free list, per-port linked lists (next pointers, head, tail and count
@@ -57,10 +57,10 @@ Units and data flow
      - 7,116
    * - allocator
      - ``ecm_allocator``
-     - ``RANK_SLOTS`` window slots, load-time ranker and precedence matrix, 16x16 wavefront
-       array, phy state table, pending-source vector, response FIFO of 16 entries
-     - 18,000 at 16 slots
-     - 14,814 at 8 slots
+     - 16 window slots, load-time ranker of ``RANK_SLOTS`` comparators and precedence matrix,
+       16x16 wavefront array, phy state table, pending-source vector, response FIFO of 16 entries
+     - 18,000 at ``RANK_SLOTS`` 16
+     - 14,814, with a window of 8 slots
    * - crossbar
      - ``ecm_crossbar``
      - 16 input registers at the receive ports, 16 select registers, 16:1 multiplexers for 34
@@ -86,11 +86,13 @@ Units and data flow
      -
      - 1,470
 
-The planned cells add up to 48,800, and to about 50,000 with the wrappers. The synthesized
-netlist of the final RTL holds 70,906 cells and the nine macros, counted by unit from its instance
-names with each unit's macros included, and 13,328 registers (run 10). ``RANK_SLOTS`` is set after the first synthesis. That synthesis gave
-83,699 cells at 16 slots, with the allocator at 27,620, so ``RANK_SLOTS`` is 8, the legal value
-nearest to the planned size (run 1). The pass still takes 2 cycles.
+The planned cells add up to 48,800, and to about 50,000 with the wrappers. The synthesized netlist
+of release 1.0's RTL holds 70,906 cells and the nine macros, counted by unit from its instance
+names with each unit's macros included, and 13,328 registers (run 10). With the window of 16 slots,
+synthesis gave 76,165 cells and 14,001 um2 with the macros (commit 9c8242d, before the break and
+status changes). ``RANK_SLOTS`` is set after the first synthesis. That synthesis gave 83,699 cells
+at ``RANK_SLOTS`` 16, with the allocator at 27,620, so ``RANK_SLOTS`` is 8, the legal value nearest
+to the planned size (run 1).
 
 Three estimates were low, and no unit was cut to meet them. Each rate matcher packs 34-bit dwords
 at 2-bit steps into 64-bit SRAM words and unpacks them again. The plan counted a dword FIFO with
@@ -98,16 +100,16 @@ its pointers. The packer needs two 64-bit staging words loaded bit by bit and th
 64-bit read words behind a shifter over 32 positions, which more than doubles the unit. The OPEN
 queue keeps a whole frame twice in flip-flops, in the assembly register and in the forwarder's
 buffer, which the plan left to the SRAM. Its own logic, with the linked lists, the free list and
-the window loader, is 5,007 cells. The allocator at 16 slots came out 50% over its estimate, with about
-5,400 cells in its 16 rank comparators and 8,500 in the pass (run 1). The crossbar and the APB slave are within 20%
-of their estimates.
+the window loader, is 5,007 cells. The allocator at ``RANK_SLOTS`` 16 came out 50% over its
+estimate, with about 5,400 cells in its 16 rank comparators and 8,500 in the pass (run 1). The
+crossbar and the APB slave are within 20% of their estimates.
 
 An OPEN frame arrives on the OPEN bus as four beats with its source phy and destination port as
 sideband. The OPEN queue assembles it, runs the arrival checks against the configuration in force,
 writes the accepted frame to a free word of the frame SRAM and links it to the tail of its output
-port's queue. The window loader moves pending OPENs from the queue heads into the allocator's
-window slots in round-robin order over output ports. When the queue of the frame's port is empty,
-the slot is loaded straight from the assembly register, which avoids an SRAM read.
+port's queue. The window loader moves pending OPENs from the queue heads, in round-robin order
+over output ports, each into the window slot of its source phy. When the queue of the frame's port
+is empty, the slot is loaded straight from the assembly register, which avoids an SRAM read.
 
 The allocator runs one pass every 2 cycles. Each grant writes the phy state table and the two
 crossbar select registers, and queues an accept on the response bus. The frame forwarder then reads
@@ -141,80 +143,112 @@ delay only the start of each connection's data, not its accept.
 
 A configuration update is applied between passes. It runs the arrival checks again on every
 window slot and every queued frame, and the OPENs that now fail are answered with the matching
-reject.
+reject. The window is checked in a walk of 16 cycles, one slot a cycle, and passes and window loads
+wait until it has ended. The queued frames are checked one at a time while passes go on, and no
+frame enters the window until they have all been checked.
 
 Allocation pipeline
 ~~~~~~~~~~~~~~~~~~~
 
-Each window slot keeps its rank key, the source SAS address, the source phy, the port, the rate
-and the frame index. The key is fixed when the OPEN arrives (arrival time less arbitration wait
-time), because every waiting OPEN ages at the same rate. A newly loaded slot is compared once with
-every other valid slot, and the results are kept in a precedence matrix. The ranker therefore
-needs one comparator of the key, the SAS address and the phy number for each slot, where a
-comparator for every pair of slots would need 120 and about 36,000 cells.
+The window has 16 slots, one for each phy, because a phy has at most one pending OPEN: slot ``n``
+holds the OPEN of source phy ``n``. Every pending OPEN therefore has a slot at every ``RANK_SLOTS``,
+and the window never fills. A slot keeps the source SAS address and two phy masks, the phys of the
+OPEN's port and those of them at the requested rate or above. The rank key, the port and the rate
+stay in the OPEN queue's registers of the source phy, which hold them while the OPEN is pending.
+The key is fixed when the OPEN arrives (arrival time less arbitration wait time), because every
+waiting OPEN ages at the same rate.
 
-A pass proceeds as follows:
+The window loader fills at most one slot every 2 cycles, in the first cycle of a pass. It waits
+while a configuration update is pending or being checked, and in a cycle in which a reject from the
+allocator frees a frame in the queue. A newly loaded slot is compared with every other slot, and
+the results are kept in a precedence matrix of one bit for each pair of slots. The ranker has
+``RANK_SLOTS`` comparators of the key, the SAS address and the phy number, and it compares the new
+slot with ``RANK_SLOTS`` slots a cycle. The first step runs in the cycle of the load, straight from
+the load register, so ranking takes 2 cycles at ``RANK_SLOTS`` 8 and 1 at 16. Each comparator
+reduces its compares over a tree rather than a ripple through every bit, because the first step
+sits behind the load register's operand selects. A comparator for every pair of slots would need
+120 of them and about 36,000 cells. A slot takes part from the first pass that starts after it has
+been ranked.
 
-#. It reads the phy state table, the pending-source vector, the slot valid bits and the
-   precedence matrix.
-#. It forms the request matrix. The rows are the slots in rank order and the columns are phys.
-   A row takes part only when its own source phy is idle. In each port, only the ``k``
-   highest-ranked rows request, where ``k`` is the number of usable phys of the port. Where the
-   link rates of the usable phys differ, the rule in *allier-ecm interface*, section Allocation,
-   applies instead.
-#. The 16x16 wavefront array matches rows to phys. Because only those ``k`` rows request, any
-   maximal matching grants exactly them, whichever diagonal has priority.
-#. Claims are resolved. The highest-ranked OPEN of a port whose only candidate phys are pending
-   sources takes one whose own OPEN ranks lower. That OPEN is answered with a retry reject, and
-   the phy is reserved for the claimant in the next pass.
-#. It writes the phy state table, the crossbar select registers and the slot valid bits. The
-   responses are queued in the cycle after.
+A pass runs every 2 cycles over all 16 slots, at every ``RANK_SLOTS``:
 
-A pass reads and writes the phy state table and the slot valid bits within its 2 cycles. The
-next pass therefore starts from the state that the last one left. Closes also write the table,
-at any time. A close only frees phys, and a pass that has read a phy as connected at worst leaves
-it for the next pass. Configuration updates, link-down among them, are applied between passes.
-Because every connection holds two phys, a pass grants at most 8 OPENs.
+#. It reads the phy state table, the pending-source vector, the reservations, the slot valid and
+   ranked bits and the precedence matrix.
+#. It forms the request matrix. The rows are the slots and the columns are phys. A row takes part
+   only when its slot has been ranked and its own source phy is idle and not reserved. In each
+   port, only the ``k`` highest-ranked rows request, where ``k`` is the number of usable phys of
+   the port. Where the link rates of the usable phys differ, the rule in *allier-ecm interface*,
+   section Allocation, applies instead.
+#. It picks one claimant for the whole window: the highest-ranked row that takes part, has no
+   usable phy and has a claimable phy. A claimable phy is idle with its link up, serves the
+   claimant's port and rate, is not reserved for another row, and is a pending source whose OPEN
+   has been ranked below the claimant and is not yet answered.
+#. In the second cycle the 16x16 wavefront array matches rows to phys. Because only those ``k``
+   rows request, any maximal matching grants exactly them, whichever diagonal has priority. The
+   claimant takes one of its claimable phys whose own OPEN did not request in this pass, if it has
+   one. That OPEN is answered with a retry reject, and the phy is reserved for the claimant.
+#. It writes the phy state table, the crossbar select registers, the slot valid bits and the
+   reservations. Its answers are drained into the response FIFO, up to two a cycle, from the cycle
+   after, and the next pass starts only once they are all in, so that responses keep the order of
+   their passes.
 
-The pass takes 2 cycles at every window size. At 8 slots only the 8 highest-ranked window
-OPENs take part, and the other pending OPENs wait in their port queues, which rank below every
-window slot.
+A pass therefore makes at most one claim. A reservation ends when the claimant is answered or
+claims again, and when the reserved phy sends a new OPEN that is accepted into the queue. A pass
+reads and writes the phy state table and the slot valid bits within its 2 cycles. The next pass
+therefore starts from the state that the last one left. Closes also write the table, at any time.
+A close only frees phys, and a pass that has read a phy as connected at worst leaves it for the
+next pass. Configuration updates, link-down among them, are applied between passes. Because every
+connection holds two phys, a pass grants at most 8 OPENs.
 
 The connection latency is counted in ``core`` cycles from the rising edge at which the last OPEN
 beat moves to the rising edge at which its accept moves on the response bus, with ``resp_ready``
-held high and no contention. It must be at most 12 cycles. The budget is:
+held high and no contention. It must be at most 12 cycles. The pipeline takes these cycles:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 56 22 22
 
    * - step
-     - cycles at 16 slots
-     - cycles at 8 to 15 slots
-   * - arrival checks from the assembly register
+     - cycles at ``RANK_SLOTS`` 8 to 15
+     - cycles at ``RANK_SLOTS`` 16
+   * - arrival checks from the assembly register, into the decision register
      - 1
      - 1
-   * - window load
+   * - decision, and the accepted OPEN into the load register
      - 1
      - 1
-   * - rank against the other slots
-     - 1
-     - 1
-   * - wait for the next pass
+   * - wait for the first cycle of a pass
      - 0 or 1
-     - 0 to 3
+     - 0 or 1
+   * - window load, with the first rank step
+     - 1
+     - 1
+   * - second rank step
+     - 1
+     -
+   * - wait for the next pass
+     -
+     - 1
    * - pass
      - 2
-     - 4
-   * - grant, response queued
+     - 2
+   * - answer drained into the response FIFO
      - 1
      - 1
-   * - response register
+   * - FIFO into the response register
+     - 1
+     - 1
+   * - accept on the response bus
      - 1
      - 1
    * - total
-     - at most 8
-     - at most 12
+     - 9 or 10
+     - 9 or 10
+
+The wait before the load depends only on the phase of the passes at the last beat. The
+``uncontended_open`` run gives 9 cycles, and 10 with its OPEN sent one cycle later, at
+``RANK_SLOTS`` 8, 12 and 16 alike. A trace of the RTL's signals in these runs shows every step of
+the table in its cycle (commit 9f1b776).
 
 Crossbar and rate matchers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -374,6 +408,18 @@ Clock-domain crossings
      - pin
      - ``apb``
      - ``ecm_reset_sync``
+
+``core`` loads the status snapshot into a held register at the edge at which its toggle flips, and
+at no other. The toggle follows the inverse of the synchronized acknowledge, so it flips once for
+each acknowledge. ``apb`` copies the held register at the third ``pclk`` edge after the toggle
+flips (two edges for the synchronizer and one to copy) and acknowledges it, and ``core`` loads the
+next snapshot at the third ``core`` edge after that. A snapshot is therefore at most 6 ``pclk`` and
+3 ``core`` cycles old when its copy is replaced, and a cycle older for each synchronizer that takes
+its change an edge late. No part of the ``core`` half of this handshake is reset, so a ``core``
+reset alone never changes the held register while ``apb`` copies it, and the snapshots taken during
+the reset carry the reset state. ``apb`` copies nothing during its own reset, and it acknowledges
+the first toggle after its reset without copying it, because that snapshot can be older than the
+reset.
 
 Every path between the two clocks is bounded with ``set_max_delay -ignore_clock_latency`` at one
 ``core`` period, with hold not checked. There are no clock groups, which keeps a path that misses the
@@ -810,9 +856,10 @@ the walk.
 
 Because the walk ends before the next pass, a window slot whose source has moved into its port
 never takes part in a pass, and no extra gating of the pass's rows is needed. A queued OPEN is
-rechecked while passes go on, and its source phy stays a pending source until then, so a claim can
-take it first (*allier-ecm design review*, E-2). The claim wins and the OPEN is answered with a
-retry.
+rechecked while passes go on, and its source phy stays a pending source until then
+(*allier-ecm design review*, E-2). No claim can take that phy meanwhile, because no OPEN enters the
+window, where it would be ranked, until the recheck has ended. The recheck therefore answers it
+with code 4.
 
 The result needs a third bit where the allocator holds its answer codes. The released netlist
 keeps registers whose value is constant, so the queue's decision and reject registers and the
@@ -1065,9 +1112,14 @@ Every run that grants an OPEN compares the eight forwarded dwords with the frame
 The runs check that no phy has two partners and that no phy moves more than two dwords in any three
 cycles.
 
-The ``workload`` run prints ``FIGURE phy_dwords_per_kcycle N``, the lowest of the 32 streams' data
-dwords per 1000 cycles, which must be at least 666. The ``uncontended_open`` run alone prints
-``FIGURE open_accept_cycles N``, the connection latency defined above.
+The ``workload`` run prints ``FIGURE phy_dwords_per_kcycle N``, the lowest of the 32 streams'
+rates, which must be at least 666. A stream's rate is its data dwords in 6000 cycles, counted from
+240 cycles after the end of a ``tx_ready`` pause, scaled to 1000 cycles and rounded down. It is not
+the count of a single window of 1000 cycles. A phy at full rate moves 2 dwords every 3 cycles,
+666.7 per 1000, so a single window of 1000 cycles at full rate holds 666 or 667. In the run every
+stream moved 4,000 dwords in the 6000 cycles, and no window of 1000 cycles within them held fewer
+than 666 (commit 9f1b776). The ``uncontended_open`` run alone prints ``FIGURE open_accept_cycles
+N``, the connection latency defined above.
 
 Own tests
 ~~~~~~~~~
