@@ -616,6 +616,9 @@ module ecm_allocator
   // Give up a reservation when its phy sends a new OPEN before the claimant
   // is granted it. The phy is then a pending source, which no pass grants,
   // and its OPEN takes part again, so the two OPENs meet by rank once more.
+  // Give up every reservation at a configuration update too, because the
+  // update can move the phy out of the claimant's reach, and a claimant that
+  // still starves claims again by rank.
   assign arrival = arrive_valid ? (16'(1) << arrive_src) : '0;
 
   assign slot_rejected = pass_victim | (walk_reject ? walk_slot : '0);
@@ -658,7 +661,7 @@ module ecm_allocator
         end
         if (pass_claim[slot]) begin
           reserve_valid_q[slot] <= 1'b1;
-        end else if (slot_release[slot] | (load_fire & load_slot[slot]) | reserve_lost[slot]) begin
+        end else if (slot_release[slot] | (load_fire & load_slot[slot]) | reserve_lost[slot] | apply_now) begin
           reserve_valid_q[slot] <= 1'b0;
         end
       end
@@ -812,7 +815,8 @@ module ecm_allocator
       // A frame that completes in the cycle of a break opens nothing
       rx_open_q <= (((rx_open_q | rx_opening_q) & ~rx_close) | forward_done) & ~break_now;
       tx_open_q <= (tx_open_q & ~close_sent & ~break_now) | fresh_sources | fresh_destinations;
-      reserved_q <= (reserved_q & ~reserve_release & ~arrival) | ((pass_p1_q & claim_valid) ? victim_phy : '0);
+      reserved_q <= (reserved_q & ~reserve_release & ~arrival & ~{16{apply_now}})
+                  | ((pass_p1_q & claim_valid) ? victim_phy : '0);
       pending_q <= (pending_q & ~drained_src & ~qrej_clearing) | arrival;
     end
   end
