@@ -293,3 +293,97 @@ the ECO was written. *allier-ecm specification*, section Functional ECO 1, carri
        layouts missed setup by about 400 ps at SS, so the walk now checks the next slot a cycle
        ahead and registers the result (one select and compare, not one a slot)
      - the ECO's cell counts in the records of runs 17 to 20 against the estimate
+
+Review of release 1.3
+---------------------
+
+The plan of release 1.3 (the window of every pending OPEN, the claim and reservation rules, the
+break and the status snapshot) was read against the hand-off sheet, with *allier-ecm
+specification* and *allier-ecm interface* as they then stood, by a reader who had no part in it.
+Eight faults were found, each with a failing case. One was fixed in the RTL and four in the
+documents, two are limitations that the documents state, and one was rejected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - Phy 5 of wide port {4, 5} is reserved for OPEN C, phy 4 is free, and a higher-ranked OPEN D
+       of the port takes part. The plan's rule that the ``k`` highest-ranked rows request leaves
+       ``k`` undefined, so a pass could give phy 4 to C while D waits, and in a narrow port grant
+       nothing.
+     - blocker
+     - none in the RTL, which counts a port with a reserved phy as mixed, so only its
+       highest-ranked taking-part row with a usable phy requests (D gets phy 4 and C phy 5 in a
+       later pass; in a narrow port C gets its phy). The interface and the specification now say so
+     - planned: the allocation pass test on the model's cases 26, 58, 82, 103 and 145, which hold
+       a reserved phy and a higher-ranked OPEN of its port (the test does not build against the
+       current pass)
+   * - R-2
+     - An update moves a reserved phy out of its claimant's port or below the claimant's rate. The
+       reservation stays, and a higher-ranked OPEN of the phy's new port waits while the phy is
+       idle.
+     - major
+     - every reservation ends when a configuration update is applied, and a claimant that still
+       has no usable phy claims again by rank
+     - planned: an allocator unit test and a testbench phase in which an update moves a reserved
+       phy into a port whose higher-ranked OPEN waits for it
+   * - R-3
+     - A phy whose ``PORT`` changes with its link up gets no close and does not drain, and its link
+       layer is neither reset nor told of the break. Dwords of the old connection that it still
+       offers on ``rx`` (held valid, sent later, or its late close) are taken into the phy's next
+       connection.
+     - major
+     - none in the block. A drain until the link layer's close can last until the link goes down,
+       because that link layer need not close. The interface and the integration notes give the
+       rule for the chip: move a phy only while it is idle, or with ``LINK_UP`` 0 in the same
+       update
+     - not covered; a known limitation
+   * - R-4
+     - A pass starts only once the answers of the last one are in the response FIFO, two a cycle,
+       so after a pass of 7 or 8 grants the next starts 6 cycles later rather than 2, and an
+       uncontended OPEN that arrives then is accepted later than the latency table gives (at edge
+       13 in the case worked).
+     - minor
+     - none. The behaviour is release 1.0's, a pass every 2 cycles holds while no answers wait,
+       and the latency target is set without contention. The specification states the rule
+     - not covered; a known limitation
+   * - R-5
+     - The interface gave releases 1.0 to 1.2 as equal apart from result code 4, while their
+       window, claims, reservations, breaks and status snapshot behave otherwise.
+     - major
+     - the interface's introduction lists these as errata of releases 1.0 to 1.2 and names the
+       repaired design release 1.3
+     - testbench runs ``contention`` (an OPEN for a free phy behind eight waiting ones, fourteen
+       OPENs for one phy), ``crossing`` (a claimed phy opens again), ``apb`` (``PHY_STATUS[8]``
+       across a grant) and ``reset_core`` (the snapshot across a ``core`` reset alone), and the
+       break test (``make top-break``)
+   * - R-6
+     - The plan does not say whether the walk after an update rewrites the port and serve masks of
+       a slot that it keeps.
+     - minor
+     - the specification states that the walk loads both masks of every slot it visits, as the
+       RTL does
+     - testbench run ``bad_destination``, where phy 0's window OPEN is granted phy 12, which an
+       update moved into its port
+   * - R-7
+     - Close and drain rest on the first frame dword that appeared on ``tx``, while a SAS link
+       layer acts only on a whole address frame.
+     - minor
+     - none. The interface's rule, that a close follows the part of the frame that left (model
+       finding M2), is kept, since the alternative changes the link layer's contract
+     - the break test (``make top-break``, the source's link taken down across the grant and the
+       forward with ``tx_ready`` high, low after one frame dword and low from before the grant)
+   * - R-8
+     - The rate matchers' cells in the specification's unit table do not add up: 16 x 2,088 and
+       8 x 602 are 38,224, or 38,232 with the eight macros, against 38,352.
+     - minor
+     - the record of run 10 holds only the block's total of 70,906 cells, which with the nine
+       macros equals the sum of the unit figures, 38,352 included. The split, which the record
+       does not hold, is removed
+     - no test; the sum of the unit table against the total in the record of run 10

@@ -381,6 +381,12 @@ Write ``PHY_CONFIG`` again whenever a link comes up, goes down or changes rate, 
 ``core`` and can be a few ``pclk`` cycles old. The addresses and fields are in
 *allier-ecm interface*, section APB registers.
 
+Move a phy to another port only while its link layer has no connection open, or write its
+``PHY_CONFIG`` with ``LINK_UP`` 0 and the new ``PORT`` together and reset its link layer. A phy
+moved with its link up leaves its connection without a close dword, and the block does not tell
+its link layer, so dwords that the link layer still sends, its close among them, would enter the
+phy's next connection.
+
 Compact derivative
 ------------------
 

@@ -7,9 +7,43 @@ carries the dwords of every open connection between the link layers of its two p
 document gives what you see at the ports and registers, fully enough to verify the block from
 them. Sizes and the reasons for them are in the specification.
 
-Release 1.2 (functional ECO 1) adds one result code, a reject for a bad destination, and with it
-one arrival check. Everything else is the same in releases 1.0, 1.1 and 1.2. Where this document
-says "release 1.2", releases 1.0 and 1.1 behave as the text beside it states.
+This document describes release 1.3. Release 1.2 (functional ECO 1) added one result code, a
+reject for a bad destination, and with it one arrival check. Where this document says "release
+1.2", the text holds from that release on, and releases 1.0 and 1.1 behave as the text beside it
+states. Releases 1.0 to 1.2 also have the errata below, which release 1.3 repairs. In everything
+else the four releases are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - behaviour of releases 1.0 to 1.2
+     - release 1.3
+   * - The window held ``RANK_SLOTS`` OPENs (8). An OPEN still in the queue ranked below every
+       OPEN of the window and took part in no pass, so an OPEN for a free phy could wait behind
+       eight OPENs for one held phy, and grants followed the window's order rather than the rank.
+     - every pending OPEN is ranked and takes part (Allocation)
+   * - A claim could take a phy whose OPEN was still in the queue, and that OPEN got a retry. In
+       release 1.2 this included an OPEN whose source an update had moved into its destination port.
+     - only a phy whose OPEN has been ranked can be claimed
+   * - A reservation lasted until its claimant was granted or answered. When the reserved phy
+       sent a new OPEN that ranked above the claimant, both OPENs, and any other OPEN for that phy,
+       were left without a response. A reservation also outlived an update that took the phy out of
+       the claimant's port or below its rate.
+     - a reservation also ends at the reserved phy's new OPEN and at every update
+   * - At a break, a granted phy that had shown part of its frame got a close dword but did not
+       drain, so dwords and the close of its link layer entered its next connection. A granted phy
+       that had shown none of its frame got a close dword and then drained until its own link went
+       down.
+     - close and drain follow the frame dwords that have appeared on ``tx`` (Connections)
+   * - A phy whose ``PORT`` changed with its link up dropped ``tx_valid`` before its dword was
+       taken.
+     - the dword stays until taken
+   * - A ``PHY_STATUS`` read could show ``CONNECTED`` with the previous partner.
+     - ``CONNECTED`` only with the current partner
+   * - After a ``core`` reset alone a status read could return bits of two snapshots, and after an
+       ``apb`` reset the first snapshot read could be one taken before the reset.
+     - one snapshot, taken after the reset (APB registers, Resets)
 
 Conventions
 -----------
@@ -269,7 +303,10 @@ could have used. When every usable phy of a port can serve every OPEN of that po
 highest-ranked of those OPENs are granted, where ``k`` is the number of usable phys of the port.
 When the link rates of a port's usable phys differ so that some taking-part OPEN cannot use some
 of them, the pass grants in that port only the highest-ranked taking-part OPEN that has a usable
-phy. Which of its usable phys a granted OPEN gets is free.
+phy. A reservation (see below) makes usability differ within a port in the same way as a lower
+link rate, because the reserved phy is usable only by its claimant. With phy 5 of port {4, 5}
+reserved for OPEN C and phy 4 free, a higher-ranked OPEN D of the port is granted phy 4, and C is
+granted phy 5 in a later pass. Which of its usable phys a granted OPEN gets is free.
 
 An OPEN that takes part and has no usable phy can claim a phy that it could otherwise use but
 that is a pending source, when that phy's own OPEN has been ranked, ranks lower and is not yet
@@ -282,11 +319,12 @@ The claimed phy's OPEN is answered with a retry reject, and the phy is reserved 
 This resolves crossing OPENs and cycles of any length, because the highest-ranked OPEN of a cycle
 always wins.
 
-A reservation ends when the claimant is granted or answered, or when it claims another phy. It
-also ends when the reserved phy sends a new OPEN that passes its arrival checks before the claimant
-has been granted the phy. The two OPENs then meet by rank again: the new OPEN takes part like any
-other, and if it ranks lower, the claimant can claim the phy again once the new OPEN has been
-ranked.
+A reservation ends when the claimant is granted or answered, when it claims another phy, and when
+a configuration update is applied. It also ends when the reserved phy sends a new OPEN that passes
+its arrival checks before the claimant has been granted the phy. The two OPENs then meet by rank
+again: the new OPEN takes part like any other, and if it ranks lower, the claimant can claim the
+phy again once the new OPEN has been ranked. After an update, a claimant that still has no usable
+phy claims again by rank.
 
 A grant connects the source and the granted phy, each the other's partner, and queues an accept.
 Each connection holds two phys, so a pass grants at most 8 OPENs.
@@ -324,18 +362,21 @@ ended, both phys become idle.
 A phy whose link goes down or whose port number changes breaks its connection at once, and both
 buffers are emptied. If its link went down, its own ``tx_valid`` drops at once, because its link
 layer is being reset. If only its port changed, a dword that its ``tx`` holds stays there until it
-is taken, and ``tx_valid`` then drops. Either way it gets no close dword, and its ``rx_ready``
-stays low until its next connection. The partner, if its link is still up and the direction into it
-has not ended, receives one close dword (tag 3, data 0) and then transmits nothing more. A granted
-phy that the break meets while its frame is being forwarded gets the close dword only if a dword of
-the frame has already appeared on its ``tx``. The frame is then cut short: the dwords of it that
-have not appeared are dropped, and the close dword is the first dword other than an idle after the
-last frame dword that appeared. A granted phy on whose ``tx`` no frame dword has appeared gets no
-close dword, because its link layer never saw the OPEN. An idle that its ``tx`` holds stays there
-until it is taken, and the phy is then idle, without draining. Any other partner keeps its own
-receive direction open after the break, unless it has ended: the dwords that it still sends are
-taken and dropped, up to and including its close dword, and only then is it idle. This keeps a late
-close of the old connection out of the next one.
+is taken, and ``tx_valid`` then drops. Either way it gets no close dword, and its ``rx_ready`` stays
+low until its next connection. The block does not tell a moved phy's link layer of the break, so
+move a phy to another port only while it is idle, or write its ``LINK_UP`` 0 in the same update and
+reset its link layer. Otherwise the dwords that its link layer still offers on ``rx``, its close
+among them, are taken into the phy's next connection. The partner, if its link is still up and the
+direction into it has not ended, receives one close dword (tag 3, data 0) and then transmits nothing
+more. A granted phy that the break meets while its frame is being forwarded gets the close dword
+only if a dword of the frame has already appeared on its ``tx``. The frame is then cut short: the
+dwords of it that have not appeared are dropped, and the close dword is the first dword other than
+an idle after the last frame dword that appeared. A granted phy on whose ``tx`` no frame dword has
+appeared gets no close dword, because its link layer never saw the OPEN. An idle that its ``tx``
+holds stays there until it is taken, and the phy is then idle, without draining. Any other partner
+keeps its own receive direction open after the break, unless it has ended: the dwords that it still
+sends are taken and dropped, up to and including its close dword, and only then is it idle. This
+keeps a late close of the old connection out of the next one.
 
 Response bus
 ------------

@@ -72,7 +72,7 @@ Units and data flow
      - write packer, read unpacker, fill level, idle insertion, transmit register; each pair with
        its SRAM port sharing
      - 16 x 1,050
-     - 38,352 (16 x 2,088 and 8 x 602 for the pairs)
+     - 38,352, the eight matcher SRAMs included
    * - APB slave
      - ``ecm_apb``
      - registers, configuration handshake into ``core``, status snapshot into ``apb``
@@ -88,7 +88,9 @@ Units and data flow
 
 The planned cells add up to 48,800, and to about 50,000 with the wrappers. The synthesized netlist
 of release 1.0's RTL holds 70,906 cells and the nine macros, counted by unit from its instance
-names with each unit's macros included, and 13,328 registers (run 10). With the window of 16 slots,
+names with each unit's macros included, and 13,328 registers (run 10). The unit figures add up to
+70,915, the cells and the macros. The record of run 10 holds the total alone, so the rate matchers'
+share is not split between the 16 matchers and the 8 pairs here. With the window of 16 slots,
 synthesis gave 76,165 cells and 14,001 um2 with the macros (commit 9c8242d, before the break and
 status changes). ``RANK_SLOTS`` is set after the first synthesis. That synthesis gave 83,699 cells
 at ``RANK_SLOTS`` 16, with the allocator at 27,620, so ``RANK_SLOTS`` is 8, the legal value nearest
@@ -144,7 +146,9 @@ delay only the start of each connection's data, not its accept.
 A configuration update is applied between passes. It runs the arrival checks again on every
 window slot and every queued frame, and the OPENs that now fail are answered with the matching
 reject. The window is checked in a walk of 16 cycles, one slot a cycle, and passes and window loads
-wait until it has ended. The queued frames are checked one at a time while passes go on, and no
+wait until it has ended. The walk also loads both phy masks of every slot that it visits from the
+new configuration, so a slot that it keeps is matched against the phys' ports and link rates as
+they now are. The queued frames are checked one at a time while passes go on, and no
 frame enters the window until they have all been checked.
 
 Allocation pipeline
@@ -175,10 +179,12 @@ A pass runs every 2 cycles over all 16 slots, at every ``RANK_SLOTS``:
 #. It reads the phy state table, the pending-source vector, the reservations, the slot valid and
    ranked bits and the precedence matrix.
 #. It forms the request matrix. The rows are the slots and the columns are phys. A row takes part
-   only when its slot has been ranked and its own source phy is idle and not reserved. In each
-   port, only the ``k`` highest-ranked rows request, where ``k`` is the number of usable phys of
-   the port. Where the link rates of the usable phys differ, the rule in *allier-ecm interface*,
-   section Allocation, applies instead.
+   only when its slot has been ranked and its own source phy is idle and not reserved. A port is
+   mixed when one of its taking-part rows cannot use a phy of the port that another taking-part row
+   can use, because the phy's link rate is too low for the first row or because the phy is reserved
+   for the second. In a mixed port only the highest-ranked taking-part row with a usable phy
+   requests. In any other port the ``k`` highest-ranked rows request, where ``k`` is the number of
+   usable phys of the port.
 #. It picks one claimant for the whole window: the highest-ranked row that takes part, has no
    usable phy and has a claimable phy. A claimable phy is idle with its link up, serves the
    claimant's port and rate, is not reserved for another row, and is a pending source whose OPEN
@@ -190,15 +196,17 @@ A pass runs every 2 cycles over all 16 slots, at every ``RANK_SLOTS``:
 #. It writes the phy state table, the crossbar select registers, the slot valid bits and the
    reservations. Its answers are drained into the response FIFO, up to two a cycle, from the cycle
    after, and the next pass starts only once they are all in, so that responses keep the order of
-   their passes.
+   their passes. After a pass with at most 2 answers the next one starts 2 cycles after it, with 3
+   to 6 answers 4 cycles after it and with 7 or 8 answers 6 cycles after it, and later while the
+   FIFO has no room.
 
-A pass therefore makes at most one claim. A reservation ends when the claimant is answered or
-claims again, and when the reserved phy sends a new OPEN that is accepted into the queue. A pass
-reads and writes the phy state table and the slot valid bits within its 2 cycles. The next pass
-therefore starts from the state that the last one left. Closes also write the table, at any time.
-A close only frees phys, and a pass that has read a phy as connected at worst leaves it for the
-next pass. Configuration updates, link-down among them, are applied between passes. Because every
-connection holds two phys, a pass grants at most 8 OPENs.
+A pass therefore makes at most one claim. A reservation ends when the claimant is answered or claims
+again, when the reserved phy sends a new OPEN that is accepted into the queue, and when a
+configuration update is applied. A pass reads and writes the phy state table and the slot valid bits
+within its 2 cycles. The next pass therefore starts from the state that the last one left. Closes
+also write the table, at any time. A close only frees phys, and a pass that has read a phy as
+connected at worst leaves it for the next pass. Configuration updates, link-down among them, are
+applied between passes. Because every connection holds two phys, a pass grants at most 8 OPENs.
 
 The connection latency is counted in ``core`` cycles from the rising edge at which the last OPEN
 beat moves to the rising edge at which its accept moves on the response bus, with ``resp_ready``
@@ -245,7 +253,8 @@ held high and no contention. It must be at most 12 cycles. The pipeline takes th
      - 9 or 10
      - 9 or 10
 
-The wait before the load depends only on the phase of the passes at the last beat. The
+The wait before the load depends only on the phase of the passes at the last beat. The table
+assumes that no answers of an earlier pass are still waiting for the response FIFO (step 5). The
 ``uncontended_open`` run gives 9 cycles, and 10 with its OPEN sent one cycle later, at
 ``RANK_SLOTS`` 8, 12 and 16 alike. A trace of the RTL's signals in these runs shows every step of
 the table in its cycle (commit 9f1b776).
