@@ -241,9 +241,10 @@ Reference model
 ``model/allocator.py`` holds the arrival checks, the rank key, the allocation pass with its
 per-port masking and claims, closes, link-down and the configuration recheck. A ``Switch`` object
 runs them over OPENs, passes and configuration updates. ``model/gen_allocator_cases.py`` writes
-200 cases for the allocation pass (31 directed and 169 random) to
+200 cases for the allocation pass (36 directed and 164 random) to
 ``tests/cases/allocator_cases.txt``, with their format at the top of the file. Each case gives
-the phy that the wrapped-diagonal array picks and the set of phys that the rules allow.
+the phy that the wrapped-diagonal array picks, the set of phys that the rules allow and the
+pass's one claim, if any.
 
 ``model/rate_matcher.py`` is a cycle model of one phy's buffer in a matcher SRAM shared with its
 pair: the packer, the ring of 120 dwords, the read buffer, the transmit register and the

@@ -46,6 +46,7 @@ class Open:
     key: int = 0
     sas: int = 0
     wait: int = 0
+    ranked: bool = True
 
     def __repr__(self):
         return f"OPEN({self.source}->port {self.port})"
@@ -87,6 +88,7 @@ class PassResult:
     claims: dict = field(default_factory=dict)
     claim_masks: dict = field(default_factory=dict)
     retries: list = field(default_factory=list)
+    claimants: list = field(default_factory=list)
 
 
 def wavefront(requests, diagonal, size=NUM_PHYS):
@@ -111,7 +113,8 @@ def allocation_pass(rows, phys, diagonal=0):
     """rows are the window slots in rank order (None for an empty slot).
 
     phys[p].reserved and phys[p].pending_row hold row numbers of this pass,
-    pending_row None meaning that the phy's OPEN is still in the queue.
+    pending_row None meaning that the phy's OPEN is on its way to the window.
+    A row whose OPEN is not yet ranked neither takes part nor can be claimed.
     """
     result = PassResult()
 
@@ -125,13 +128,15 @@ def allocation_pass(rows, phys, diagonal=0):
     def usable(row, phy):
         return could_use(row, phy) and not phys[phy].pending
 
+    # Claim only an OPEN that is ranked in the window and ranks below the claimant
     def ranks_below(phy, row):
         other = phys[phy].pending_row
-        return other is None or other > row
+        return other is not None and rows[other].ranked and other > row
 
-    # Take part only with an idle source
+    # Take part only when ranked and with an idle source
     taking_part = [row for row, request in enumerate(rows)
-                   if request is not None and phys[request.source].partner is None
+                   if request is not None and request.ranked
+                   and phys[request.source].partner is None
                    and phys[request.source].reserved is None]
 
     # Mask rows per port
@@ -172,6 +177,7 @@ def allocation_pass(rows, phys, diagonal=0):
     # Resolve claims in rank order; a granted victim keeps its grant
     claimed = set()
     granted_sources = {rows[row].source for row in result.grants}
+    result.claimants = sorted(claimants)
     for row in sorted(claimants):
         if rows[row].source in claimed:
             continue

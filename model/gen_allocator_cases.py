@@ -23,7 +23,7 @@ HEADER = """\
 #
 #   case INDEX DIAGONAL
 #   phy PHY LINK_UP RATE PORT IDLE PENDING PENDING_ROW RESERVED_ROW    16 lines, phys 0 to 15
-#   row ROW VALID SOURCE PORT RATE KEY SAS                             16 lines, rows 0 to 15
+#   row ROW VALID RANKED SOURCE PORT RATE KEY SAS                      16 lines, rows 0 to 15
 #   grant ROW PHY ALLOWED                                              one line a grant
 #   claim ROW VICTIM ALLOWED                                           one line a claim
 #   end INDEX GRANTS CLAIMS
@@ -32,19 +32,23 @@ HEADER = """\
 # (row + phy) mod 16 equal to DIAGONAL first. RATE is the 4-bit rate code (8h to
 # Ch). IDLE is 1 when the phy is in no connection. PENDING is 1 when the phy is a
 # pending source. PENDING_ROW is the row that holds its OPEN, or -1 when that
-# OPEN is still in the queue or the phy is not pending. RESERVED_ROW is the row
-# of the OPEN for which the phy is reserved, or -1.
+# OPEN is on its way to the window or the phy is not pending. RESERVED_ROW is the
+# row of the OPEN for which the phy is reserved, or -1.
 #
 # Rows are the window slots in rank order, row 0 highest. An empty row has VALID
-# 0 and every other field 0. KEY (7 hex digits) and SAS (16 hex digits) are the
-# rank key and the source SAS address, and agree with the row order.
+# 0 and every other field 0. RANKED is 0 for an OPEN that is in the window but
+# not yet ranked, which neither takes part nor can be claimed. KEY (7 hex
+# digits) and SAS (16 hex digits) are the rank key and the source SAS address,
+# and agree with the row order.
 #
 # A grant line gives the phy that the wrapped-diagonal array picks with this
 # diagonal, and ALLOWED (4 hex digits, bit p for phy p) holds every phy that the
-# rules allow for that row. A claim line gives the claimed phy, whose OPEN is
-# answered with a retry reject, and ALLOWED holds every phy the claimant could
-# have taken. A row with no grant or claim line waits. GRANTS and CLAIMS count
-# the lines of the case.
+# rules allow for that row. A pass makes at most one claim, for the
+# highest-ranked row that can claim, and none when every phy that row could
+# claim is a source granted in the same pass. The claim line gives the claimed
+# phy, whose OPEN is answered with a retry reject, and ALLOWED holds every phy
+# the claimant could have taken. A row with no grant or claim line waits. GRANTS
+# and CLAIMS count the lines of the case.
 """
 
 
@@ -65,8 +69,9 @@ class Case:
         self.phys[first].partner = second
         self.phys[second].partner = first
 
-    def add(self, source, port, rate=0xC, key=1000, sas=0x5000_0000_0000_0000, queued=False):
-        request = Open(source, port, rate, key % KEY_MODULO, sas)
+    def add(self, source, port, rate=0xC, key=1000, sas=0x5000_0000_0000_0000, queued=False,
+            ranked=True):
+        request = Open(source, port, rate, key % KEY_MODULO, sas, ranked=ranked)
         (self.queued if queued else self.window).append(request)
         return request
 
@@ -100,17 +105,18 @@ class Case:
                        f"{-1 if entry.reserved is None else entry.reserved}")
         for row, request in enumerate(self.rows):
             if request is None:
-                out.append(f"row {row} 0 0 0 0 0000000 0000000000000000")
+                out.append(f"row {row} 0 0 0 0 0 0000000 0000000000000000")
             else:
-                out.append(f"row {row} 1 {request.source} {request.port} {request.rate} "
+                out.append(f"row {row} 1 {int(request.ranked)} {request.source} {request.port} {request.rate} "
                            f"{request.key:07x} {request.sas:016x}")
         for row in sorted(self.result.grants):
             out.append(f"grant {row} {self.result.grants[row]} "
                        f"{mask(self.result.grant_masks[row]):04x}")
-        for row in sorted(self.result.claims):
+        claims = [row for row in self.result.claimants[:1] if row in self.result.claims]
+        for row in claims:
             out.append(f"claim {row} {self.result.claims[row]} "
                        f"{mask(self.result.claim_masks[row]):04x}")
-        out.append(f"end {index} {len(self.result.grants)} {len(self.result.claims)}")
+        out.append(f"end {index} {len(self.result.grants)} {len(claims)}")
         return out
 
 
@@ -161,10 +167,32 @@ def directed_cases():
             case.add(source, (source + 1) % 4, key=500 + order)
         cases.append(case)
 
-    # Window OPEN for a phy whose own OPEN waits in the queue (DR-2)
+    # Window OPEN for a phy whose own OPEN is on its way to the window (DR-2)
     case = Case(3)
     case.add(6, 4, key=600)
     case.add(4, 9, key=550, queued=True)
+    cases.append(case)
+
+    # Crossing OPENs, one on its way, then loaded and not yet ranked, then ranked
+    for state in ("queued", "loaded", "ranked"):
+        case = Case(6)
+        case.add(4, 6, key=610)
+        case.add(6, 4, key=620, queued=(state == "queued"), ranked=(state == "ranked"))
+        cases.append(case)
+
+    # Crossing OPENs where the pending phy's OPEN ranks above the would-be claimant
+    case = Case(1)
+    case.connect(6, 13)
+    case.add(4, 6, key=630)
+    case.add(7, 4, key=640)
+    cases.append(case)
+
+    # Unranked rows on a wide port leave the phys to the ranked ones
+    case = Case(4)
+    case.set_port([8, 9])
+    case.add(0, 8, key=650, ranked=False)
+    case.add(1, 8, key=651, ranked=False)
+    case.add(2, 8, key=652)
     cases.append(case)
 
     # Mixed link rates in one wide port
@@ -260,7 +288,8 @@ def random_case(generator):
         key = base + generator.randrange(40)
         sas = 0x5000_0000_0000_0000 | generator.randrange(4)
         queued = len(case.window) >= RANK_SLOTS or generator.random() < 0.2
-        case.add(source, port[0], rate, key, sas, queued)
+        ranked = generator.random() >= 0.1
+        case.add(source, port[0], rate, key, sas, queued, ranked)
 
     # Reserve an idle phy for a window OPEN now and then
     if case.window and generator.random() < 0.25:
@@ -288,7 +317,7 @@ def write(cases, path):
     for index, case in enumerate(cases):
         lines.extend(case.lines(index))
         grants += len(case.result.grants)
-        claims += len(case.result.claims)
+        claims += len([row for row in case.result.claimants[:1] if row in case.result.claims])
     lines.append(f"# {len(cases)} cases, {grants} grants, {claims} claims")
     text = "\n".join(lines) + "\n"
     with open(path, "w") as handle:

@@ -179,14 +179,28 @@ def test_dr2_cycle_of_four():
     assert len(switch.responses) == 4
 
 
-def test_dr2_victim_waiting_in_the_queue():
+def test_dr2_victim_claimed_only_once_ranked():
     switch = full_switch(slots=1)
-    switch.arrive(6, 4, 0xC, wait=20)
-    switch.arrive(4, 9, 0xC, wait=30)
+    switch.arrive(6, 4, 0xC, wait=30)
+    switch.arrive(4, 6, 0xC, wait=20)
+
+    # Keep phy 4's OPEN out of the window for one pass
+    rows, result = switch.allocate()
+    assert result.claims == {} and results(switch) == []
+    switch.slots = allocator.RANK_SLOTS
     switch.allocate()
     assert results(switch) == [(RETRY, 4, 0)]
     switch.allocate()
     assert results(switch)[1] == (ACCEPT, 6, 4)
+
+
+def test_victim_ranking_above_is_not_claimed():
+    switch = full_switch()
+    switch.arrive(6, 4, 0xC, wait=20)
+    switch.arrive(4, 6, 0xC, wait=30)
+    rows, result = switch.allocate()
+    assert result.claims == {0: 6}
+    assert results(switch) == [(RETRY, 6, 0)]
 
 
 def test_granted_victim_keeps_its_grant():
@@ -375,7 +389,7 @@ def test_update_with_source_link_down_is_a_retry():
     assert results(switch)[1:] == [(RETRY, 6, 0), (RETRY, 7, 0)]
 
 
-def test_claim_of_moved_source_wins_over_its_recheck():
+def test_moved_source_on_its_way_meets_its_recheck():
     switch = full_switch(slots=1)
     switch.arrive(2, 5, 0xC)
     switch.allocate()
@@ -385,12 +399,12 @@ def test_claim_of_moved_source_wins_over_its_recheck():
     switch.update_config({6: {"port": 5}}, defer_queue=True)
     assert switch.phys[6].pending
 
-    # Phy 5 is connected, so the window OPEN of phy 1 is starved and claims phy 6
+    # Phy 5 is connected, but phy 6's OPEN is not yet ranked, so the OPEN of phy 1 waits
     rows, result = switch.allocate()
-    assert result.claims == {0: 6}
-    assert switch.recheck_queue() == 0
+    assert result.claims == {}
+    assert switch.recheck_queue() == 1
     switch.allocate()
-    assert results(switch) == [(ACCEPT, 2, 5), (RETRY, 6, 0), (ACCEPT, 1, 6)]
+    assert results(switch) == [(ACCEPT, 2, 5), (allocator.BAD_DESTINATION, 6, 0), (ACCEPT, 1, 6)]
 
 
 def test_recheck_reaches_queued_open_at_load():

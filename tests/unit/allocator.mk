@@ -64,16 +64,17 @@ alloc-pass-verilator: alloc-cases-check | $(ALLOC_BUILD)
 alloc-pass-sim: alloc-sim-check alloc-cases-check | $(ALLOC_BUILD)
 	$(call alloc_run,pass_sim,$(SIM_RUN) --timescale 1ns/1ps --top-module ecm_alloc_pass_tb $(ALLOC_PASS_FILES) +cases=$(ALLOC_CASES))
 
-# The same tests with the window of eight slots that the top uses
+# The same tests with the ranker of eight slots that the top uses. The window
+# and the pass keep 16 slots, so the 8-row pass run covers the pass's parameter only.
 alloc-unit-8: alloc-unit-8-verilator alloc-unit-8-sim alloc-pass-8-verilator alloc-pass-8-sim
 
 alloc-unit-8-verilator: | $(ALLOC_BUILD)
-	@echo "building the allocator unit test with 8 slots in Verilator"
-	cd $(PROJECT_ROOT) && $(VERILATOR) $(ALLOC_VERILATOR_FLAGS) -GSLOTS=8 --top-module ecm_allocator_tb --Mdir $(ALLOC_BUILD)/unit_8_verilator $(ALLOC_UNIT_FILES) > $(ALLOC_BUILD)/unit_8_verilator_build.log 2>&1 || { cat $(ALLOC_BUILD)/unit_8_verilator_build.log; exit 1; }
+	@echo "building the allocator unit test with a ranker of 8 slots in Verilator"
+	cd $(PROJECT_ROOT) && $(VERILATOR) $(ALLOC_VERILATOR_FLAGS) -GRANK_SLOTS=8 --top-module ecm_allocator_tb --Mdir $(ALLOC_BUILD)/unit_8_verilator $(ALLOC_UNIT_FILES) > $(ALLOC_BUILD)/unit_8_verilator_build.log 2>&1 || { cat $(ALLOC_BUILD)/unit_8_verilator_build.log; exit 1; }
 	$(call alloc_run,unit_8_verilator,$(ALLOC_BUILD)/unit_8_verilator/Vecm_allocator_tb)
 
 alloc-unit-8-sim: alloc-sim-check | $(ALLOC_BUILD)
-	$(call alloc_run,unit_8_sim,$(SIM_RUN) --timescale 1ns/1ps --top-module ecm_allocator_tb -G SLOTS=8 $(ALLOC_UNIT_FILES))
+	$(call alloc_run,unit_8_sim,$(SIM_RUN) --timescale 1ns/1ps --top-module ecm_allocator_tb -G RANK_SLOTS=8 $(ALLOC_UNIT_FILES))
 
 alloc-pass-8-verilator: alloc-cases-check | $(ALLOC_BUILD)
 	@echo "building the allocation pass test with 8 rows in Verilator"

@@ -6,7 +6,8 @@ module ecm_alloc_pass_tb;
 
   import ecm_pkg::*;
 
-  // Cases hold 16 rows. A smaller window runs the cases whose OPENs fit in it.
+  // Cases hold 16 rows, as the allocator's pass does. A smaller pass runs the
+  // cases whose OPENs fit in it.
   parameter int ROWS = 16;
 
   logic clk = 1'b0;
@@ -22,6 +23,7 @@ module ecm_alloc_pass_tb;
   int pending_row [16];
   int reserved_row [16];
   logic [ROWS-1:0] row_valid;
+  logic [ROWS-1:0] row_ranked;
   logic [ROWS-1:0][3:0] row_source;
   logic [ROWS-1:0][3:0] row_port;
   logic [ROWS-1:0][3:0] row_rate;
@@ -59,7 +61,7 @@ module ecm_alloc_pass_tb;
   ) u_dut (
     .clk            (clk),
     .diagonal       (diagonal),
-    .row_ranked     (row_valid),
+    .row_ranked     (row_valid & row_ranked),
     .row_present    (row_valid),
     .row_src        (row_src),
     .port_mask      (port_mask),
@@ -73,7 +75,6 @@ module ecm_alloc_pass_tb;
     .phy_reserved   (phy_reserved),
     .link_up        (link_up),
     .pending        (pending),
-    .pending_now    (pending),
     .answering      (16'd0),
     .row_grant      (row_grant),
     .row_phy        (row_phy),
@@ -136,6 +137,10 @@ module ecm_alloc_pass_tb;
   bit case_fits;
   int rank_checks = 0;
   int tie_checks = 0;
+  int unranked_cases = 0;
+  int unranked_claim_cases = 0;
+  int on_way_cases = 0;
+  int checked_claims = 0;
   bit diagonals [16];
 
   task automatic check(input bit condition, input string what);
@@ -151,9 +156,22 @@ module ecm_alloc_pass_tb;
   task automatic run_case();
     int failed_before;
     int claimant;
+    int victim;
+    bit has_unranked;
+    bit has_on_way;
     failed_before = failed;
     diagonals[diagonal] = 1'b1;
     #1;
+
+    // count the cases with OPENs that must not be claimed
+    has_unranked = (row_valid & ~row_ranked) != '0;
+    has_on_way = 1'b0;
+    for (int phy = 0; phy < 16; phy++) begin
+      has_on_way = has_on_way | (pending[phy] && pending_row[phy] < 0);
+    end
+    unranked_cases += int'(has_unranked);
+    unranked_claim_cases += int'(has_unranked && claim_count != 0);
+    on_way_cases += int'(has_on_way);
 
     // the comparator must agree with the model's rank order
     for (int first = 0; first < ROWS; first++) begin
@@ -207,11 +225,31 @@ module ecm_alloc_pass_tb;
       check(victim_phy == (16'(1) << claim_first_victim),
             $sformatf("victim %h, model phy %0d", victim_phy, claim_first_victim));
       check((victim_phy & ~claim_first_allowed) == '0, "victim allowed");
-      if (pending_row[claim_first_victim] >= 0) begin
-        check(victim_row == (ROWS'(1) << pending_row[claim_first_victim]), "victim row");
-      end else begin
-        check(victim_row == '0, "victim in the queue");
+      check(pending_row[claim_first_victim] >= 0, "model victim in the window");
+      check(victim_row == (ROWS'(1) << pending_row[claim_first_victim]), "victim row");
+    end
+
+    // Whatever the model says, a claim takes only a ranked OPEN that ranks below the claimant
+    if (claim_valid) begin
+      claimant = -1;
+      victim = -1;
+      for (int row = 0; row < ROWS; row++) begin
+        if (claim_row[row]) begin
+          claimant = row;
+        end
+        if (victim_row[row]) begin
+          victim = row;
+        end
       end
+      check(victim >= 0 && $onehot(victim_row), $sformatf("victim %h holds one window row", victim_phy));
+      if (claimant >= 0 && victim >= 0) begin
+        check(row_valid[victim] && row_ranked[victim] && (victim_phy == (16'(1) << row_source[victim])),
+              $sformatf("victim row %0d is ranked", victim));
+        check(precedence[claimant][victim] && !precedence[victim][claimant],
+              $sformatf("victim row %0d ranks below claimant row %0d", victim, claimant));
+        check(row_ranked[claimant], $sformatf("claimant row %0d is ranked", claimant));
+      end
+      checked_claims++;
     end
     if (failed != failed_before) begin
       failed_cases++;
@@ -267,16 +305,17 @@ module ecm_alloc_pass_tb;
         pending_row[index] = values[5];
         reserved_row[index] = values[6];
       end else if (word == "row") begin
-        fields = $sscanf(line, "row %d %d %d %d %d %h %h", index, values[0], values[1], values[2],
-                         values[3], key, sas);
-        check(fields == 7 && index >= 0 && index < 16, "row line");
+        fields = $sscanf(line, "row %d %d %d %d %d %d %h %h", index, values[0], values[1], values[2],
+                         values[3], values[4], key, sas);
+        check(fields == 8 && index >= 0 && index < 16, "row line");
         if (index >= ROWS) begin
           case_fits = case_fits & ~values[0][0];
         end else begin
           row_valid[index] = values[0][0];
-          row_source[index] = 4'(values[1]);
-          row_port[index] = 4'(values[2]);
-          row_rate[index] = 4'(values[3]);
+          row_ranked[index] = values[1][0];
+          row_source[index] = 4'(values[2]);
+          row_port[index] = 4'(values[3]);
+          row_rate[index] = 4'(values[4]);
           row_key[index] = key;
           row_sas[index] = sas;
         end
@@ -318,8 +357,13 @@ module ecm_alloc_pass_tb;
       check(diagonals[value], $sformatf("a case with diagonal %0d", value));
     end
     check(tie_checks > 0, "cases with equal keys and addresses");
+    check(unranked_cases >= 10 && unranked_claim_cases > 0, "cases with OPENs not yet ranked");
+    check(on_way_cases >= 10, "cases with OPENs on their way to the window");
+    check(checked_claims >= 20, "claims checked");
     $display("%0d cases, %0d failed, %0d with more OPENs than %0d rows; %0d rank pairs, %0d with equal keys and addresses",
              case_count, failed_cases, skipped_cases, ROWS, rank_checks, tie_checks);
+    $display("%0d cases with OPENs not yet ranked (%0d of them with a claim), %0d with OPENs on their way, %0d claims",
+             unranked_cases, unranked_claim_cases, on_way_cases, checked_claims);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "allocation pass test failed");

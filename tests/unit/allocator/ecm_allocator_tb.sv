@@ -6,7 +6,10 @@ module ecm_allocator_tb;
 
   import ecm_pkg::*;
 
-  parameter int SLOTS = 16;
+  // The window has a slot for every phy at every ranker width
+  parameter int RANK_SLOTS = 16;
+  localparam int WINDOW = 16;
+  localparam int RANK_STEPS = WINDOW / RANK_SLOTS;
 
   logic clk = 1'b0;
   logic rst = 1'bx;
@@ -26,7 +29,6 @@ module ecm_allocator_tb;
   logic [15:0] pending_src;
   logic arrive_valid = 1'b0;
   logic [3:0] arrive_src = '0;
-  logic [3:0] arrive_port = '0;
   logic qrej_valid = 1'b0;
   logic qrej_ready;
   logic resp_room;
@@ -63,7 +65,7 @@ module ecm_allocator_tb;
   logic [15:0][3:0] status_partner;
 
   ecm_allocator #(
-    .RANK_SLOTS(SLOTS)
+    .RANK_SLOTS(RANK_SLOTS)
   ) u_dut (
     .clk               (clk),
     .rst               (rst),
@@ -83,7 +85,6 @@ module ecm_allocator_tb;
     .pending_src       (pending_src),
     .arrive_valid      (arrive_valid),
     .arrive_src        (arrive_src),
-    .arrive_port       (arrive_port),
     .qrej_valid        (qrej_valid),
     .qrej_ready        (qrej_ready),
     .resp_room         (resp_room),
@@ -133,6 +134,9 @@ module ecm_allocator_tb;
   int grant_pulses = 0;
   logic [15:0] last_grant_src = '0;
   logic [15:0] diagonals_seen = '0;
+  int unranked_cycles [WINDOW];
+  bit ranked_seen [WINDOW];
+  int rank_timings = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -150,6 +154,26 @@ module ecm_allocator_tb;
       end
       if (u_dut.pass_p1_q && u_dut.row_grant != '0) begin
         diagonals_seen[u_dut.diagonal_q] <= 1'b1;
+      end
+    end
+  end
+
+  // Time the ranking of every load: a slot is ranked 16 / RANK_SLOTS cycles after its load
+  always @(negedge clk) begin
+    if (rst === 1'b0) begin
+      for (int slot = 0; slot < WINDOW; slot++) begin
+        if (!u_dut.slot_valid_q[slot]) begin
+          unranked_cycles[slot] = 0;
+          ranked_seen[slot] = 1'b0;
+        end else if (!u_dut.slot_ranked_q[slot]) begin
+          unranked_cycles[slot]++;
+          check(unranked_cycles[slot] < RANK_STEPS, $sformatf("slot %0d ranked in %0d cycles", slot, RANK_STEPS));
+        end else if (!ranked_seen[slot]) begin
+          ranked_seen[slot] = 1'b1;
+          check(unranked_cycles[slot] == RANK_STEPS - 1,
+                $sformatf("slot %0d ranked after %0d cycles, %0d expected", slot, unranked_cycles[slot] + 1, RANK_STEPS));
+          rank_timings++;
+        end
       end
     end
   end
@@ -273,7 +297,7 @@ module ecm_allocator_tb;
     end
     check(cfg_applied, "configuration applied");
     cfg_valid = 1'b0;
-    step(SLOTS + 2);
+    step(WINDOW + 2);
   endtask
 
   task automatic configure_narrow(input logic [3:0] rate);
@@ -287,10 +311,9 @@ module ecm_allocator_tb;
   endtask
 
   // Announce an OPEN as the queue does when it passes the arrival checks
-  task automatic arrive(input logic [3:0] src, input logic [3:0] port);
+  task automatic arrive(input logic [3:0] src);
     arrive_valid = 1'b1;
     arrive_src = src;
-    arrive_port = port;
     step();
     arrive_valid = 1'b0;
   endtask
@@ -323,7 +346,7 @@ module ecm_allocator_tb;
 
   task automatic request(input logic [3:0] src, input logic [3:0] port, input logic [3:0] rate,
                          input logic [KEY_W-1:0] key, input logic [SAS_W-1:0] sas);
-    arrive(src, port);
+    arrive(src);
     load(src, port, rate, key, sas);
   endtask
 
@@ -368,14 +391,15 @@ module ecm_allocator_tb;
   endtask
 
   // Uncontended OPEN, connection bookkeeping and close
-  task automatic test_uncontended();
+  task automatic test_uncontended(input int offset);
     int start;
     int latency;
     logic [15:0] expected[$];
-    $display("test: uncontended OPEN");
+    $display("test: uncontended OPEN, offset %0d", offset);
     restart();
     configure_narrow(4'hC);
-    arrive(4'd0, 4'd5);
+    step(offset);
+    arrive(4'd0);
     start = cycle;
     fork
       load(4'd0, 4'd5, 4'hA, 27'd100, 64'h5000_0000_0000_0001);
@@ -470,10 +494,7 @@ module ecm_allocator_tb;
     request(4'd5, 4'd12, 4'hB, 27'd30, 64'd0);
     request(4'd6, 4'd10, 4'hB, 27'd30, 64'd0);
     request(4'd7, 4'd10, 4'hB, 27'd10, 64'd0);
-    // A window of fewer than nine slots leaves out the third OPEN of port 10
-    if (SLOTS > 8) begin
-      request(4'd8, 4'd10, 4'hB, 27'd20, 64'd0);
-    end
+    request(4'd8, 4'd10, 4'hB, 27'd20, 64'd0);
     step(delay);
     configure('1, rates, ports);
     step(20);
@@ -487,11 +508,11 @@ module ecm_allocator_tb;
       if (responses[index][15:12] == 4'd12) begin
         check(src inside {4'd1, 4'd3, 4'd5, 4'd4} && phy >= 4'd12, $sformatf("port 12 grant %h", responses[index]));
       end else begin
-        check(src inside {4'd7, (SLOTS > 8) ? 4'd8 : 4'd6} && phy inside {4'd10, 4'd11},
+        check(src inside {4'd7, 4'd8} && phy inside {4'd10, 4'd11},
               $sformatf("port 10 grant %h", responses[index]));
       end
     end
-    check(status_connected == ((SLOTS > 8) ? 16'hFDBA : 16'hFCFA), "twelve phys connected");
+    check(status_connected == 16'hFDBA, "twelve phys connected");
     for (int phy = 0; phy < 16; phy++) begin
       if (status_connected[phy]) begin
         check(status_partner[status_partner[phy]] == 4'(phy), $sformatf("partner of %0d points back", phy));
@@ -500,27 +521,27 @@ module ecm_allocator_tb;
     responses.delete();
   endtask
 
-  // Crossing OPENs: the higher-ranked one claims the other's source
+  // Crossing OPENs: the higher-ranked one claims the other's source, but only
+  // once the victim's OPEN is ranked in the window
   task automatic test_crossing(input bit both_in_window);
     logic [15:0] expected[$];
     string place;
-    place = both_in_window ? "window" : "queue";
-    $display("test: crossing OPENs, victim in the %s", place);
+    place = both_in_window ? "in the window" : "on its way";
+    $display("test: crossing OPENs, victim %s", place);
     restart();
     configure_narrow(4'hC);
-    arrive(4'd4, 4'd6);
-    arrive(4'd6, 4'd4);
+    arrive(4'd4);
+    arrive(4'd6);
     load(4'd4, 4'd6, 4'hC, 27'd10, 64'd0);
-    if (both_in_window) begin
-      load(4'd6, 4'd4, 4'hC, 27'd20, 64'd0);
-    end else begin
-      step(6);
-      check(dropped == 16'h0040, "queued victim dropped");
-      load(4'd6, 4'd4, 4'hC, 27'd20, 64'd0);
+    if (!both_in_window) begin
+      step(12);
+      check(dropped == '0 && responses.size() == 0 && u_dut.reserved_q == '0,
+            $sformatf("victim on its way not claimed (dropped %h)", dropped));
     end
+    load(4'd6, 4'd4, 4'hC, 27'd20, 64'd0);
     expected = {word(RESULT_RETRY, 4'd6, 4'd0, 4'd4), word(RESULT_ACCEPT, 4'd4, 4'd6, 4'd6)};
     expect_responses(expected, "crossing");
-    check(dropped == 16'h0040, $sformatf("victim dropped in the %s (%h)", place, dropped));
+    check(dropped == 16'h0040, $sformatf("victim %s dropped (%h)", place, dropped));
     check(status_connected == 16'h0050, "phys 4 and 6 connected");
     check(u_dut.reserved_q == '0, "reservation released");
   endtask
@@ -532,7 +553,7 @@ module ecm_allocator_tb;
     restart();
     configure_narrow(4'hC);
     for (int phy = 0; phy < 4; phy++) begin
-      arrive(4'(phy), 4'((phy + 1) % 4));
+      arrive(4'(phy));
     end
     for (int phy = 0; phy < 4; phy++) begin
       load(4'(phy), 4'((phy + 1) % 4), 4'hC, 27'(phy + 1), 64'd0);
@@ -696,8 +717,8 @@ module ecm_allocator_tb;
     configure_narrow(4'hC);
     resp_ready = 1'b0;
     fill_fifo();
-    arrive(4'd4, 4'd6);
-    arrive(4'd6, 4'd4);
+    arrive(4'd4);
+    arrive(4'd6);
     load(4'd4, 4'd6, 4'hC, 27'd10, 64'd0);
     load(4'd6, 4'd4, 4'hC, 27'd20, 64'd0);
     step(10);
@@ -744,14 +765,15 @@ module ecm_allocator_tb;
     qrej_valid = 1'b0;
   endtask
 
-  // A claim of a queued OPEN meets the queue's own recheck reject of that OPEN
+  // A queued OPEN is never claimed, so the queue's own recheck reject of it
+  // always moves, and the waiting OPEN then takes the phy
   task automatic test_claim_meets_recheck(input int delay);
     logic [15:0] expected[$];
     bit moved;
     restart();
     configure_narrow(4'hC);
-    arrive(4'd4, 4'd6);
-    arrive(4'd6, 4'd4);
+    arrive(4'd4);
+    arrive(4'd6);
     fork
       load(4'd4, 4'd6, 4'hC, 27'd10, 64'd0);
       begin
@@ -759,9 +781,10 @@ module ecm_allocator_tb;
         offer_recheck_reject(4'd6, 4'd4, moved);
       end
     join
-    expected = {word(moved ? RESULT_NO_DESTINATION : RESULT_RETRY, 4'd6, 4'd0, 4'd4),
-                word(RESULT_ACCEPT, 4'd4, 4'd6, 4'd6)};
-    expect_responses(expected, $sformatf("claim meets recheck reject (delay %0d)", delay));
+    check(moved, $sformatf("recheck reject moved (delay %0d)", delay));
+    expected = {word(RESULT_NO_DESTINATION, 4'd6, 4'd0, 4'd4), word(RESULT_ACCEPT, 4'd4, 4'd6, 4'd6)};
+    expect_responses(expected, $sformatf("queued OPEN meets its recheck reject (delay %0d)", delay));
+    check(dropped == '0, $sformatf("queued OPEN not claimed (delay %0d)", delay));
     check(pending_src == '0, "no pending source left");
   endtask
 
@@ -853,11 +876,237 @@ module ecm_allocator_tb;
     check(pending_src == 16'h0400, "the OPEN of phy 10 still waits");
   endtask
 
+  // The OPEN of phy 4 waits for held phy 10 and ranks above that of phy 6,
+  // which waits for phy 4, so phy 6 must not claim phy 4
+  task automatic test_victim_above();
+    logic [15:0] expected[$];
+    $display("test: no claim of an OPEN that ranks above");
+    restart();
+    configure_narrow(4'hC);
+    request(4'd11, 4'd10, 4'hC, 27'd1, 64'd0);
+    expected = {word(RESULT_ACCEPT, 4'd11, 4'd10, 4'd10)};
+    expect_responses(expected, "phy 10 held");
+    request(4'd4, 4'd10, 4'hC, 27'd10, 64'd0);
+    request(4'd6, 4'd4, 4'hC, 27'd20, 64'd0);
+    step(20);
+    check(responses.size() == 0 && dropped == '0 && u_dut.reserved_q == '0, "phy 4 not claimed");
+    close_connection(4'd11, 4'd10);
+    expected = {word(RESULT_ACCEPT, 4'd4, 4'd10, 4'd10)};
+    expect_responses(expected, "phy 4 takes phy 10", 40);
+    close_connection(4'd4, 4'd10);
+    expected = {word(RESULT_ACCEPT, 4'd6, 4'd4, 4'd4)};
+    expect_responses(expected, "phy 6 takes phy 4", 40);
+  endtask
+
+  // Rank order of the design: earlier key modulo 2^27, then larger address, then lower source
+  function automatic bit ranks_above(input logic [KEY_W-1:0] first_key, input logic [SAS_W-1:0] first_sas,
+                                     input int first_src, input logic [KEY_W-1:0] second_key,
+                                     input logic [SAS_W-1:0] second_sas, input int second_src);
+    logic [KEY_W-1:0] difference;
+    difference = first_key - second_key;
+    if (first_key != second_key) begin
+      return difference[KEY_W-1];
+    end
+    if (first_sas != second_sas) begin
+      return first_sas > second_sas;
+    end
+    return first_src < second_src;
+  endfunction
+
+  // Sixteen pending OPENs fill the window. The eight loaded last land in slots
+  // 8 to 15, which a ranker of eight reaches in its second step, and rank
+  // among the first eight. Two pairs have equal keys and addresses, one of
+  // them split across the two halves of the window.
+  task automatic test_full_window();
+    int order [16];
+    logic [KEY_W-1:0] keys [16];
+    logic [SAS_W-1:0] addresses [16];
+    int ranked [$];
+    int position;
+    int wrong_pairs;
+    logic [15:0] expected[$];
+    $display("test: sixteen pending OPENs, ranked and granted in rank order");
+    order = '{15, 14, 13, 12, 11, 10, 9, 7, 6, 5, 4, 3, 2, 1, 0, 8};
+    keys = '{27'h7FF_FFF0, 27'd50, 27'd45, 27'd30, 27'd45, 27'd5, 27'd50, 27'd50,
+             27'd100, 27'd10, 27'd70, 27'd30, 27'd30, 27'd60, 27'd20, 27'd40};
+    addresses = '{64'd0, 64'd1, 64'd0, 64'd9, 64'd0, 64'd0, 64'd2, 64'd2,
+                  64'd0, 64'd0, 64'd0, 64'd5, 64'd5, 64'd0, 64'd0, 64'd0};
+    restart();
+    configure_narrow(4'hC);
+
+    // Announce all sixteen, then load all but the OPEN of phy 8
+    for (int index = 0; index < 16; index++) begin
+      arrive(4'(order[index]));
+    end
+    check(pending_src == '1, "sixteen pending sources");
+    for (int index = 0; index < 15; index++) begin
+      load(4'(order[index]), 4'd8, 4'hC, keys[order[index]], addresses[order[index]]);
+    end
+    step(12);
+    check(responses.size() == 0 && dropped == '0 && u_dut.reserved_q == '0,
+          "phy 8 not claimed while its OPEN is on its way");
+    check(u_dut.slot_valid_q == 16'h7FFF && u_dut.slot_ranked_q[14:0] == 15'h7FFF, "fifteen slots ranked");
+
+    // Load the lowest-ranked OPEN into slot 15 and compare every pair
+    load(4'd8, 4'd9, 4'hC, keys[8], addresses[8]);
+    step(RANK_STEPS);
+    check(u_dut.slot_valid_q[15] == 1'b0 || u_dut.slot_ranked_q[15], "slot 15 ranked");
+    wrong_pairs = 0;
+    for (int first = 0; first < 16; first++) begin
+      for (int second = 0; second < 16; second++) begin
+        bit above;
+        if (first == second) begin
+          continue;
+        end
+        above = ranks_above(keys[order[first]], addresses[order[first]], order[first],
+                            keys[order[second]], addresses[order[second]], order[second]);
+        if (u_dut.precedence[first][second] != above || u_dut.phy_precedence_q[first][order[second]] != above) begin
+          wrong_pairs++;
+          $display("  slot %0d (phy %0d) above slot %0d (phy %0d): %0d and %0d, expected %0d", first, order[first],
+                   second, order[second], u_dut.precedence[first][second],
+                   u_dut.phy_precedence_q[first][order[second]], above);
+        end
+      end
+    end
+    check(wrong_pairs == 0, $sformatf("precedence of all 240 slot pairs (%0d wrong)", wrong_pairs));
+
+    // Sort the sources into rank order
+    for (int source = 0; source < 16; source++) begin
+      position = 0;
+      while (position < ranked.size()
+             && ranks_above(keys[ranked[position]], addresses[ranked[position]], ranked[position],
+                            keys[source], addresses[source], source)) begin
+        position++;
+      end
+      ranked.insert(position, source);
+    end
+    check(ranked[0] == 0 && ranked[15] == 8, "wrapped key first, phy 8 last");
+
+    // The top OPEN claims phy 8, then the others take it in rank order
+    expected = {word(RESULT_RETRY, 4'd8, 4'd0, 4'd9), word(RESULT_ACCEPT, 4'(ranked[0]), 4'd8, 4'd8)};
+    expect_responses(expected, "claim of phy 8 by the top OPEN");
+    for (int rank = 1; rank < 15; rank++) begin
+      close_connection(4'(ranked[rank - 1]), 4'd8);
+      expected = {word(RESULT_ACCEPT, 4'(ranked[rank]), 4'd8, 4'd8)};
+      expect_responses(expected, $sformatf("OPEN ranked %0d", rank + 1), 40);
+    end
+    check(pending_src == '0, "no OPEN left waiting");
+  endtask
+
+  // Ten OPENs wait for a held phy while an OPEN for a free phy, ranked last,
+  // is accepted as fast as an uncontended one
+  task automatic test_free_phy_behind_held(input int offset);
+    int start;
+    int latency;
+    logic [15:0] expected[$];
+    $display("test: OPEN for a free phy behind ten waiting OPENs, offset %0d", offset);
+    restart();
+    configure_narrow(4'hC);
+    request(4'd0, 4'd1, 4'hC, 27'd1, 64'd0);
+    expected = {word(RESULT_ACCEPT, 4'd0, 4'd1, 4'd1)};
+    expect_responses(expected, "phy 1 held");
+    for (int source = 2; source < 12; source++) begin
+      request(4'(source), 4'd1, 4'hC, 27'(10 + source), 64'd0);
+    end
+    step(8 + offset);
+    check(responses.size() == 0 && $countones(u_dut.slot_valid_q) == 10, "ten OPENs wait in the window");
+    arrive(4'd12);
+    start = cycle;
+    fork
+      load(4'd12, 4'd13, 4'hC, 27'd100, 64'd0);
+      begin
+        while (!resp_valid) @(negedge clk);
+        latency = cycle - start;
+      end
+    join
+    $display("  load offered to resp_valid: %0d cycles", latency);
+    check(latency <= 9, $sformatf("OPEN for phy 13 accepted within 9 cycles (%0d)", latency));
+    expected = {word(RESULT_ACCEPT, 4'd12, 4'd13, 4'd13)};
+    expect_responses(expected, "free phy");
+    check(pending_src == 16'h0FFC, "the ten OPENs still wait");
+    close_connection(4'd0, 4'd1);
+    expected = {word(RESULT_ACCEPT, 4'd2, 4'd1, 4'd1)};
+    expect_responses(expected, "top waiting OPEN takes phy 1", 40);
+  endtask
+
+  // Phy 4 claims phy 6, whose retry is held until the FIFO drains. Phy 6 sends
+  // a new OPEN as soon as it is no longer pending, which ends the reservation:
+  // kind 0 ranks above the claimant and opens port 4, kind 1 ranks above and
+  // opens free phy 10, kind 2 ranks below and opens port 4. When the arrival
+  // falls in the first cycle of the pass that grants the claimant, the grant
+  // stands, as for any phy that sends an OPEN while a pass reads it.
+  task automatic test_reservation_end(input int kind, input int hold, output bit raced);
+    logic [3:0] new_port;
+    logic [KEY_W-1:0] new_key;
+    logic [15:0] expected[$];
+    int waited;
+    string outcome;
+    new_port = (kind == 1) ? 4'd10 : 4'd4;
+    new_key = (kind == 2) ? 27'd30 : 27'd5;
+    restart();
+    configure_narrow(4'hC);
+    resp_ready = 1'b0;
+    fill_fifo();
+    arrive(4'd4);
+    arrive(4'd6);
+    load(4'd4, 4'd6, 4'hC, 27'd10, 64'd0);
+    load(4'd6, 4'd4, 4'hC, 27'd20, 64'd0);
+    step(10);
+    check(u_dut.reserved_q == 16'h0040 && pending_src == 16'h0050, "phy 6 reserved with its retry held");
+
+    // Release the FIFO and send the new OPEN in the first cycle phy 6 is free
+    step(hold);
+    resp_ready = 1'b1;
+    waited = 0;
+    while (pending_src[6] && waited < 100) begin
+      step();
+      waited++;
+    end
+    check(!pending_src[6], "retry of phy 6 drained");
+    arrive(4'd6);
+    raced = u_dut.pass_p1_q && u_dut.grant_sources[4];
+    check(u_dut.reserved_q == '0 && u_dut.reserve_valid_q == '0, "reservation ended by the new OPEN");
+    outcome = raced ? "claimant granted in the pass that read phy 6 free" : "reservation ended before the grant";
+    $display("  hold %0d: %s", hold, outcome);
+    dropped[6] = 1'b0;
+    load(4'd6, new_port, 4'hC, new_key, 64'd0);
+
+    expected = {word(RESULT_RETRY, 4'd6, 4'd0, 4'd4)};
+    for (int index = 0; index < 17; index++) begin
+      expected.push_back(word(RESULT_RETRY, 4'd15, 4'd0, 4'd15));
+    end
+    if (raced) begin
+      expected.push_back(word(RESULT_ACCEPT, 4'd4, 4'd6, 4'd6));
+      expect_responses(expected, $sformatf("kind %0d, claimant granted in the race", kind));
+      close_connection(4'd4, 4'd6);
+      expected = {word(RESULT_ACCEPT, 4'd6, new_port, new_port)};
+      expect_responses(expected, $sformatf("kind %0d, new OPEN after the connection", kind));
+    end else if (kind == 0) begin
+      expected.push_back(word(RESULT_RETRY, 4'd4, 4'd0, 4'd6));
+      expected.push_back(word(RESULT_ACCEPT, 4'd6, 4'd4, 4'd4));
+      expect_responses(expected, "new OPEN above the claimant claims phy 4");
+      check(status_connected == 16'h0050, "phys 6 and 4 connected");
+    end else if (kind == 1) begin
+      expected.push_back(word(RESULT_ACCEPT, 4'd6, 4'd10, 4'd10));
+      expect_responses(expected, "new OPEN above the claimant takes phy 10");
+      check(pending_src == 16'h0010, "claimant waits for phy 6");
+      close_connection(4'd6, 4'd10);
+      expected = {word(RESULT_ACCEPT, 4'd4, 4'd6, 4'd6)};
+      expect_responses(expected, "claimant takes phy 6 after the connection");
+    end else begin
+      expected.push_back(word(RESULT_RETRY, 4'd6, 4'd0, 4'd4));
+      expected.push_back(word(RESULT_ACCEPT, 4'd4, 4'd6, 4'd6));
+      expect_responses(expected, "new OPEN below the claimant is claimed again");
+    end
+    check(pending_src == '0 && u_dut.reserved_q == '0, $sformatf("kind %0d, hold %0d: no OPEN left waiting", kind, hold));
+  endtask
+
   initial begin
     // Start with an unknown reset, as the reset synchronizer's flops do
     step(3);
-    $display("allocator unit test, %0d slots", SLOTS);
-    test_uncontended();
+    $display("allocator unit test, window of %0d slots, ranker of %0d", WINDOW, RANK_SLOTS);
+    test_uncontended(0);
+    test_uncontended(1);
     test_ranking();
     $display("test: wide ports of four and two phys");
     for (int delay = 0; delay < 32; delay++) begin
@@ -875,10 +1124,26 @@ module ecm_allocator_tb;
     test_fifo();
     test_eight_grants();
     test_reservation_recheck();
-    $display("test: claim of a queued OPEN against its recheck reject");
+    $display("test: queued OPEN against its recheck reject");
     for (int delay = 0; delay < 12; delay++) begin
       test_claim_meets_recheck(delay);
     end
+    test_victim_above();
+    test_full_window();
+    test_free_phy_behind_held(0);
+    test_free_phy_behind_held(1);
+    for (int kind = 0; kind < 3; kind++) begin
+      int ended;
+      bit raced;
+      $display("test: reservation ended by a new OPEN, kind %0d", kind);
+      ended = 0;
+      for (int hold = 0; hold < 4; hold++) begin
+        test_reservation_end(kind, hold, raced);
+        ended += int'(!raced);
+      end
+      check(ended > 0, $sformatf("kind %0d: a new OPEN ended a reservation before the grant", kind));
+    end
+    check(rank_timings >= 100, $sformatf("%0d loads timed in the ranker", rank_timings));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "allocator unit test failed");
