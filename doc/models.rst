@@ -298,10 +298,13 @@ Reference model
 per-port masking and its one claim, closes, link-down and the configuration recheck. A ``Switch``
 object runs them over OPENs, passes and configuration updates. Its window has a slot for every
 phy and loads every queued OPEN ahead of a pass. Set ``loads_held`` to keep new OPENs in the
-queue, as a recheck walk does, and they then take no part and cannot be claimed. ``model/gen_allocator_cases.py`` writes
-200 cases for the allocation pass (31 directed and 169 random) to
-``tests/cases/allocator_cases.txt``, with their format at the top of the file. Each case gives
-the phy that the wrapped-diagonal array picks and the set of phys that the rules allow.
+queue, as a recheck walk does, and they then take no part and cannot be claimed. An ``Open``
+given to ``allocation_pass`` directly can be marked ``ranked=False``, for an OPEN that is loaded
+but not yet ranked, which likewise takes no part and cannot be claimed.
+``model/gen_allocator_cases.py`` writes 200 cases for the allocation pass (36 directed and 164
+random) to ``tests/cases/allocator_cases.txt``, with their format at the top of the file. Each
+case gives the phy that the wrapped-diagonal array picks, the set of phys that the rules allow
+and the pass's one claim, if any.
 
 ``model/rate_matcher.py`` is a cycle model of one phy's buffer in a matcher SRAM shared with its
 pair: the packer, the ring of 120 dwords, the read buffer, the transmit register and the
@@ -392,9 +395,9 @@ Last run
      - 1 s
      - error trace (full window)
    * - reference model self-test
-     - 48 checks
+     - 51 checks
      - 2 s
-     - 48 passed
+     - 51 passed
 
 The two models passed in one run of ``make model`` with two threads, which took 2 min 55 s. The
 other rows were each run with one thread and stopped at their first error. The run in which the
@@ -404,12 +407,19 @@ reached 391,978 states in 37 s (message model) and 215,024 states in 12 s (pipel
 same machine. The stop rule doubled the message model. The pipeline model grew by the stop rule
 and the third slot together.
 
-These were run with rumur 2025.02.02 and GCC 12.4. Of the 48 self-test checks, 16 fail on the
-reference model as it was before these rules: the new cases, the cases whose setup now holds the
+These were run with rumur 2025.02.02 and GCC 12.4. Of the first 48 self-test checks, 16 fail on
+the reference model as it was before these rules: the new cases, the cases whose setup now holds
 or limits the loads (their queue no longer fills), the cycle of four (one claim a pass) and the
-case file.
+case file. The other three checks cover a crossing pair whose victim is held out of the window for
+a pass, a victim that ranks above the would-be claimant, and rows given to the pass that are not
+yet ranked. With a claimant in every port in place of the one claim a pass, 4 of the 51 checks
+fail: the cycle of four, the one claim a pass, the claimant whose victim is granted and the case
+file, which then holds two claims in one case.
 
-The allocation pass unit test does not build against the present RTL, because its bench still
-connects the removed ``pending_now`` input. With that one connection taken out, it passed all 200
-cases at 16 rows and the 172 that fit at 8 rows, and failed 20 of the cases written before these
-rules, each a claim of a phy whose OPEN was still queued.
+The allocation pass unit test drives ``row_ranked`` from the RANKED field of the cases. It passed
+all 200 cases at 16 rows and the 181 that fit at 8 rows, with both simulators. The case file then
+holds 39 claims, 12 of them in the 67 cases with an OPEN that is loaded but not yet ranked, and
+121 cases have an OPEN on its way to the window. Cases written by the model with a claimant in
+every port hold 50 claims, and the pass test fails 13 of its checks on them in 8 cases: in 2 the
+model claims where the highest-ranked claimant's only victim is granted and the design claims
+nothing, and 7 hold more than one claim.
