@@ -32,7 +32,6 @@ module ecm_open_queue_tb;
 
   logic arrive_valid;
   logic [3:0] arrive_src;
-  logic [3:0] arrive_port;
   logic qrej_valid;
   logic qrej_ready;
   logic resp_room = 1'b1;
@@ -47,6 +46,9 @@ module ecm_open_queue_tb;
   logic [3:0] load_src;
   logic [3:0] load_port;
   logic [3:0] load_rate;
+  logic [15:0][26:0] source_key;
+  logic [15:0][3:0] source_port;
+  logic [15:0][3:0] source_rate;
   logic [15:0] drop_src = '0;
   logic [15:0] grant_src = '0;
   logic [63:0] grant_dst = '0;
@@ -245,8 +247,9 @@ module ecm_open_queue_tb;
       if (result != int'(RESULT_ACCEPT)) begin
         fail($sformatf("arrival of %0d, expected result %0d", arrive_src, result));
       end else begin
-        if (arrive_port !== port_of[arrive_src]) begin
-          fail($sformatf("arrival of %0d names port %0d, expected %0d", arrive_src, arrive_port, port_of[arrive_src]));
+        if (source_port[arrive_src] !== port_of[arrive_src]) begin
+          fail($sformatf("arrival of %0d keeps port %0d, expected %0d", arrive_src, source_port[arrive_src],
+                         port_of[arrive_src]));
         end
         state[arrive_src] = QUEUED;
         config_at_arrival[arrive_src] = history_link_up.size() - 1;
