@@ -399,9 +399,9 @@ module allier_ecm_smoke_tb;
     expected = {word(4'd0, 4'd7, 4'd6, 4'd6)};
     expect_responses(expected, "phy 7 to port 6 after the close");
 
-    // Crossing with the victim still in the queue: seven OPENs wait for phy
-    // 15 and the eighth slot takes phy 3's OPEN, so phy 4's OPEN stays queued
-    $display("test: crossing OPEN still in the queue behind a full window");
+    // Crossing behind seven OPENs that wait for phy 15. The window has a slot
+    // for every phy, so phy 4's OPEN is loaded and ranked before phy 3 claims it.
+    $display("test: crossing OPEN behind seven waiting OPENs");
     send_open(4'd14, 4'd15, 4'h9, 16'd0, last_beat);
     send_open(4'd13, 4'd4, 4'h9, 16'd0, last_beat);
     expected = {word(4'd0, 4'd14, 4'd15, 4'd15), word(4'd0, 4'd13, 4'd4, 4'd4)};
@@ -416,8 +416,8 @@ module allier_ecm_smoke_tb;
     check(responses.size() == 0, "every OPEN waits");
     close_connection(13, 4);
     expected = {word(4'd3, 4'd4, 4'd0, 4'd3), word(4'd0, 4'd3, 4'd4, 4'd4)};
-    expect_responses(expected, "crossing with a queued victim");
-    check(!loaded[4], "the victim was never loaded into the full window");
+    expect_responses(expected, "crossing behind waiting OPENs");
+    check(loaded[4], "the victim was loaded into the window before its claim");
 
     // Taking phy 15 down rejects the seven waiting OPENs from the window
     $display("test: configuration update rejects OPENs in the window");
