@@ -183,6 +183,23 @@ def test_dr2_cycle_of_four():
     assert len(switch.responses) == 4
 
 
+def test_dr2_victim_claimed_only_once_ranked():
+    switch = full_switch()
+    switch.arrive(6, 4, 0xC, wait=30)
+    switch.load_window()
+
+    # Keep phy 4's OPEN out of the window for one pass
+    switch.loads_held = True
+    switch.arrive(4, 6, 0xC, wait=20)
+    rows, result = switch.allocate()
+    assert result.claims == {} and results(switch) == []
+    switch.loads_held = False
+    switch.allocate()
+    assert results(switch) == [(RETRY, 4, 0)]
+    switch.allocate()
+    assert results(switch)[1] == (ACCEPT, 6, 4)
+
+
 def phy_4_sends_while_loads_held(wait):
     # Phy 6 waits for phy 4, which is in a connection
     switch = full_switch()
@@ -370,6 +387,33 @@ def test_grants_follow_rank_with_fourteen_waiting():
             switch.end_direction(source)
             switch.end_direction(1)
         assert granted == expected, (slots, granted, expected)
+
+
+def test_victim_ranking_above_is_not_claimed():
+    switch = full_switch()
+    switch.arrive(6, 4, 0xC, wait=20)
+    switch.arrive(4, 6, 0xC, wait=30)
+    rows, result = switch.allocate()
+    assert result.claims == {0: 6}
+    assert results(switch) == [(RETRY, 6, 0)]
+
+
+def test_unranked_rows_neither_take_part_nor_are_claimed():
+    # Rows 0 and 1 on port 8 are loaded but not yet ranked; row 3 crosses row 2
+    rows = [Open(0, 8, 0xC, 0, ranked=False), Open(1, 8, 0xC, 1, ranked=False),
+            Open(4, 6, 0xC, 2), Open(6, 4, 0xC, 3, ranked=False)] + [None] * 12
+    phys = [Phy(link_up=True, rate=0xC, port=p) for p in range(16)]
+    phys[9].port = 8
+    for row, request in enumerate(rows[:4]):
+        phys[request.source].pending = True
+        phys[request.source].pending_row = row
+    result = allocation_pass(rows, phys, 0)
+    assert not result.grants and not result.claims
+
+    # Once ranked, row 3 is claimed by row 2
+    rows[3].ranked = True
+    result = allocation_pass(rows, phys, 0)
+    assert result.claims == {2: 6} and result.retries == [6]
 
 
 def test_granted_victim_keeps_its_grant():
@@ -640,10 +684,17 @@ def test_case_file_is_consistent():
     counts = {"case": 0, "grant": 0, "claim": 0}
     with open(CASES) as handle:
         lines = [line.split() for line in handle if not line.startswith("#")]
+    case_claims = 0
     for fields in lines:
         counts[fields[0]] = counts.get(fields[0], 0) + 1
         if fields[0] == "grant":
             assert int(fields[3], 16) >> int(fields[2]) & 1, fields
+        if fields[0] == "claim":
+            case_claims += 1
+            assert int(fields[3], 16) >> int(fields[2]) & 1, fields
+        if fields[0] == "end":
+            assert case_claims <= 1 and int(fields[3]) == case_claims, fields
+            case_claims = 0
     assert counts["case"] == 200
     assert counts["phy"] == 16 * 200 and counts["row"] == 16 * 200
     print(f"  {counts['grant']} grants and {counts['claim']} claims in {counts['case']} cases")
