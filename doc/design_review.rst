@@ -331,8 +331,10 @@ documents, two are limitations that the documents state, and one was rejected.
      - major
      - every reservation ends when a configuration update is applied, and a claimant that still
        has no usable phy claims again by rank
-     - planned: an allocator unit test and a testbench phase in which an update moves a reserved
-       phy into a port whose higher-ranked OPEN waits for it
+     - testbench run ``crossing`` (an update moves a reserved phy into port 7, or drops it below
+       its claimant's rate, while the retry of its OPEN waits in a full response FIFO, and a
+       higher-ranked OPEN then takes the phy), allocator unit test (an update ends a reservation,
+       both cases, and the claimant claims again)
    * - R-3
      - A phy whose ``PORT`` changes with its link up gets no close and does not drain, and its link
        layer is neither reset nor told of the break. Dwords of the old connection that it still

@@ -1205,6 +1205,83 @@ module ecm_allocator_tb;
     check(pending_src == '0 && u_dut.reserved_q == '0, $sformatf("kind %0d, hold %0d: no OPEN left waiting", kind, hold));
   endtask
 
+  // Phy 1 claims phy 5 of port {5, 6} while phy 6 is connected, and an update
+  // then moves phy 5 into port 7 (kind 0) or drops its rate below the
+  // claimant's (kind 1), and brings phy 3 into port 5. The update ends the
+  // reservation, so phy 2, which ranks above the claimant and can use phy 5,
+  // takes it once the held retry drains, and the claimant claims phy 3, whose
+  // own OPEN ranks below it.
+  task automatic test_update_ends_reservation(input int kind);
+    logic [15:0][3:0] rates;
+    logic [15:0][3:0] ports;
+    logic [3:0] new_port;
+    logic [3:0] new_rate;
+    logic [15:0] expected[$];
+    int waited;
+    string change;
+    change = (kind == 0) ? "phy 5 moves into port 7" : "phy 5 drops below the claimant's rate";
+    $display("test: update ends a reservation, %s", change);
+    new_port = (kind == 0) ? 4'd7 : 4'd5;
+    new_rate = (kind == 0) ? 4'hC : 4'h9;
+    for (int phy = 0; phy < 16; phy++) begin
+      rates[phy] = 4'hC;
+      ports[phy] = 4'(phy);
+    end
+    ports[6] = 4'd5;
+    restart();
+    configure('1, rates, ports);
+
+    // Connect phys 6, 7 and 13
+    request(4'd6, 4'd12, 4'hC, 27'd1, 64'd0);
+    request(4'd7, 4'd11, 4'hC, 27'd1, 64'd0);
+    request(4'd14, 4'd13, 4'hC, 27'd1, 64'd0);
+    expected = {word(RESULT_ACCEPT, 4'd6, 4'd12, 4'd12), word(RESULT_ACCEPT, 4'd7, 4'd11, 4'd11),
+                word(RESULT_ACCEPT, 4'd14, 4'd13, 4'd13)};
+    expect_responses(expected, "phys 6, 7 and 13 connected");
+
+    // Queue two victims, hold the responses, then let phy 1 claim phy 5
+    request(4'd5, 4'd13, 4'hC, 27'd20, 64'd0);
+    request(4'd3, 4'd13, 4'hC, 27'd30, 64'd0);
+    resp_ready = 1'b0;
+    fill_fifo();
+    request(4'd1, 4'd5, 4'hC, 27'd10, 64'd0);
+    step(10);
+    check(u_dut.reserved_q == 16'h0020 && pending_src == 16'h002A, "phy 5 reserved for phy 1 with its retry held");
+
+    // Apply the update and check the reservation at once, while the walk runs
+    ports[5] = new_port;
+    rates[5] = new_rate;
+    ports[3] = 4'd5;
+    cfg_link_up = '1;
+    cfg_link_rate = rates;
+    cfg_port = ports;
+    cfg_valid = 1'b1;
+    waited = 0;
+    while (!cfg_applied && waited < 100) begin
+      step();
+      waited++;
+    end
+    check(cfg_applied, "configuration applied");
+    cfg_valid = 1'b0;
+    check(u_dut.reserved_q == '0 && u_dut.reserve_valid_q == '0,
+          $sformatf("kind %0d: update ends the reservation of phy 5 (reserved %h)", kind, u_dut.reserved_q));
+
+    // Phy 2 ranks above the claimant and waits for phy 5. No pass runs until
+    // the held retry drains, so the claimant claims phy 3 only after that.
+    request(4'd2, new_port, new_rate, 27'd2, 64'd0);
+    step(WINDOW);
+    check(responses.size() == 0 && u_dut.reserved_q == '0, "nothing claimed or answered while the retry is held");
+    resp_ready = 1'b1;
+    expected = {word(RESULT_RETRY, 4'd5, 4'd0, 4'd13), word(RESULT_RETRY, 4'd3, 4'd0, 4'd13),
+                word(RESULT_ACCEPT, 4'd2, 4'd5, new_port), word(RESULT_ACCEPT, 4'd1, 4'd3, 4'd5)};
+    for (int index = 0; index < 17; index++) begin
+      expected.push_back(word(RESULT_RETRY, 4'd15, 4'd0, 4'd15));
+    end
+    expect_responses(expected, $sformatf("kind %0d: phy 2 takes phy 5, phy 1 takes phy 3", kind));
+    check(pending_src == '0 && u_dut.reserved_q == '0, $sformatf("kind %0d: no OPEN left waiting", kind));
+    check(status_connected[6] && status_partner[6] == 4'd12, $sformatf("kind %0d: phy 6 still connected to phy 12", kind));
+  endtask
+
   initial begin
     // Start with an unknown reset, as the reset synchronizer's flops do
     step(3);
@@ -1248,6 +1325,8 @@ module ecm_allocator_tb;
       end
       check(ended > 0, $sformatf("kind %0d: a new OPEN ended a reservation before the grant", kind));
     end
+    test_update_ends_reservation(0);
+    test_update_ends_reservation(1);
     check(rank_timings >= 100, $sformatf("%0d loads timed in the ranker", rank_timings));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
