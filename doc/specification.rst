@@ -90,9 +90,11 @@ The planned cells add up to 48,800, and to about 50,000 with the wrappers. The s
 of release 1.0's RTL holds 70,906 cells and the nine macros, counted by unit from its instance
 names with each unit's macros included, and 13,328 registers (run 10). The unit figures add up to
 70,915, the cells and the macros. The record of run 10 holds the total alone, so the rate matchers'
-share is not split between the 16 matchers and the 8 pairs here. With the window of 16 slots,
-synthesis gave 76,165 cells and 14,001 um2 with the macros (commit 9c8242d, before the break and
-status changes). ``RANK_SLOTS`` is set after the first synthesis. That synthesis gave 83,699 cells
+share is not split between the 16 matchers and the 8 pairs here. Release 1.3's RTL, with the window
+of 16 slots, synthesizes to 76,651 cells and 14,003 registers, 14,043 um2 with the macros (run 22);
+by module, the allocator's own logic takes 13,322 cells, its pass 5,451 and its response FIFO
+1,028, the crossbar 7,684, the OPEN queue 5,108 and the APB slave 1,595. ``RANK_SLOTS`` is set after the
+first synthesis. That synthesis gave 83,699 cells
 at ``RANK_SLOTS`` 16, with the allocator at 27,620, so ``RANK_SLOTS`` is 8, the legal value nearest
 to the planned size (run 1).
 

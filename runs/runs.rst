@@ -289,6 +289,26 @@ layer that global routing holds back. The level is ``base`` (``allier_ecm``) or 
      - 0
      - 0
      - 15,733
+   * - 22
+     - base
+     - release 1.3
+     - full sign-off, passed
+     - +51.6
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 16,357
+   * - 22
+     - compact
+     - release 1.3
+     - routed (flow's final report)
+     - +37.4
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 16,559
 
 
 Area is standard cells, taps and macros as placed (runs 3 to 12 and 14 on: cells without fill,
