@@ -177,7 +177,63 @@ It wrote its 15 recorded figures to runs/signoff.csv. The figures that it report
 above M7, the floorplan check on the placed (52.3%) and the final DEF (54.5%; one item not
 checked), 8 scan chains of 14,003 flip-flops, and the reset check (62 checks).
 
-The compact level's sign-off had not ended at this commit.
+Sign-off of the compact level
+-----------------------------
+
+Once the base level's sign-off had ended, ``signoff run signoff/allier_ecm_compact.toml -j 8
+--record`` ran on the compact layout in the working tree at the same commit, in 65 minutes (the
+timing audit ended at 3,899 s). Its verdict lines, without the notes, were these::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 53 s
+    PASS  size         2 of 2 items passed, 67 s
+    PASS  grid         7 of 7 items passed, 77 s
+    PASS  structure    7 of 7 items passed, 84 s
+    PASS  design       14 of 14 items passed, 104 s
+    PASS  equiv        6 of 6 items passed, 265 s
+    PASS  crossings    10 of 10 items passed, 266 s
+    PASS  lvs          7 of 7 items passed, 438 s
+    PASS  coverage     3 of 3 items passed, 935 s
+    PASS  macros       11 of 11 items passed, 1311 s
+    PASS  routing      6 of 6 items passed, 1416 s
+    PASS  bench        16 of 16 items passed, 1418 s
+    PASS  electrical   13 of 13 items passed, 1447 s
+    PASS  parasitics   3 of 3 items passed, 1455 s
+    PASS  slack        36 of 36 items passed, 1463 s
+    PASS  corners      11 of 11 items passed, 1463 s
+    PASS  rtl          6 of 6 items passed, 1611 s
+    PASS  drc          3 of 3 items passed, 2207 s
+    PASS  gatesim      24 of 24 items passed, 2210 s
+    PASS  power        4 of 4 items passed, 2418 s
+    PASS  mutants      2 of 2 items passed, 2449 s
+    PASS  ir           2 of 2 items passed, 2577 s
+    PASS  exceptions   3 of 3 items passed, 3896 s
+    PASS  clocks       16 of 16 items passed, 3897 s
+    PASS  constrained  19 of 19 items passed, 3898 s
+    PASS  sdc          21 of 21 items passed, 3899 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS allier_ecm_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures that it reported:
+
+- setup slack at SS 39.4 ps in ``func`` (TT +207.9, FF +289.5) and 1,211.2 ps in ``shift``; hold
+  slack +22.2 ps at SS, +17.3 at TT and +8.9 at FF in both modes;
+- 92,513 cells placed, 678,327 um of wire;
+- power on the workload at TT 93.2 mW: 62.2 mW in the macros, 12.8 in flip-flops, 5.1 in the clock
+  tree, 1.2 of leakage;
+- static IR drop 1.93% on VDD (13.5 mV) and 2.35% on VSS (16.5 mV, at a matcher SRAM), fed at 70
+  and 54 bump points;
+- DRC on 56 of the die's 280 windows: no marker outside the 13 rules that stock blocks break too
+  (42,152 markers there); the GDS holds every wire, via, pin and cell of the database; LVS passed;
+- coverage and mutants as on the base level: 99.6% of lines, 98.1% of branches, 29 of 30 and 19 of
+  20, with the same two forwarder survivors.
+
+``make targets FLOW_VARIANT=compact THREADS=8`` passed all six checks: SLVT on 0.00% of 92,513
+cells, no shape above M7, the floorplan check on the placed (67.6%) and the final DEF (71.3%), 8
+scan chains of 14,003 flip-flops, and the reset check. On both levels the one item of the final
+floorplan check that is not checked is the keep-out's routing blockages, which the final DEF does
+not keep; the wiring inside the keep-out is checked in its place.
 
 Continuous integration
 ----------------------

@@ -302,10 +302,10 @@ layer that global routing holds back. The level is ``base`` (``allier_ecm``) or 
    * - 22
      - compact
      - release 1.3
-     - routed (flow's final report)
-     - +37.4
+     - full sign-off, passed
+     - +39.4
      - 0
-     - +9.2 (FF)
+     - +8.9 (FF)
      - 0
      - 0
      - 16,559

@@ -16,19 +16,19 @@ allier_ecm,timed_endpoints,74396
 allier_ecm,wire_length_um,661202
 allier_ecm_compact,bench_open_accept_cycles,9
 allier_ecm_compact,bench_phy_dwords_per_kcycle,666
-allier_ecm_compact,cell_area_um2,11857.1
+allier_ecm_compact,cell_area_um2,12756.1
 allier_ecm_compact,core_area_um2,25843.6
 allier_ecm_compact,die_area_um2,27272
-allier_ecm_compact,excepted_endpoints,33580
+allier_ecm_compact,excepted_endpoints,35204
 allier_ecm_compact,exceptions,23
-allier_ecm_compact,hold_slack_ns,0.007662
+allier_ecm_compact,hold_slack_ns,0.008887
 allier_ecm_compact,max_delays_ns,11.111
 allier_ecm_compact,period_ns,1.111
-allier_ecm_compact,power_mw,91.8886
-allier_ecm_compact,setup_slack_ns,0.047529
-allier_ecm_compact,synth_cells,70906
-allier_ecm_compact,timed_endpoints,70973
-allier_ecm_compact,wire_length_um,586630
+allier_ecm_compact,power_mw,93.2166
+allier_ecm_compact,setup_slack_ns,0.039384
+allier_ecm_compact,synth_cells,76642
+allier_ecm_compact,timed_endpoints,74396
+allier_ecm_compact,wire_length_um,678327
 allier_ecm_compact_eco1,bench_open_accept_cycles,9
 allier_ecm_compact_eco1,bench_phy_dwords_per_kcycle,666
 allier_ecm_compact_eco1,cell_area_um2,11929.5
