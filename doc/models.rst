@@ -263,8 +263,6 @@ decide them as follows.
   claimant takes its turn in that pass.
 - A port whose rows differ only through a reservation counts as a port of mixed rates. Only its
   highest-ranked row with a usable phy is granted, even when another row's reserved phy is free.
-- One claim is made a pass over the whole window, as the allocator does. *allier-ecm interface*
-  (Allocation) still gives one claimant a port and ranks a queued OPEN below every window OPEN.
 - After a break, a link layer that has received a close and still holds its own direction ends
   only by sending its close, which the draining phy takes.
 
