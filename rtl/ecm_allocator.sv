@@ -765,9 +765,24 @@ module ecm_allocator
   // rate matcher closes on the same flag, so its close and the drain agree.
   assign frame_unseen = frame_due_q | frame_buffered_q;
 
-  // A source whose accept still waits has shown nothing, so it keeps nothing
+  // A source's tx shows its register from the cycle after its accept has
+  // left the response bus, and the break's flush or hold acts in the cycle
+  // after the break. An accept that leaves in the cycle of the break
+  // therefore counts as gone: such a source keeps its register. A source
+  // whose accept still waits has shown nothing, so it keeps nothing.
+  logic [15:0] accept_left;
+  logic [15:0] accept_shows;
+
+  always_comb begin
+    accept_left = '0;
+    if (resp_valid & resp_ready & (resp_data[3:0] == RESULT_ACCEPT)) begin
+      accept_left[resp_data[7:4]] = 1'b1;
+    end
+  end
+
+  assign accept_shows = ~accept_wait_q | accept_left;
   assign partner_kept = partner_broken & ~broken_self & cfg_link_up;
-  assign self_kept = broken_self & cfg_link_up & (connected_q | closing_q) & ~accept_wait_q;
+  assign self_kept = broken_self & cfg_link_up & (connected_q | closing_q) & accept_shows;
   assign hold_now = (partner_kept | self_kept) & ~ended;
   assign close_now = hold_now & partner_kept & ~frame_unseen;
   assign close_shown_now = hold_now & partner_kept & frame_unseen;
@@ -837,15 +852,6 @@ module ecm_allocator
   // Hold the transmit side of a granted source until its accept has left
   // the response bus, so that its link layer sees the accept before any
   // dword of the connection, a break close included
-  logic [15:0] accept_left;
-
-  always_comb begin
-    accept_left = '0;
-    if (resp_valid & resp_ready & (resp_data[3:0] == RESULT_ACCEPT)) begin
-      accept_left[resp_data[7:4]] = 1'b1;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       accept_wait_q <= '0;
