@@ -783,7 +783,8 @@ module ecm_allocator
   assign accept_shows = ~accept_wait_q | accept_left;
   assign partner_kept = partner_broken & ~broken_self & cfg_link_up;
   assign self_kept = broken_self & cfg_link_up & (connected_q | closing_q) & accept_shows;
-  assign hold_now = (partner_kept | self_kept) & ~ended;
+  // A phy whose end is reported in this cycle shows nothing more on tx
+  assign hold_now = (partner_kept | self_kept) & ~ended & ~close_sent;
   assign close_now = hold_now & partner_kept & ~frame_unseen;
   assign close_shown_now = hold_now & partner_kept & frame_unseen;
   assign drain_now = partner_kept & ~frame_unseen & ~rx_ended_q & ~rx_close;
@@ -796,6 +797,11 @@ module ecm_allocator
   // phy whose own close has come or whose incoming direction had ended
   a_break_close_drains: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ($past(break_closed & ~rx_ended_q & ~rx_close) & ~draining_q) == '0);
+
+  // Check that a phy reports the end of its direction once, since no new
+  // connection can show on its tx within two cycles of the last one
+  a_close_sent_once: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (close_sent & ($past(close_sent) | $past(close_sent, 2))) == '0);
 
   a_break_drain_closed: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (draining_q & ~$past(draining_q | close_now | ended | break_closed)) == '0);

@@ -305,15 +305,14 @@ module ecm_rate_matcher
   assign shown = frame_loaded & tx_open_q;
 
   // Report the end of a held transmit register that gets no close as if a
-  // close had left, once its last dword has been taken. A register whose
-  // close is already loaded reports that close when it is taken, or has
-  // reported it: the allocator sees a close only in the cycle after it
-  // leaves tx, so a break in the cycle in which it leaves is still held.
+  // close had left, once its last dword has been taken. A loaded close
+  // reports the end itself, and the allocator sees an end only in the cycle
+  // after it leaves, so a break in that cycle is still held: release neither.
   always_ff @(posedge gated_clk)
     if (rst)
       release_q <= 1'b0;
     else
-      release_q <= (flush & hold & ~close_owed & ~tx_closed) | (release_q & ~tx_free);
+      release_q <= (flush & hold & ~close_owed & ~tx_closed & ~close_sent_q) | (release_q & ~tx_free);
 
   always_ff @(posedge gated_clk)
     if (rst)
