@@ -305,14 +305,17 @@ module ecm_rate_matcher
   assign shown = frame_loaded & tx_open_q;
 
   // Report the end of a held transmit register that gets no close as if a
-  // close had left, once its last dword has been taken. A loaded close
-  // reports the end itself, and the allocator sees an end only in the cycle
-  // after it leaves, so a break in that cycle is still held: release neither.
+  // close had left, once its last dword has been taken. The allocator sees
+  // an end only in the cycle after it, so a break can still be held while a
+  // loaded close, a pending release or a report already ends the direction:
+  // each of those gives the one report, and a second would be spurious.
   always_ff @(posedge gated_clk)
     if (rst)
       release_q <= 1'b0;
+    else if (release_q)
+      release_q <= ~tx_free;
     else
-      release_q <= (flush & hold & ~close_owed & ~tx_closed & ~close_sent_q) | (release_q & ~tx_free);
+      release_q <= flush & hold & ~close_owed & ~tx_closed & ~close_sent_q;
 
   always_ff @(posedge gated_clk)
     if (rst)
