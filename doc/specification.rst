@@ -91,9 +91,9 @@ of release 1.0's RTL holds 70,906 cells and the nine macros, counted by unit fro
 names with each unit's macros included, and 13,328 registers (run 10). The unit figures add up to
 70,915, the cells and the macros. The record of run 10 holds the total alone, so the rate matchers'
 share is not split between the 16 matchers and the 8 pairs here. Release 1.3's RTL, with the window
-of 16 slots, synthesizes to 76,651 cells and 14,003 registers, 14,043 um2 with the macros (run 22);
-by module, the allocator's own logic takes 13,322 cells, its pass 5,451 and its response FIFO
-1,028, the crossbar 7,684, the OPEN queue 5,108 and the APB slave 1,595. ``RANK_SLOTS`` is set after the
+of 16 slots, synthesizes to 76,390 cells and 14,003 registers, 14,038 um2 with the macros (run 23).
+By module, at run 22's RTL (76,651 cells), the allocator's own logic takes 13,322 cells, its pass
+5,451 and its response FIFO 1,028, the crossbar 7,684, the OPEN queue 5,108 and the APB slave 1,595. ``RANK_SLOTS`` is set after the
 first synthesis. That synthesis gave 83,699 cells
 at ``RANK_SLOTS`` 16, with the allocator at 27,620, so ``RANK_SLOTS`` is 8, the legal value nearest
 to the planned size (run 1).
@@ -129,6 +129,15 @@ because a frame dword can still be loaded in the cycle of the break. The rate ma
 the close after the dword that it holds, and the allocator starts the drain from the same flag. If
 no frame dword has been loaded, the rate matcher sends nothing and reports the end of its direction
 as if a close had left, and the phy does not drain (model finding M2).
+
+A phy whose own port changes with its link up keeps its transmit register until the dword is
+taken, and gets no close. A source shows that register on ``tx`` from the cycle after its accept
+has left the response bus, and the break acts in the cycle after the update, so an accept that
+leaves in the cycle of the update counts as gone and the source keeps its register. The rate
+matcher reports the end of each direction to the allocator once, in the cycle after its close (or,
+with no close, its held dword) has been taken. A phy whose end is reported in the cycle of an update
+is not held. A held register whose close is loaded, whose release is pending or whose end is being
+reported adds no second report, so every hold ends with exactly one report.
 
 In a connection, a dword goes from ``rx`` of phy ``s`` into its input register, across the
 crossbar to the output register of phy ``d``, into the rate matcher of ``d`` and out on ``tx`` of
