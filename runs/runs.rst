@@ -309,6 +309,26 @@ layer that global routing holds back. The level is ``base`` (``allier_ecm``) or 
      - 0
      - 0
      - 16,559
+   * - 23
+     - base
+     - release 1.3, port-change hold
+     - full sign-off, passed
+     - +38.2
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 16,405
+   * - 23
+     - compact
+     - release 1.3, port-change hold
+     - full sign-off, passed
+     - +53.0
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 16,521
 
 
 Area is standard cells, taps and macros as placed (runs 3 to 12 and 14 on: cells without fill,
