@@ -365,7 +365,10 @@ separate macro tree, to keep the SRAMs aligned with the flip-flops around them.
 Resets
 ------
 
-Every flip-flop has a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
+Flip-flops have synchronous resets, because no ASAP7 scan flip-flop has an asynchronous one. The
+reset synchronizers and part of each handshake between the two clocks have none, as described
+under Clock-domain crossings.
+
 ``rst_n`` and ``presetn`` are asynchronous at the pins, and each domain has its own two-flop reset
 synchronizer (``ecm_reset_sync``), bypassed by ``test_mode``. The clocks must therefore run while a
 reset is held.
@@ -428,6 +431,21 @@ Clock-domain crossings
      - pin
      - ``apb``
      - ``ecm_reset_sync``
+
+``apb`` loads the configuration bank and flips its request at one ``pclk`` edge, and only while
+the request equals its synchronized copy of the acknowledge, so the bank stays still while a
+request is outstanding. ``core`` applies the bank while its synchronized copy of the request
+differs from its acknowledge, and sets the acknowledge to the request in the next cycle. In a
+``core`` reset the acknowledge follows the synchronized request, and that synchronizer is not
+reset. A request that arrives during the reset is therefore acknowledged without being applied,
+and the reset never makes ``core`` take a request that ``apb`` already counts as served. ``core``
+also holds an unconfigured flag from its reset until it applies an update, and ``apb`` sends the
+bank again while it sees the flag set. An ``apb`` reset returns the request to 0, but ``apb``
+neither loads the bank in its reset nor resets its copy of the acknowledge. A request that
+``core`` is still serving therefore keeps its bank, and ``core`` takes the changed level as one
+more request for the bank that is held. ``core`` applies a request at most 3 cycles after it sees
+it, and the returned level arrives at least one ``pclk`` cycle after the request that it replaces,
+so the level never changes between an application and its acknowledge.
 
 ``core`` loads the status snapshot into a held register at the edge at which its toggle flips, and
 at no other. The toggle follows the inverse of the synchronized acknowledge, so it flips once for

@@ -158,18 +158,24 @@ module ecm_apb
   // Configuration handshake, core side
   logic config_request_core;
 
+  // Leave this synchronizer out of the core reset, because the acknowledge
+  // follows it through the reset.
   ecm_sync u_config_request_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (config_request),
     .q   (config_request_core)
   );
 
   assign cfg_valid = config_request_core ^ config_acknowledge;
 
+  // Acknowledge every request that arrives during the core reset without
+  // applying it. A reset to a fixed level would turn a request that apb
+  // already counts as served into a new one while apb reloads the bank.
+  // core_unconfigured has apb send the bank again once the reset ends.
   always_ff @(posedge clk) begin
     if (rst) begin
-      config_acknowledge <= 1'b0;
+      config_acknowledge <= config_request_core;
       core_unconfigured <= 1'b1;
     end else if (cfg_applied) begin
       config_acknowledge <= config_request_core;
