@@ -178,3 +178,20 @@ close $channel
 
 # Buffer the ports, now that the scan ports carry chains
 buffer_ports
+
+# Freeze each net between a port and the one buffer that it drives or is driven by. Timing repair
+# otherwise rebuffers a port net and can leave a port driving logic directly, which the port checks
+# refuse. Ports that buffer_ports skips (the clocks and the pins under case analysis) stay free.
+set frozen 0
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+        $net setDoNotTouch 1
+        incr frozen
+    }
+}
+puts "scan_stitch: $frozen port nets frozen to their buffers"
