@@ -44,6 +44,11 @@ else the four releases are the same.
    * - After a ``core`` reset alone a status read could return bits of two snapshots, and after an
        ``apb`` reset the first snapshot read could be one taken before the reset.
      - one snapshot, taken after the reset (APB registers, Resets)
+   * - A ``core`` reset alone that ended within about two ``pclk`` cycles of a ``PHY_CONFIG`` or
+       ``TIME_PRESCALE`` write, or of an update, could let ``core`` apply a bank that ``apb`` was
+       reloading, a mix of the old and the new registers, and raise ``open_ready`` on it until the
+       next update.
+     - ``core`` applies only a bank that ``apb`` holds still (Resets)
 
 Conventions
 -----------
