@@ -91,7 +91,7 @@ of release 1.0's RTL holds 70,906 cells and the nine macros, counted by unit fro
 names with each unit's macros included, and 13,328 registers (run 10). The unit figures add up to
 70,915, the cells and the macros. The record of run 10 holds the total alone, so the rate matchers'
 share is not split between the 16 matchers and the 8 pairs here. Release 1.3's RTL, with the window
-of 16 slots, synthesizes to 76,390 cells and 14,003 registers, 14,038 um2 with the macros (run 23).
+of 16 slots, synthesizes to 76,557 cells and 14,003 registers, 14,042 um2 with the macros (run 24).
 By module, at run 22's RTL (76,651 cells), the allocator's own logic takes 13,322 cells, its pass
 5,451 and its response FIFO 1,028, the crossbar 7,684, the OPEN queue 5,108 and the APB slave 1,595. ``RANK_SLOTS`` is set after the
 first synthesis. That synthesis gave 83,699 cells

@@ -329,6 +329,26 @@ layer that global routing holds back. The level is ``base`` (``allier_ecm``) or 
      - 0
      - 0
      - 16,521
+   * - 24
+     - base
+     - release 1.3, configuration across a core reset
+     - full sign-off, passed
+     - +51.1
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 16,387
+   * - 24
+     - compact
+     - release 1.3, configuration across a core reset
+     - full sign-off, passed
+     - +44.7
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 16,530
 
 
 Area is standard cells, taps and macros as placed (runs 3 to 12 and 14 on: cells without fill,
